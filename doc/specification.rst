@@ -1,0 +1,307 @@
+Quitman-SIC specification
+=========================
+
+Quitman-SIC is the burst canceller of the hub demodulator. The MF-TDMA return
+band arrives as one complex stream of 12-bit I and Q samples, one sample in
+every cycle of the 155 MHz core clock. The stream waits in a delay line while
+the lanes rebuild the bursts that the decoder has already recovered, and the
+combiner subtracts the sum of the lanes from the delayed sample and sends the
+residual to the channelizer. Each lane adds one reconstructed sample per
+cycle, so the number of lanes sets how many bursts can be cancelled at once.
+
+The block has eight lanes in two copies of the hardened partition
+``qsic_lane_group`` (``LANES_PER_GROUP`` = 4 in ``qsic_pkg``). Lanes 0 to 3 sit
+in ``u_lanes_aon`` on ``VDD``. Lanes 4 to 7 sit in ``u_lanes_sw`` on the
+switched rail ``VDD_SW``, which the chip turns off when the carrier plan
+needs fewer concurrent bursts. In general the switched lanes are lanes
+``LANES_PER_GROUP`` to ``2 * LANES_PER_GROUP - 1``.
+
+Ports and registers are specified in the interface page. This page gives the
+behaviour, the timing rules and the numbers that verification needs.
+
+Time base
+---------
+
+All core timing is counted in composite samples. Cycle 0 is the first ``clk``
+cycle after the core reset is released: with ``rst_n`` high at rising edge
+``R``, the reset synchronizer releases the core after edge ``R + 1``, and
+cycle 0 ends at edge ``R + 2``. The composite sample on ``cmp_i`` and
+``cmp_q`` at the rising edge that ends cycle ``n`` has index ``n``. The core
+counts the index in 20 bits and every comparison of indices is made modulo
+2\ :sup:`20`.
+
+The residual of sample ``n`` is on ``res_i`` and ``res_q`` in cycle
+``n + 1032``, with ``res_valid`` high. The latency of 1,032 cycles is the
+same for every sample. ``res_valid`` is low from reset until cycle 1032, and
+low again while the core is held for memory BIST.
+
+.. math::
+
+   res(n) = sat_{12}\big(cmp(n) - \sum_{lanes} lane(n)\big)
+
+where ``lane(n)`` is the lane's 14-bit sample for index ``n`` and the sum is
+exact. Saturation limits I and Q separately to -2048 and 2047.
+
+Slot announcements
+------------------
+
+The scheduler announces each slot with ``slot_start``, ``slot_id`` and
+``slot_time``. An announcement in cycle ``a`` names the start index
+
+.. math::
+
+   S = a + ((slot\_time - a) \bmod 1024)
+
+An announcement is accepted when ``S - a`` lies between 32 and 960. Slots that
+start in the same cycle are announced in consecutive cycles, at most one a
+cycle, and every one of them is accepted if it keeps the rules. The context
+manager queues accepted announcements and processes at least one per cycle on
+average, so no announcement that keeps the rules is lost.
+
+At an accepted announcement the slot's carrier plan is copied into an
+in-flight record. The correlator, the symbol router and the lane load read
+that copy, so a plan change takes effect at the next announcement of the slot
+and no burst is built from two plans. The announcement is dropped and counted
+when any of these holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counter
+     - Condition
+   * - ``DROP_WINDOW``
+     - ``S - a`` is below 32 or above 960.
+   * - ``DROP_DISABLED``
+     - The plan's enable bit is 0.
+   * - ``DROP_PLAN``
+     - The burst length is 0 or above 2,560 symbols (one bank holds 256
+       words of ten symbols), the timing step lies outside 699,051 to
+       4,194,304 (24 to 4 samples per symbol), or the lane field names no
+       lane.
+   * - ``DROP_REGION``
+     - The plan names a switched lane and ``region_ready`` is low.
+   * - ``DROP_OVERBOOK``
+     - The lane's previous accepted burst starts less than 1,024 samples
+       before ``S``, or no in-flight record is free. A burst that passes
+       this test is also dropped and counted here, at its load, if the
+       lane's previous burst is still playing at index ``S``.
+
+Contexts
+--------
+
+Each of the 256 slots has a 128-bit context, held as word ``s`` of the four
+context banks. Words 0 and 1 are the carrier plan that AXI writes. Words 2 and
+3 are the tracked state that the correlator and the lane saves write. A
+context on the lane bus has the same layout, with bit 127 naming the symbol
+bank of the burst. All signed fields are two's complement.
+
+.. list-table:: Carrier plan, context bits 63:0
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Encoding
+   * - 19:0
+     - carrier frequency
+     - Signed. The carrier NCO's 32-bit increment is the field shifted left
+       by 12, so one step is 155 MHz / 2\ :sup:`20` = 147.8 Hz.
+   * - 31:20
+     - burst length
+     - Symbols, 1 to 2,560.
+   * - 54:32
+     - timing step
+     - Unsigned. The 24-bit timing accumulator adds it every sample, so
+       samples per symbol are 2\ :sup:`24` / step (4,194,304 for 4,
+       699,051 for 24).
+   * - 58:55
+     - LMS step
+     - 0 turns gain tracking off. Otherwise the step size is given in the
+       lane datapath page.
+   * - 61:59
+     - lane
+     - Lane 0 to 7 that cancels the slot.
+   * - 62
+     - modulation
+     - 0 for QPSK, 1 for 8PSK. For QPSK the lane forces bit 0 of every
+       symbol index to 1.
+   * - 63
+     - enable
+     - Announcements of a slot whose enable is 0 are dropped.
+
+.. list-table:: Tracked state, context bits 127:64
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Encoding
+   * - 75:64
+     - gain I
+     - Signed, in composite LSBs for a symbol of unit magnitude.
+   * - 87:76
+     - gain Q
+     - Signed, as gain I.
+   * - 103:88
+     - Doppler
+     - Signed. Added to the NCO increment shifted left by 8, so one step is
+       9.24 Hz and the range is about 303 kHz either way.
+   * - 115:104
+     - carrier phase
+     - Bits 31:20 of the carrier NCO's phase. The correlator writes 0, since
+       its complex gain holds the phase at the burst's start. A lane save
+       writes the NCO phase after the burst's last sample.
+   * - 125:116
+     - delay
+     - Signed, in 1/64 sample (bits 9:6 the whole sample, bits 5:0 the
+       fraction). The correlator gives -4 to +4 samples.
+   * - 126
+     - valid
+     - Set by every correlator write and lane save.
+   * - 127
+     - (bank)
+     - 0 in the context banks. On the lane bus, the symbol bank of the
+       burst.
+
+Burst waveform
+--------------
+
+A burst of ``N`` symbols with start ``S`` and ``sps`` samples per symbol has
+its first symbol's pulse centred ``4 * sps`` samples after ``S``, shifted by
+the acquired delay. The lane plays it from index ``S`` over
+
+.. math::
+
+   span = \lceil (N + 8) \cdot 2^{24} / step \rceil
+
+samples, which is ``(N + 8) * sps`` when ``sps`` is a whole number and covers
+the four-symbol tails of the 8-tap pulse on both sides. The acquired delay
+moves the pulses inside this window, never the window itself. Samples per symbol run from 4 (38.75 MBd) to 24. The exact arithmetic
+of the lane is given in the lane datapath page.
+
+Two bursts on one lane must start at least 1,024 samples apart, and the later
+one may start on the sample after the earlier one's last. Without contention
+the lane therefore emits the first sample of a burst one cycle after the last
+sample of the previous one, which is within the 22 cycles that the
+requirements allow.
+
+Symbols
+-------
+
+Symbol words of a slot arrive in order, tagged with ``sym_slot`` and ending
+with ``sym_last``. Words of different slots may interleave. The first word
+holds symbols 0 to 9. A QPSK burst uses the odd indices of the 8PSK table, so
+one constellation table serves both. Symbol ``k`` of index ``i`` is the point
+``exp(j * 2 * pi * i / 8)``.
+
+Words of a slot with start ``S`` are accepted in its symbol window, which runs
+from index ``S + 32`` to index ``S + 960``. A word outside the window, a word
+for a slot with no in-flight record, a word beyond ``ceil(N / 10)`` words and
+a word for a cancelled record are dropped and counted in ``DROP_SYMBOL``. The
+router never stalls the shared stream for a full or missing lane.
+``sym_ready`` is high in every cycle except during core reset and core hold.
+
+A burst whose last word has not arrived by index ``S + 960``, or whose
+``sym_last`` came early or late, is not cancelled and is counted in
+``DROP_LATE``. The lane then plays nothing for that burst.
+
+The window start keeps the bank pair safe: by index ``S + 32`` the burst two
+before on the same lane has finished playing, because it started at least
+2,048 samples before ``S``.
+
+Acquisition
+-----------
+
+The first 32 symbols of every burst are the unique word, a fixed QPSK
+sequence given in the correlator page. Each lane has a correlator channel,
+armed for the lane's next burst. The channel correlates the composite against
+the unique word for nine timing hypotheses one sample apart around the nominal
+position, and the shared estimator delivers delay, Doppler and complex gain
+before index ``S + 940`` at every rate from 4 to 24 samples per symbol. The
+results are written into the slot's tracked state (context words 2 and 3)
+and into the burst's in-flight record. The lane load reads the record.
+
+Lane load, start and save
+-------------------------
+
+Each lane holds a pending context and an active one. The context manager loads
+the pending context over the 128-bit context bus once the burst's symbols are
+complete and its acquisition is done, and pulses the lane's start bit so that
+sample ``S`` of the burst reaches the combiner in time for residual ``S``. A
+burst that is not ready at index ``S + 970`` is not cancelled and is counted in
+``DROP_LATE``.
+
+When the last sample has been played, the lane saves its tracked gain and
+carrier phase. The context manager writes the save into context words 2 and 3
+of the slot, except when a newer burst of the same slot has been announced.
+The newer burst's acquisition is then kept.
+
+Region power
+------------
+
+The switched region is held in reset while ``rst_n`` is low or ``iso_en`` is
+high. The region reset is released through a synchronizer in always-on logic,
+and its output is ``region_ready``. The chip's power sequence is:
+
+#. Raise ``iso_en``. The region's outputs are clamped in the same cycle, and
+   ``region_ready`` falls one cycle later.
+#. Turn ``VDD_SW`` off, and later on again.
+#. Lower ``iso_en`` no earlier than the rail is stable. ``region_ready`` rises
+   two cycles later.
+
+``iso_en`` must stay high for at least 8 cycles. When ``region_ready`` falls,
+the context manager cancels every in-flight record of a switched lane, with
+its pending load and save, and the router drops later words of those slots.
+Such bursts are counted in ``DROP_REGION``. A switched lane takes no slot
+announced while ``region_ready`` is low. With the region off, status read from
+the switched lanes is 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - Reset
+     - Domain
+     - What it clears
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - Core, both groups, the AXI slave's ready outputs (through a retimed
+       copy), counters and in-flight records. Context memories keep their
+       contents.
+     - 8 ``clk`` cycles
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - The AXI slave alone, with its staging register. An access in progress
+       is lost. The core keeps running.
+     - 4 ``axi_clk`` cycles
+   * - ``trst_n``
+     - ``tck``
+     - The TAP and its data registers. A BIST request falls, and the core
+       leaves hold two ``clk`` cycles later.
+     - 2 ``tck`` cycles
+   * - region
+     - ``clk``
+     - ``u_lanes_sw``.
+     - 8 ``clk`` cycles of ``iso_en``
+
+No port accepts a transfer while the logic behind it is in reset.
+``sym_ready`` is low during core reset, ``s_axi_awready`` and ``s_axi_arready``
+are low while ``axi_rst_n`` or the retimed core reset is active, and a slot
+announcement during core reset is ignored. An AXI access that was accepted
+before a core reset hits it gets a SLVERR response.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 24 macros through their own BIST ports, in
+three engines of eight macros (one in each group, one at the top). It is
+started and read back through the TAP. A start first holds the core: the delay
+line, context manager and router stop, ``sym_ready`` and ``res_valid`` fall,
+and every memory enable stays low for two cycles on either side of the change
+of ``A_BIST_EN``. BIST overwrites every memory, so after it a core reset and a
+reload of the carrier plan are required.
