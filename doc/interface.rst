@@ -136,6 +136,201 @@ port is active high unless its name ends in ``_n``.
      - Scan chains of ``u_lanes_sw``. The outputs are clamped like every
        other output of the region.
 
+Registers
+---------
+
+The AXI4-Lite slave decodes byte addresses of 32-bit registers on
+``s_axi_awaddr`` and ``s_axi_araddr``. Every register is accessed whole. A
+write with ``s_axi_wstrb`` other than 0xF, a write to a read-only or unlisted
+address, and any access to an address that is not a multiple of 4 get a
+SLVERR response and change nothing. A read of an unlisted address gets SLVERR
+with data 0. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 8 54
+
+   * - Address
+     - Register
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x51534943.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - Bit 0 is ``region_ready`` and bit 1 is the core hold of memory BIST.
+       Bit ``8 + L`` is high while lane ``L`` holds a burst that has been
+       loaded and whose save has not yet come back. The bits of the
+       switched lanes read 0 while ``region_ready`` is low.
+   * - 0x0010
+     - ``CANCELLED``
+     - RO
+     - Bursts started on a lane.
+   * - 0x0014
+     - ``DROP_WINDOW``
+     - RO
+     - Counters of the specification. Each is 16 bits wide, stops at
+       0xFFFF and is cleared by the core reset.
+   * - 0x0018
+     - ``DROP_DISABLED``
+     - RO
+     -
+   * - 0x001C
+     - ``DROP_PLAN``
+     - RO
+     -
+   * - 0x0020
+     - ``DROP_REGION``
+     - RO
+     -
+   * - 0x0024
+     - ``DROP_OVERBOOK``
+     - RO
+     -
+   * - 0x0028
+     - ``DROP_LATE``
+     - RO
+     -
+   * - 0x002C
+     - ``DROP_SYMBOL``
+     - RO
+     -
+   * - 0x1000 + 8 * ``s``
+     - ``PLAN_LO``
+     - RW
+     - Context bits 31:0 of slot ``s`` (0 to 255), written through the
+       staging register.
+   * - 0x1004 + 8 * ``s``
+     - ``PLAN_HI``
+     - RW
+     - Context bits 63:32 of slot ``s``.
+   * - 0x2000 + 8 * ``s``
+     - ``TRACK_LO``
+     - RO
+     - Context bits 95:64 of slot ``s``.
+   * - 0x2004 + 8 * ``s``
+     - ``TRACK_HI``
+     - RO
+     - Context bits 127:96 of slot ``s``. Bit 31 (context bit 127) reads 0.
+
+``CANCELLED`` counts a burst when its lane start is given, and each drop
+counter counts an announcement or a burst once, when it is dropped. A
+counter shows an event two cycles after it.
+
+Plan staging
+~~~~~~~~~~~~
+
+A write to ``PLAN_LO`` goes to a staging register together with its slot
+number and a valid flag, and the context bank is not changed. A write to
+``PLAN_HI`` of slot ``s`` writes context word 1, and also word 0 from the
+staging register if the flag is set and the staged slot is ``s``. The flag is
+cleared by that commit and by either reset, so an upper word written alone
+never carries another slot's lower word. A second ``PLAN_LO`` write replaces
+the staged word, and an upper write of another slot leaves it in place.
+Reads of ``PLAN_LO`` and ``PLAN_HI`` return the context bank, not the
+staging register.
+
+For example, software writes both words of slot 5 and then both words of
+slot 9. A later write of ``PLAN_HI`` of slot 5 alone changes context word 1
+of slot 5 and leaves word 0 of both slots as they were.
+
+AXI behaviour
+~~~~~~~~~~~~~
+
+Every ``s_axi_*`` output comes straight from a register on ``axi_clk``, and
+every input ends at registers on ``axi_clk`` after at most a few gates of
+handshake logic. No ``s_axi_*`` port has a path to or from a ``clk``
+register. The slave takes the address and
+data of a write on their own channels in any order and holds them until the
+response. It serves one access at a time. A write and a read that are both
+held are served in turn, the one not served last going first, so neither
+can starve.
+
+A ``PLAN_LO`` write and every access that ends in SLVERR for its address or
+strobes are answered by the slave alone. Every other access is handed to the
+core clock domain with a four-phase request and acknowledge. Because
+``axi_clk`` is ``clk`` divided by two with aligned rising edges, the handover
+takes plain synchronous paths, and it does not depend on which ``clk`` edges
+coincide with ``axi_clk`` edges. Plan and tracked-state accesses then pass
+the context bank arbiter. The response of a ``PLAN_HI`` write is given after
+the bank write, so an announcement made after ``s_axi_bvalid`` rises copies
+the new plan.
+
+The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+low while its own reset is active and while the core reset is active. After
+the core reset is released they rise at the second rising edge of
+``axi_clk``, and an access whose valid is already high is taken there. An access that
+was taken before the core reset, or whose address or data was taken and whose
+response had not yet been raised when the core reset was asserted, gets
+SLVERR (with data 0 for a read). A ``PLAN_HI`` write that had already reached
+the bank can have taken effect although it gets SLVERR. A response that was
+already raised stays as it was. ``axi_rst_n`` alone loses the access in
+progress without a response, clears the staging register and leaves the
+core running. A plan access that had reached the bank arbiter is still
+finished there.
+
+While the core is held for memory BIST, status and counter reads are served
+and plan and tracked-state accesses wait. BIST is followed by a core reset,
+which ends a waiting access with SLVERR.
+
+Shared resources
+----------------
+
+Requests that meet on one resource are resolved as the table gives. Where it
+says that the order is free, either outcome can be seen and a test must
+accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Plan copy of an announcement and AXI plan access (banks 0 and 1)
+     - The plan copy goes first, and AXI waits for a cycle without one.
+       Announcements arrive one a cycle at most, so AXI waits at most as
+       long as announcements come in consecutive cycles.
+   * - Lane save, correlator result and AXI tracked-state read (banks 2
+       and 3)
+     - The save goes first, then the correlator result, then AXI. Saves
+       come at most once a burst and a result at most once a burst, so
+       every client has a bounded wait.
+   * - AXI plan write and an announcement of the same slot
+     - An announcement made after the write's response copies the new plan.
+       For an announcement made while the write waits for its response the
+       order is free, but the copy holds either both old words or the
+       words that the write leaves in the bank, never a mix.
+   * - AXI tracked-state read and a save or correlator result of the same
+       slot
+     - The read returns the words before or after the write. The order is
+       free.
+   * - Lane save and a newer accepted burst of the same slot
+     - The save is not written when the newer burst was accepted before the
+       save reached the context manager. When the two fall within a few
+       cycles of each other the order is free.
+   * - Two saves in one cycle (one from each group)
+     - Each group has its own queue, and the always-on group's queue is
+       written first when both hold a save. Saves of different lanes never
+       change each other's slots.
+   * - Announcements of slots that start in the same cycle
+     - Announced in consecutive cycles, every one is accepted if it keeps
+       the rules. Each takes its own lane and record.
+   * - Symbol bank write and the lane's own read of its banks
+     - The router writes only the bank of a burst that has not started, and
+       the lane reads only the bank of the burst it plays, so the two never
+       meet on one bank. The bank rule of the specification (symbols)
+       guarantees it.
+   * - Two bursts of one slot with open symbol windows
+     - This needs two lanes for one slot. The word goes to one of them, and
+       which one is free.
+   * - Core reset during an AXI access
+     - As in the AXI behaviour above.
+   * - AXI reset during an AXI access
+     - As in the AXI behaviour above.
+
 ``qsic_lane_group`` ports
 -------------------------
 

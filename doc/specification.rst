@@ -83,9 +83,15 @@ when any of these holds:
      - The plan names a switched lane and ``region_ready`` is low.
    * - ``DROP_OVERBOOK``
      - The lane's previous accepted burst starts less than 1,024 samples
-       before ``S``, or no in-flight record is free. A burst that passes
-       this test is also dropped and counted here, at its load, if the
-       lane's previous burst is still playing at index ``S``.
+       before ``S``, the burst last started from the symbol bank that this
+       burst would take ends after index ``S - 1024``, or no in-flight
+       record is free. A burst that passes this test is also dropped and
+       counted here, at its load, if the burst last started on the lane is
+       still playing at index ``S``. A burst ends at index ``S + span``,
+       one past its last sample.
+
+An announcement that meets more than one condition is counted once, in the
+first of them in the table.
 
 Contexts
 --------
@@ -199,16 +205,23 @@ Words of a slot with start ``S`` are accepted in its symbol window, which runs
 from index ``S + 32`` to index ``S + 960``. A word outside the window, a word
 for a slot with no in-flight record, a word beyond ``ceil(N / 10)`` words and
 a word for a cancelled record are dropped and counted in ``DROP_SYMBOL``. The
-router never stalls the shared stream for a full or missing lane.
+router never stalls the shared stream for a full or missing lane. When two
+bursts of one slot are in flight, a word belongs to the one whose window holds
+its index.
 ``sym_ready`` is high in every cycle except during core reset and core hold.
 
 A burst whose last word has not arrived by index ``S + 960``, or whose
 ``sym_last`` came early or late, is not cancelled and is counted in
-``DROP_LATE``. The lane then plays nothing for that burst.
+``DROP_LATE``. The lane then plays nothing for that burst. ``DROP_SYMBOL``
+counts words and ``DROP_LATE`` counts bursts, so a last word that arrives
+after the window is counted in both. Once a burst has failed this way its
+record is gone, and later words of the slot count as words with no record.
 
-The window start keeps the bank pair safe: by index ``S + 32`` the burst two
-before on the same lane has finished playing, because it started at least
-2,048 samples before ``S``.
+The window start keeps the bank pair safe. A burst takes the symbol bank
+that the lane's previous accepted burst did not take, and the burst that last
+played from that bank has ended by index ``S - 1024`` (``DROP_OVERBOOK``), so
+the lane has read its last symbol from the bank before the first word of the
+new burst arrives at ``S + 32``.
 
 Acquisition
 -----------
@@ -234,7 +247,7 @@ burst that is not ready at index ``S + 970`` is not cancelled and is counted in
 
 When the last sample has been played, the lane saves its tracked gain and
 carrier phase. The context manager writes the save into context words 2 and 3
-of the slot, except when a newer burst of the same slot has been announced.
+of the slot, except when a newer burst of the same slot has been accepted.
 The newer burst's acquisition is then kept.
 
 Region power
@@ -252,10 +265,20 @@ and its output is ``region_ready``. The chip's power sequence is:
 
 ``iso_en`` must stay high for at least 8 cycles. When ``region_ready`` falls,
 the context manager cancels every in-flight record of a switched lane, with
-its pending load and save, and the router drops later words of those slots.
-Such bursts are counted in ``DROP_REGION``. A switched lane takes no slot
+its pending load and save. A symbol word of such a slot that transfers in
+the cycle in which ``iso_en`` rises, or later, is dropped and counted in
+``DROP_SYMBOL``.
+Such bursts are counted in ``DROP_REGION``. A burst whose lane start has been
+given is no longer in flight. It was counted in ``CANCELLED`` at its start, so
+the region going off only cuts its playback. A switched lane takes no slot
 announced while ``region_ready`` is low. With the region off, status read from
 the switched lanes is 0.
+
+The group's sum of index ``n`` reaches the clamps in cycle ``n + 1028``, so
+residual ``n`` takes no contribution from the switched lanes when ``iso_en``
+is high in that cycle. A burst cancelled in mid-play contributes nothing
+after that point, since the region reset clears the group's pipeline before
+``iso_en`` falls.
 
 Resets
 ------

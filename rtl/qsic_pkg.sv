@@ -21,10 +21,11 @@ package qsic_pkg;
   // COMB_PIPE: group sum for index n at the group's sum pins in cycle n + LATENCY - COMB_PIPE
   // FB_PIPE: residual of index n at the group's fb pins in cycle n + LATENCY + FB_PIPE
   // LANE_PIPE: lane_start at the group's pins in cycle c gives the burst's first sample
-  //            at the sum pins in cycle c + LANE_PIPE
+  //            at the sum pins in cycle c + LANE_PIPE, which is the group's input register,
+  //            LANE_INTERNAL and the two sum stages
   localparam int COMB_PIPE = 4;
   localparam int FB_PIPE = 1;
-  localparam int LANE_PIPE = 16;
+  localparam int LANE_PIPE = 12;
 
   // plan word layout (context words 0 and 1)
   localparam int PLAN_FREQ_LSB = 0;
@@ -58,5 +59,11 @@ package qsic_pkg;
   localparam int CMP_BITS = 12;
   localparam int LANE_SAMPLE_BITS = 14;
   localparam int GROUP_SUM_BITS = 16;
+
+  // lane datapath
+  // LANE_INTERNAL: lane start in cycle c gives the burst's first sample at the lane's sample output in cycle c + LANE_INTERNAL
+  // LANE_LMS_DELAY: the gain of index n + LANE_LMS_DELAY is the first to include the update from residual n
+  localparam int LANE_INTERNAL = 9;
+  localparam int LANE_LMS_DELAY = 14;
 
 endpackage

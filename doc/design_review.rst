@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second pass over the plan added the
+cases D1 to D6. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. A covering test that has not run yet is marked
+as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight carriers start slots in one cycle. With one announcement a cycle
+       and the start implied by the announcement, the eighth slot is told
+       seven cycles late and falls outside the correlator's window.
+     - high
+     - Announcements carry ``slot_time``, the start index modulo 1024,
+       32 to 960 cycles ahead, and the context manager queues them.
+     - bench run ``slots`` (planned)
+   * - R2
+     - The bus between the groups and the top logic crossed a 70 um neck,
+       with about 430 wires for some 330 tracks.
+     - high
+     - The top logic fills the west of the lower strip and the band under
+       ``u_lanes_sw``, so it meets the region's pin edge along 1.44 mm.
+     - first top placement with global routing and its congestion map
+       (planned)
+   * - R3
+     - An AXI write to a slot in flight took effect in mid-burst, and a load
+       between the two plan words mixed old and new fields.
+     - high
+     - Plan writes go through a 64-bit staging register committed by the
+       upper word. Each burst reads the copy of its plan made at its
+       announcement.
+     - bench run ``plan`` (planned)
+   * - R4
+     - Short back-to-back bursts put five bursts of one lane in flight
+       against a bank pair of two, and the router stalled the shared symbol
+       stream for over 600 cycles.
+     - high
+     - Bursts on a lane start at least 1,024 samples apart. A burst that
+       breaks a rule or arrives incomplete is dropped whole and counted,
+       and the router never stalls.
+     - bench run ``overbook`` (planned)
+   * - R5
+     - The region came back in the middle of a symbol stream and wrote the
+       second half of a slot's words as the first rows of a bank. Lanes 4
+       to 7 were named for any group size.
+     - high
+     - The switched lanes follow ``LANES_PER_GROUP``. Whether a switched
+       lane takes a slot is decided at the announcement, and every record of
+       a switched lane is cancelled when ``region_ready`` falls (D3).
+     - bench run ``region`` (planned); four-state netlist simulation
+       with the region unknown (planned)
+   * - R6
+     - BIST started from the TAP in mid-traffic switched ``A_BIST_EN`` while
+       the delay line accessed every bank, which the macro forbids, and
+       March C- erased the contexts.
+     - high
+     - A BIST start holds the core first, memory enables stay low for two
+       cycles either side of the switch, and a core reset and plan reload
+       follow.
+     - bench run ``bist`` (planned); BIST simulation on the final netlist
+       (planned)
+   * - R7
+     - A group grid of Metal5 straps alone joins a Metal1 rail only where a
+       strap lies over it, so most rails were cut off.
+     - high
+     - Metal4 straps over the cell area joined to the rails, crossed by
+       Metal5 straps that also take the memories' supply pins.
+     - group grid check and static IR drop (planned)
+   * - R8
+     - An ``s_axi_*`` output launched by a ``clk`` register had 1 ps of
+       budget, and ready outputs gated by a ``clk`` reset missed by 0.6 ns.
+     - medium
+     - Every ``s_axi_*`` port is registered on ``axi_clk``, and the core
+       reset is retimed onto ``axi_clk`` before it gates the ready outputs.
+     - placed timing in ``func`` with the AXI budgets (planned)
+   * - R9
+     - The outline was sized for 100,000 cells against an estimate of
+       114,000, and the hold buffers at the SRAM inputs were left out.
+     - medium
+     - The first outline is sized from the estimate with the hold buffers,
+       and the outline is fixed from measured area at RTL freeze.
+     - cell count at first synthesis; floorplan check of the L's
+       utilization (planned)
+   * - R10
+     - The gain from the sum of the two half-word correlations falls as
+       cos(step/2), to 0.64 at 24 samples per symbol and 100 kHz.
+     - medium
+     - The second half is rotated back by the measured step before the
+       halves are added, and the sum is corrected from a table indexed by
+       the step.
+     - bench run ``doppler`` (planned); correlator unit test
+   * - R11
+     - At natural widths the plan needs 77 bits and the tracked state 84,
+       against 64 each.
+     - medium
+     - The field table fixes 64 bits each (specification, Contexts).
+     - bench run ``axi`` (planned)
+   * - D1
+     - Symbols sent right after their announcement find both banks of the
+       lane still taken, and the burst is dropped although every rule was
+       kept.
+     - high
+     - Each slot has a symbol window from index S + 32 to S + 960, by
+       which time the burst two before has finished playing.
+     - bench run ``overbook`` with words in the first and last cycle of
+       the window (planned)
+   * - D2
+     - A slot number that repeats soon has its new acquisition overwritten
+       by the save of the burst still playing.
+     - high
+     - The lane loads from the in-flight record, and a save is suppressed
+       once a newer burst of the same slot has been announced.
+     - bench run ``window`` (planned)
+   * - D3
+     - Bursts accepted before the region goes off survive in the always-on
+       records and later play unknown bank contents.
+     - high
+     - When ``region_ready`` falls, every record, load and save of a
+       switched lane is cancelled and counted.
+     - bench run ``region`` (planned)
+   * - D4
+     - At 1,024-sample spacing a burst's pulse tails overlap the next burst,
+       and the start rule after a context switch was left open.
+     - medium
+     - Playback starts by composite index. The span with tails is
+       specified, and a burst is dropped if its lane is still playing at
+       its start.
+     - bench runs ``window`` and ``turnaround`` (planned)
+   * - D5
+     - A length field of 4,095 allows bursts that overrun a 2,560-symbol
+       bank.
+     - medium
+     - Lengths above 2,560 are dropped and counted at the announcement.
+     - bench run ``overbook`` with 2,560 and 2,561 symbols (planned)
+   * - D6
+     - Writing only a plan's upper word commits another slot's staged lower
+       word.
+     - medium
+     - The staged lower word carries its slot and a valid flag, and a
+       mismatched upper write commits the upper word alone.
+     - bench run ``axi`` (planned)

@@ -1,0 +1,172 @@
+Reference model
+===============
+
+The reference model in ``model/qsic_model`` predicts, line by line of the
+testbench's vectors, what ``qsic`` shows at its ports: ``res_valid``,
+``res_i``, ``res_q`` and ``sym_ready`` in every ``clk`` cycle, and the response
+and read data of every AXI access. It is written from the specification and
+the interface page, and it is bit-exact wherever the specification fixes a
+value. Its cases generator writes the testbench's runs into ``tests/cases``.
+
+Structure
+---------
+
+The model is plain Python on integers, with NumPy used only to synthesize
+stimulus. It takes ``LANES_PER_GROUP`` from the RTL package, and the runs
+place their bursts on the lanes that the package gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``block.py``
+     - The top, one vector line at a time: the core reset and its
+       synchronizer, the time base, ``region_ready``, the clamps, the
+       residual pipeline with the lanes' feedback, BIST hold, and the AXI
+       accesses as they reach the registers.
+   * - ``control.py``
+     - The context manager and the symbol router by core index:
+       announcements and their drop counters, in-flight records, symbol
+       windows and word rules, the load deadline, lane spacing and span,
+       saves with their suppression, and cancellation when the region goes
+       off. It also holds the four context banks.
+   * - ``axi.py``
+     - The register map, the plan staging register and the SLVERR rules.
+   * - ``lane.py``
+     - The lane datapath (documented in the lane datapath page).
+   * - ``correlator.py``
+     - The acquisition (documented in the correlator page).
+   * - ``stimulus.py``
+     - Seeded synthetic bursts, announcements, symbol words and AXI
+       accesses for one run.
+
+The residual is computed in the cycle in which the groups' sums of index
+``n`` reach the clamps (``n + 1028``). For every index the model first asks
+every lane for its sample, applies the clamp from ``iso_en`` in that cycle,
+forms ``res(n)``, and then hands ``res(n)`` back to every lane before the next
+index. This is the order that the lane datapath needs for its LMS update, so
+the lanes and the residual run as one recursion. The value leaves on the
+ports four cycles later, in cycle ``n + 1032``.
+
+The control side acts on core indices, since every rule of the specification
+is stated in them. An accepted announcement copies the plan into a record and
+takes the lane's next symbol bank. The correlator result is taken at
+``S + 940``, the symbol deadline is checked at ``S + 960`` and the load at
+``S + 970``, where the overbook test against the lane's playing burst is made.
+The lane start counts the burst in ``CANCELLED``, and from
+then on the region going off only cuts it short. The burst plays from ``S``
+over its span, and its save is handled once the lane has taken the residual
+of its last sample.
+
+Timing that the specification leaves free
+-----------------------------------------
+
+Several events only have a bound in the specification: when the correlator
+writes the tracked state (before ``S + 940``), when a save is written, when
+a counter moves after its cause, and how many cycles an AXI access takes. The
+model logs each such event with the interval in which it may fall, and the
+generator refuses a run in which an AXI read of a register overlaps an
+interval that changes it, or a committing plan write comes within 64 cycles
+of an announcement of the same slot. Each access is allowed 40 cycles.
+
+A few outcomes cannot be fixed at all, and the vectors then leave them open:
+
+- An AXI access during which a reset is asserted may complete, get SLVERR,
+  or be lost to ``axi_rst_n``. Its expected response is written as ``f`` and
+  its data mask as 0. Such writes only write the value that the register
+  already holds.
+- The tracked state of a slot whose burst was dropped or cancelled before its
+  acquisition was due, or was in flight at a core reset, is unknown. The
+  model marks it so, and the generator fails if a run reads it.
+- The residual and ``sym_ready`` during a BIST run depend on when the bench
+  starts it through the TAP. The lines between ``bist_first_line`` and
+  ``bist_last_line`` of the ``bist`` run are written as ``x``.
+
+Regenerating the cases
+----------------------
+
+The cases are generated, never edited. From the top of the checkout:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+
+writes all twelve runs into ``tests/cases`` (about 15 seconds on two
+processes). ``--seed`` changes the seed of every run, ``--out`` the folder, and
+run names on the command line select runs. Each run checks its own intent
+while it is built: for example the ``overbook`` run fails to generate if the
+model's counters differ from the drops that the run sets out to cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Peak load: every lane on, back-to-back 248-symbol 8PSK bursts at 4
+       samples per symbol, a new slot for every burst.
+   * - ``turnaround``
+     - Two lanes with bursts back to back at the shortest spacing that the
+       spec allows. ``info.txt`` gives every burst's first and last residual
+       line and its first and last nonzero lane sample.
+   * - ``resets``
+     - ``axi_rst_n`` alone with a staged lower word lost, ``rst_n`` alone in
+       mid-traffic with counters before and after, and accesses and an
+       announcement in the first cycle after each reset.
+   * - ``reset_min``
+     - Each reset at its minimum length alone and together, then ``rst_n``
+       and ``axi_rst_n`` in each of twelve cycles of an AXI transfer.
+   * - ``slots``
+     - Three rounds of one slot a lane, all starting in one cycle and
+       announced in consecutive cycles, with leads near 900, down to 32, and
+       up to 960.
+   * - ``plan``
+     - A plan rewritten between its two words and while its burst is in
+       flight, an upper word written alone, and an upper word that disables
+       the slot.
+   * - ``overbook``
+     - An overbooked lane, a late stream, symbols at and one cycle outside
+       both ends of the window, a word right after its announcement, lengths
+       2,560 and 2,561, and announcements just outside their window.
+   * - ``region``
+     - ``iso_en`` raised while a switched lane plays, while another takes
+       words and while a third waits for playback, an announcement and a
+       stream across the falling edge, then a minimum pulse in mid-burst.
+   * - ``doppler``
+     - One burst a lane at 24 samples per symbol with Doppler from 95 to
+       100 kHz, whose tracked state is read back. ``info.txt`` gives the true
+       and the acquired gain, Doppler and delay.
+   * - ``axi``
+     - Every register, SLVERR cases, plan layouts with each field at its
+       limits, the staging rules, and tracked-state layouts after
+       acquisition and after the save.
+   * - ``bist``
+     - Traffic, a quiet stretch for BIST, then a core reset, a plan reload
+       and traffic again.
+   * - ``window``
+     - One slot repeated 1,100 samples later, with words of the first burst
+       after the second's announcement and the first burst's save
+       suppressed, 1,056-sample bursts at 1,024 spacing, and 1,024-sample
+       bursts back to back.
+
+What the model leaves out
+-------------------------
+
+- Cycle timing inside the block. The model does not say in which cycle a
+  counter moves, the correlator writes or a save lands, only that it falls
+  in its bound.
+- The number of in-flight records, which the specification does not give, so
+  the model never finds all of them busy.
+- The symbol banks. Words go straight to the lane as symbols, so a bank
+  overwritten while it plays would not show.
+- The TAP and the BIST engines. The bench drives and checks them itself.
+- Scan, ``test_mode`` and the SRAMs' own timing.
+
+The synthetic bursts are only meant to be realistic enough to exercise the
+design. With many bursts on the air at once the acquisition is poor, because
+the correlator takes one composite sample a symbol, so the other bursts act
+as noise. The ``cancellation_db`` figure in ``info.txt`` is therefore small in
+the crowded runs, and it is not a check.

@@ -1,0 +1,715 @@
+#!/usr/bin/env python3
+"""Write the bench runs into tests/cases/ from the reference model."""
+
+import argparse
+import math
+import os
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from qsic_model.axi import COUNTER_ADDRESS, IDENTIFIER, STATUS, plan_address, track_address  # noqa: E402
+from qsic_model.block import Block, STIM_FIELDS  # noqa: E402
+from qsic_model.control import (  # noqa: E402
+    COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, Plan, split_tracked, make_plan,
+)
+from qsic_model.stimulus import Scenario, plan_word, pack_words  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESET_LINES = 16
+MAX_LINES = 40000
+STEP_24 = 699051
+
+
+def switched(number):
+    return LANES_PER_GROUP + number % LANES_PER_GROUP
+
+
+def datapath():
+    from qsic_model import correlator, lane
+    return lane.Lane, correlator.acquire, list(correlator.UNIQUE_WORD)
+
+
+# helpers shared by the runs
+
+def start_run(name, lines, seed):
+    lane_factory, acquire, unique_word = datapath()
+    run = Scenario(name, lines, seed, unique_word)
+    run.reset(0, RESET_LINES)
+    run.reset(0, RESET_LINES, "axi_rst_n")
+    run.axi_next = run.epoch + 40
+    return run
+
+
+def load_plans(run, plans):
+    for slot, word in plans.items():
+        run.write_plan(slot, word)
+    return run.axi_next - run.epoch + 200
+
+
+def read_counters(run, at=None, note=""):
+    reads = []
+    for number, name in enumerate(COUNTERS):
+        reads.append((name, run.read(COUNTER_ADDRESS[name], at=at if number == 0 else None, note=note)))
+    return reads
+
+
+def expect_counters(reads, values):
+    for name, access in reads:
+        if name == "CANCELLED" and name not in values:
+            continue
+        if access.rdata != values.get(name, 0):
+            raise AssertionError(f"{access.note}: {name} is {access.rdata}, the run expects {values.get(name, 0)}")
+
+
+def stream(run, slots, first_start, count, plans, spacing=None, amplitude=160.0, **burst):
+    bursts = []
+    for number in range(count):
+        slot = slots[number % len(slots)]
+        word = plans[slot]
+        start = first_start + number * (spacing if spacing else Plan(word).span)
+        bursts.append(run.burst(slot, word, start, amplitude=amplitude, **burst))
+    return bursts
+
+
+def simulate(run):
+    lane_factory, acquire, unique_word = datapath()
+    run.trim(run.end())
+    stim = run.finish()
+    block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False))
+    result = block.run(stim, run.accesses, run.hold)
+    if result.violations:
+        raise AssertionError(f"{run.name}: " + "; ".join(result.violations[:5]))
+    return block, result
+
+
+def write_run(run, result, directory):
+    folder = os.path.join(directory, run.name)
+    os.makedirs(folder, exist_ok=True)
+    stim = run.stim
+    widths = {"cmp_i": 3, "cmp_q": 3, "slot_id": 2, "slot_time": 3, "sym_slot": 2, "sym_data": 8}
+    with open(os.path.join(folder, "stim.txt"), "w") as out:
+        columns = [stim[name] for name in STIM_FIELDS]
+        masks = {"cmp_i": 0xFFF, "cmp_q": 0xFFF}
+        for line in range(run.lines):
+            fields = []
+            for name, column in zip(STIM_FIELDS, columns):
+                value = int(column[line]) & masks.get(name, 0xFFFFFFFF)
+                fields.append(f"{value:0{widths.get(name, 1)}x}")
+            out.write(" ".join(fields) + "\n")
+    free = set()
+    for first, last in run.hold:
+        free.update(range(first, last + 1))
+    with open(os.path.join(folder, "expect.txt"), "w") as out:
+        for line, (valid, res_i, res_q, ready) in enumerate(result.expect):
+            if line in free:
+                out.write("x x x x\n")
+            else:
+                out.write(f"{valid:x} {res_i:03x} {res_q:03x} {ready:x}\n")
+    with open(os.path.join(folder, "axi.txt"), "w") as out:
+        for access in sorted(run.accesses, key=lambda a: a.start):
+            rdata = access.rdata if access.op else 0
+            mask = access.mask if access.op else 0
+            out.write(f"{access.start:x} {access.op:x} {access.address:04x} {access.wdata:08x} "
+                      f"{access.resp:x} {rdata & mask:08x} {mask:08x}\n")
+    with open(os.path.join(folder, "info.txt"), "w") as out:
+        for key, value in run.info:
+            out.write(f"{key} {value}\n")
+
+
+def common_info(run, result):
+    run.info[:0] = [("lines", run.lines), ("latency", LATENCY), ("seed", run.seed)]
+    run.info.append(("epochs", " ".join(str(line) for line in result.epochs)))
+    accepted = sum(1 for a in result.announcements if a["result"] == "accepted")
+    run.info.append(("announcements", len(result.announcements)))
+    run.info.append(("accepted", accepted))
+    run.info.append(("played", len(result.plays)))
+
+
+def residual_power(result, first, last):
+    total = 0.0
+    count = 0
+    for valid, res_i, res_q, _ in result.expect[first:last]:
+        if valid:
+            i = res_i - 4096 if res_i & 0x800 else res_i
+            q = res_q - 4096 if res_q & 0x800 else res_q
+            total += i * i + q * q
+            count += 1
+    return total / max(count, 1)
+
+
+def composite_power(run, first, last):
+    i = run.stim["cmp_i"][first:last].astype(float)
+    q = run.stim["cmp_q"][first:last].astype(float)
+    return float((i * i + q * q).mean())
+
+
+def cancellation_info(run, result, first, last):
+    before = composite_power(run, first - LATENCY, last - LATENCY)
+    after = residual_power(result, first, last)
+    run.info.append(("cancellation_db", f"{10 * math.log10(max(before, 1e-9) / max(after, 1e-9)):.1f}"))
+
+
+# runs
+
+def run_workload(seed):
+    run = start_run("workload", MAX_LINES, seed)
+    plans = {}
+    for lane in range(NUM_LANES):
+        for slot in range(3 * lane, 3 * lane + 3):
+            plans[slot] = plan_word(lane, 248, sps=4, freq_hz=(lane - (NUM_LANES - 1) / 2) * 19e6, mu=3)
+    first = load_plans(run, plans) + 960
+    for lane in range(NUM_LANES):
+        stream(run, list(range(3 * lane, 3 * lane + 3)), first + 128 * lane, 16, plans,
+               lead=int(run.rng.integers(100, 900)))
+    reads = read_counters(run, at=run.line(first + 16 * 1024 + LATENCY + 200), note="workload")
+    run.read(STATUS, at=run.line(first + 8 * 128 + 16 * 1024 + LATENCY + 200))
+    block, result = simulate(run)
+    expect_counters(reads, {})
+    steady = run.line(first + 1024 + LATENCY + 896)
+    end = run.line(first + 16 * 1024 + LATENCY)
+    run.info.append(("residual_per_kcycle", 1000))
+    run.info.append(("steady_first_line", steady))
+    run.info.append(("steady_last_line", end - 1))
+    run.info.append(("lanes_active", NUM_LANES))
+    cancellation_info(run, result, steady, end)
+    return run, result
+
+
+def run_turnaround(seed):
+    run = start_run("turnaround", MAX_LINES, seed)
+    run.keep_lane_samples = True
+    plans = {
+        1: plan_word(0, 248, sps=4, freq_hz=31e6, mu=2),
+        2: plan_word(0, 248, sps=4, freq_hz=-42e6, mu=2),
+        3: plan_word(switched(1), 280, sps=4, freq_hz=15e6, mu=2),
+        4: plan_word(switched(1), 280, sps=4, freq_hz=-25e6, mu=2),
+    }
+    first = load_plans(run, plans) + 960
+
+    # A lane's first sample can only be nonzero for a negative delay and its
+    # last only for a delay above 3 samples, so the delays alternate and
+    # every other boundary shows both of its edges at the ports.
+    for slots, count, offset in (([1, 2], 6, 0), ([3, 4], 5, 300)):
+        start = first + offset
+        for number in range(count):
+            slot = slots[number % 2]
+            run.burst(slot, plans[slot], start, amplitude=700.0, delay=3.7 if number % 2 == 0 else -3.7)
+            start += Plan(plans[slot]).span
+    block, result = simulate(run)
+
+    by_lane = {}
+    for number, record in enumerate(result.plays):
+        lane = record.plan.lane
+        active = [line for line in range(record.first_line, record.last_line + 1)
+                  if result.lane_samples[line - LATENCY][lane] != (0, 0)]
+        record.active = (active[0], active[-1]) if active else (None, None)
+        run.info.append((f"burst{number}_lane", lane))
+        run.info.append((f"burst{number}_first_line", record.first_line))
+        run.info.append((f"burst{number}_last_line", record.last_line))
+        run.info.append((f"burst{number}_first_active_line", record.active[0]))
+        run.info.append((f"burst{number}_last_active_line", record.active[1]))
+        by_lane.setdefault(lane, []).append(record)
+    largest = 0
+    observable = 0
+    for records in by_lane.values():
+        for earlier, later in zip(records, records[1:]):
+            largest = max(largest, later.first_line - earlier.last_line)
+            if earlier.active[1] == earlier.last_line and later.active[0] == later.first_line:
+                observable += 1
+    run.info.append(("turnaround_cycles", largest))
+    run.info.append(("observable_boundaries", observable))
+    return run, result
+
+
+def run_slots(seed):
+    run = start_run("slots", MAX_LINES, seed)
+    plans = {}
+    for round_number in range(3):
+        for lane in range(NUM_LANES):
+            plans[8 * round_number + lane + 16] = plan_word(lane, 200, sps=4, freq_hz=run.rng.uniform(-20e6, 20e6),
+                                                            mu=2, modulation=lane & 1)
+    first = load_plans(run, plans) + 960
+    leads = [lambda k: 900 - k, lambda k: 39 - k, lambda k: 960 - k]
+    for round_number in range(3):
+        start = first + 1024 * round_number
+        for lane in range(NUM_LANES):
+            slot = 8 * round_number + lane + 16
+            run.burst(slot, plans[slot], start, lead=leads[round_number](lane))
+    reads = read_counters(run, at=run.line(first + 3 * 1024 + LATENCY + 400), note="slots")
+    block, result = simulate(run)
+    expect_counters(reads, {})
+    for burst, outcome in zip(run.bursts, result.announcements):
+        if outcome["result"] != "accepted":
+            raise AssertionError(f"slots: announcement of slot {burst['slot']} was {outcome['result']}")
+    run.info.append(("common_start_lines", " ".join(str(run.line(first + 1024 * r)) for r in range(3))))
+    cancellation_info(run, result, run.line(first + LATENCY + 64), run.line(first + 3 * 1024 + LATENCY))
+    return run, result
+
+
+def run_plan(seed):
+    run = start_run("plan", MAX_LINES, seed)
+    old = plan_word(2, 150, sps=4, freq_hz=2.0e6, mu=2)
+    new = plan_word(3, 180, sps=5, freq_hz=-6.0e6, mu=4, modulation=0)
+    plans = {10: old, 5: plan_word(1, 120, sps=4, freq_hz=5.5e6, mu=1), 9: plan_word(0, 120, sps=4, freq_hz=-7.5e6)}
+    first = load_plans(run, plans) + 200
+    run.info.append(("old_plan_slot10", f"{old:016x}"))
+    run.info.append(("new_plan_slot10", f"{new:016x}"))
+
+    # slot 10: lower word staged, announcement, upper word commits in flight
+    announce_a = first + 100
+    run.access(0, plan_address(10), new & 0xFFFFFFFF, at=run.line(announce_a - 100))
+    burst_a = run.burst(10, old, announce_a + 500, lead=500)
+    run.access(0, plan_address(10, True), new >> 32, at=run.line(announce_a + 100))
+    run.read(plan_address(10), at=run.line(announce_a + 200))
+    run.read(plan_address(10, True))
+    start_b = burst_a["start"] + 1500
+    burst_b = run.burst(10, new, start_b, lead=600)
+    run.info.append(("burst_old_plan_first_line", run.line(burst_a["start"] + LATENCY)))
+    run.info.append(("burst_new_plan_first_line", run.line(burst_b["start"] + LATENCY)))
+
+    # upper word written alone keeps the lower word of its own slot
+    edited = (plans[5] & 0xFFFFFFFF) | (((plans[5] >> 32) & ~(0xF << 23)) | (6 << 23)) << 32
+    later = start_b + 400
+    run.access(0, plan_address(9), plans[9] & 0xFFFFFFFF, at=run.line(later))
+    run.access(0, plan_address(9, True), plans[9] >> 32)
+    run.access(0, plan_address(5, True), edited >> 32)
+    run.read(plan_address(5))
+    run.read(plan_address(5, True))
+    run.read(plan_address(9))
+    burst_c = run.burst(5, edited, later + 900, lead=700)
+    run.burst(9, plans[9], later + 1100, lead=700)
+
+    # upper word alone with enable 0
+    disabled = edited & ~(1 << 63)
+    run.access(0, plan_address(5, True), disabled >> 32, at=run.line(burst_c["start"] + 2000))
+    run.announce(burst_c["start"] + 2300, 5, burst_c["start"] + 2700)
+    reads = read_counters(run, at=run.line(burst_c["start"] + 2500), note="plan")
+    block, result = simulate(run)
+    expect_counters(reads, {"DROP_DISABLED": 1})
+    return run, result
+
+
+def run_overbook(seed):
+    run = start_run("overbook", MAX_LINES, seed)
+    plans = {
+        20: plan_word(1, 200, sps=4, freq_hz=1e6, mu=2),
+        21: plan_word(1, 200, sps=4, freq_hz=-3e6, mu=2),
+        22: plan_word(2, 150, sps=4, freq_hz=4e6, mu=2),
+        23: plan_word(0, 2560, sps=4, freq_hz=-8e6, mu=2),
+        24: plan_word(3, 2561, sps=4, freq_hz=8e6, mu=2),
+        25: plan_word(1, 180, sps=4, freq_hz=6e6, mu=2),
+        26: plan_word(switched(0), 180, sps=4, freq_hz=-6e6, mu=2),
+        27: plan_word(switched(1), 180, sps=4, freq_hz=-1e6, mu=2),
+    }
+    first = load_plans(run, plans) + 960
+    expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
+
+    # the long burst on lane 0 runs under everything else
+    run.burst(23, plans[23], first, lead=900, amplitude=120.0)
+
+    # lane 1 overbooked at its announcement
+    run.burst(20, plans[20], first + 100, lead=800)
+    run.burst(21, plans[21], first + 1100, lead=700)
+    expected["DROP_OVERBOOK"] += 1
+    expected["DROP_SYMBOL"] += 20
+
+    # late stream on lane 2: the last word one cycle after the window
+    late = first + 2500
+    late_words = pack_words(run.burst(22, plans[22], late, lead=600, send=False)["symbols"])
+    run.send_words(late + 900, 22, late_words[:-1], ends=False)
+    run.send_words(late + 961, 22, late_words[-1:])
+    expected["DROP_SYMBOL"] += 1
+    expected["DROP_LATE"] += 1
+
+    # window edges on lanes 3 to 5
+    edge = first + 4000
+    symbols = run.symbols(plans[25])
+    words = pack_words(symbols)
+    run.burst(25, plans[25], edge, lead=500, symbols=symbols, send=False)
+    run.send_words(edge + 31, 25, words[:1], [False])
+    run.send_words(edge + 32, 25, words[:-1], ends=False)
+    run.send_words(edge + 960, 25, words[-1:], [True])
+    expected["DROP_SYMBOL"] += 1
+    symbols = run.symbols(plans[26])
+    words = pack_words(symbols)
+    announced = run.burst(26, plans[26], edge + 200, lead=400, symbols=symbols, send=False)["announced"]
+    run.send_words(announced + 1, 26, words[:1], [False])
+    run.send_words(edge + 200 + 32, 26, words)
+    expected["DROP_SYMBOL"] += 1
+    symbols = run.symbols(plans[27])
+    words = pack_words(symbols)
+    run.burst(27, plans[27], edge + 400, lead=700, symbols=symbols, send=False)
+    run.send_words(edge + 400 + 32, 27, words[:-1], ends=False)
+    run.send_words(edge + 400 + 961, 27, words[-1:])
+    expected["DROP_SYMBOL"] += 1
+    expected["DROP_LATE"] += 1
+
+    # length 2,561 is refused, and its words find no record
+    long_start = first + 6000
+    run.announce(long_start - 500, 24, long_start)
+    run.send_words(long_start + 32, 24, [0x12345678, 0x0ABCDEF0, 0x3FFFFFFF])
+    expected["DROP_PLAN"] += 1
+    expected["DROP_SYMBOL"] += 3
+
+    # announcement window edges
+    run.announce(long_start + 200, 25, long_start + 200 + 31)
+    run.announce(long_start + 300, 25, long_start + 300 + 961)
+    expected["DROP_WINDOW"] += 2
+    reads = read_counters(run, at=run.line(long_start + 1800), note="overbook")
+    block, result = simulate(run)
+    expect_counters(reads, expected)
+    for outcome in result.announcements:
+        run.info.append((f"announce_{outcome['line']}", f"slot {outcome['slot']} {outcome['result']}"))
+    return run, result
+
+
+def run_region(seed):
+    run = start_run("region", MAX_LINES, seed)
+    plans = {slot: plan_word(lane, 220, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
+             for slot, lane in ((40, switched(1)), (41, switched(1)), (42, switched(0)), (43, switched(3)),
+                                (44, 0), (45, 1), (46, switched(1)), (47, switched(0)))}
+    first = load_plans(run, plans) + 960
+    expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
+    for slot, lane in ((44, 0), (45, 1)):
+        stream(run, [slot], first + 64 * lane, 6, plans, spacing=1024)
+
+    # pulse 1 rises while one switched lane plays and takes the words of its
+    # next burst, and another waits to play a burst that is complete
+    rise = first + LATENCY + 400
+    run.burst(40, plans[40], first, lead=700)
+    run.burst(41, plans[41], rise - 150, lead=500, words_at=rise - 100, spacing=10)
+    run.burst(42, plans[42], rise - 200, lead=500)
+    expected["DROP_REGION"] += 2
+    # every word from the cycle of the rise on
+    expected["DROP_SYMBOL"] += 12
+    length = 300
+    run.iso(run.line(rise), length)
+
+    # announced with the region off, words across the falling edge
+    run.burst(43, plans[43], rise + 200, lead=100, words_at=rise + 250, spacing=10)
+    expected["DROP_REGION"] += 1
+    expected["DROP_SYMBOL"] += 22
+    run.read(STATUS, at=run.line(rise + 150), mask=0xF001, note="region off")
+
+    # back on: a new burst, then a minimum pulse in mid-burst
+    run.read(STATUS, at=run.line(rise + length + 100), mask=0xF001, note="region on")
+    run.burst(46, plans[46], rise + 1000, lead=600)
+    start = rise + 2000
+    run.burst(47, plans[47], start, lead=700)
+    second = start + LATENCY + 300
+    run.iso(run.line(second), 8)
+    reads = read_counters(run, at=run.line(max(second + 1400, first + 6 * 1024 + 600)), note="region")
+    block, result = simulate(run)
+    expect_counters(reads, expected)
+    run.info.append(("iso_rise_lines", f"{run.line(rise)} {run.line(second)}"))
+    run.info.append(("iso_fall_lines", f"{run.line(rise + length)} {run.line(second + 8)}"))
+    for record in result.plays:
+        cut = getattr(record, "cancel_line", None)
+        run.info.append((f"play_slot{record.slot}", f"lane {record.plan.lane} lines {record.first_line} "
+                                                    f"{record.last_line}" + (f" cut {cut}" if cut else "")))
+    return run, result
+
+
+def run_doppler(seed):
+    run = start_run("doppler", MAX_LINES, seed)
+    dopplers = (99e3, -98e3, 96e3, -100e3, 100e3, -95e3, 97e3, -99e3)
+    plans = {50 + lane: plan_word(lane, 72, step=STEP_24, freq_hz=run.rng.uniform(-10e6, 10e6), mu=2)
+             for lane in range(NUM_LANES)}
+    first = load_plans(run, plans) + 960
+    span = Plan(plans[50]).span
+    bursts = []
+    for lane in range(NUM_LANES):
+        start = first + (lane % 4) * 220 + (lane // 4) * 2400
+        bursts.append(run.burst(50 + lane, plans[50 + lane], start, lead=800 - 50 * (lane % 4),
+                                doppler_hz=dopplers[lane], amplitude=float(run.rng.uniform(300, 500)),
+                                delay=float(run.rng.uniform(-3.5, 3.5))))
+    for group in range(2):
+        at = run.line(first + 2400 * group + 3 * 220 + 1000)
+        for lane in range(4 * group, min(4 * group + 4, NUM_LANES)):
+            run.read(track_address(50 + lane), at=at, note="acquired")
+            run.read(track_address(50 + lane, True))
+            at = None
+    reads = read_counters(run, at=run.line(first + 2400 + 660 + span + LATENCY + 200), note="doppler")
+    block, result = simulate(run)
+    expect_counters(reads, {})
+    acquired = {a["slot"]: split_tracked(a["tracked"]) for a in result.acquisitions}
+    for burst in bursts:
+        slot = burst["slot"]
+        found = acquired[slot]
+        true_i = burst["amplitude"] * math.cos(burst["phase"])
+        true_q = burst["amplitude"] * math.sin(burst["phase"])
+        run.info.append((f"slot{slot}_true_gain", f"{true_i:.1f} {true_q:.1f}"))
+        run.info.append((f"slot{slot}_acquired_gain", f"{found['gain_i']} {found['gain_q']}"))
+        run.info.append((f"slot{slot}_gain_ratio", f"{math.hypot(found['gain_i'], found['gain_q']) / burst['amplitude']:.3f}"))
+        run.info.append((f"slot{slot}_true_doppler_hz", f"{burst['doppler_hz']:.0f}"))
+        run.info.append((f"slot{slot}_acquired_doppler_hz", f"{found['doppler'] * 155e6 / 2 ** 24:.0f}"))
+        run.info.append((f"slot{slot}_true_delay", f"{burst['delay']:.3f}"))
+        run.info.append((f"slot{slot}_acquired_delay", f"{found['delay'] / 64:.3f}"))
+    run.info.append(("burst_span", span))
+    return run, result
+
+
+def run_axi(seed):
+    run = start_run("axi", MAX_LINES, seed)
+    expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
+    run.read(IDENTIFIER)
+    run.read(STATUS)
+    read_counters(run)
+    for address in (IDENTIFIER, STATUS, COUNTER_ADDRESS["CANCELLED"], COUNTER_ADDRESS["DROP_SYMBOL"],
+                    track_address(3), track_address(3, True)):
+        run.access(0, address, 0x5A5A5A5A)
+    for address in (0x0008, 0x000C, 0x0030, 0x0100, 0x0FFC, 0x1002, 0x1801, 0x3000, 0x8000, 0xFFFC):
+        run.read(address)
+        run.access(0, address, 0xFFFFFFFF)
+
+    # plan layout with every field at its limits
+    layouts = {
+        100: make_plan(freq=-(1 << 19), length=4095, step=(1 << 23) - 1, mu=15, lane=7, modulation=1, enable=1),
+        101: make_plan(freq=(1 << 19) - 1, length=1, step=0, mu=0, lane=0, modulation=0, enable=0),
+        102: 0x5555555555555555,
+        103: 0xAAAAAAAAAAAAAAAA,
+        104: (1 << 64) - 1,
+        105: 0,
+    }
+    for slot, word in layouts.items():
+        run.write_plan(slot, word)
+    for slot in layouts:
+        run.read(plan_address(slot))
+        run.read(plan_address(slot, True))
+
+    # staged lower word is not visible until its upper word
+    run.access(0, plan_address(102), 0x01234567)
+    run.read(plan_address(102))
+    run.access(0, plan_address(102, True), 0x89ABCDEF)
+    run.read(plan_address(102))
+
+    # upper word written alone, another slot staged last
+    run.write_plan(5, make_plan(freq=1000, length=100, step=1 << 22, lane=1))
+    run.write_plan(9, make_plan(freq=-2000, length=200, step=1 << 22, lane=2))
+    run.access(0, plan_address(5, True), make_plan(length=100, step=1 << 22, lane=1, mu=9) >> 32)
+    run.read(plan_address(5))
+    run.read(plan_address(5, True))
+    run.access(0, plan_address(9), 0x00C00123)
+    run.access(0, plan_address(5, True), make_plan(length=100, step=1 << 22, lane=1, mu=7) >> 32)
+    run.read(plan_address(5))
+    run.read(plan_address(9))
+
+    # tracked state after acquisition and after the lane save
+    plans = {110 + lane: plan_word(lane, 150, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=5)
+             for lane in range(NUM_LANES)}
+    first = load_plans(run, plans) + 960
+    for lane in range(NUM_LANES):
+        run.burst(110 + lane, plans[110 + lane], first + 60 * lane, lead=700)
+    at = run.line(first + 940 + 7 * 60 + 40)
+    for lane in range(NUM_LANES):
+        run.read(track_address(110 + lane), at=at if lane == 0 else None)
+        run.read(track_address(110 + lane, True))
+    at = run.line(first + Plan(plans[110]).span + LATENCY + 7 * 60 + 200)
+    for lane in range(NUM_LANES):
+        run.read(track_address(110 + lane), at=at if lane == 0 else None)
+        run.read(track_address(110 + lane, True))
+    reads = read_counters(run)
+    run.read(STATUS)
+    block, result = simulate(run)
+    expect_counters(reads, expected)
+    return run, result
+
+
+def run_bist(seed):
+    run = start_run("bist", MAX_LINES, seed)
+    plans = {120: plan_word(0, 200, sps=4, freq_hz=3e6, mu=3),
+             121: plan_word(switched(0), 200, sps=4, freq_hz=-5e6, mu=3)}
+    first = load_plans(run, plans) + 960
+    stream(run, [120], first, 3, plans, spacing=1100)
+    stream(run, [121], first + 300, 3, plans, spacing=1100)
+    quiet = run.line(first + 300 + 2 * 1100 + Plan(plans[121]).span + LATENCY + 64)
+    window = 6000
+    run.hold_window(quiet, quiet + window - 1)
+    run.info.append(("bist_first_line", quiet))
+    run.info.append(("bist_last_line", quiet + window - 1))
+    run.reset(quiet + window, RESET_LINES)
+    run.axi_next = run.epoch + 2
+    first = load_plans(run, plans) + 960
+    stream(run, [120], first, 2, plans, spacing=1100)
+    stream(run, [121], first + 300, 2, plans, spacing=1100)
+    reads = read_counters(run, at=run.line(first + 300 + 1100 + 2000), note="bist")
+    block, result = simulate(run)
+    expect_counters(reads, {})
+    return run, result
+
+
+def run_window(seed):
+    run = start_run("window", MAX_LINES, seed)
+    plans = {7: plan_word(0, 240, sps=4, freq_hz=2.5e6, mu=4)}
+    for slot in (60, 61, 62, 67):
+        plans[slot] = plan_word(1, 256, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
+    for number in range(4):
+        plans[63 + number] = plan_word(2, 248, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
+    first = load_plans(run, plans) + 960
+
+    # slot 7 repeated 1,100 samples later, the first burst's words sent after
+    # the second burst's announcement
+    run.burst(7, plans[7], first, lead=900, words_at=first + 300)
+    run.burst(7, plans[7], first + 1100, lead=900)
+    span = Plan(plans[7]).span
+    run.read(track_address(7), at=run.line(first + 1100 + 940 + 300), note="second acquisition")
+    run.read(track_address(7, True))
+    run.read(track_address(7), at=run.line(first + 1100 + span + LATENCY + 200), note="second save")
+    run.read(track_address(7, True))
+
+    # 1,056-sample bursts at 1,024 spacing: the second is dropped at its load
+    # and the third at its announcement, since the first still ends less than
+    # 1,024 samples before it in the bank that it would take
+    for number, slot in enumerate((60, 61, 62, 67)):
+        run.burst(slot, plans[slot], first + 200 + 1024 * number, lead=800)
+
+    # 1,024-sample bursts back to back
+    stream(run, [63, 64, 65, 66], first + 400, 4, plans)
+    reads = read_counters(run, at=run.line(first + 5 * 1024 + LATENCY + 600), note="window")
+    block, result = simulate(run)
+    expect_counters(reads, {"DROP_OVERBOOK": 2, "DROP_SYMBOL": 26})
+    for save in result.saves:
+        run.info.append((f"save_line{save['line']}", f"slot {save['slot']} written {int(save['written'])}"))
+    for record in result.plays:
+        run.info.append((f"play_slot{record.slot}", f"lane {record.plan.lane} lines {record.first_line} {record.last_line}"))
+    return run, result
+
+
+def traffic(run, plans, slots_by_lane, first, count, spacing=1100):
+    for number, (lane, slots) in enumerate(sorted(slots_by_lane.items())):
+        stream(run, slots, first + 150 * number, count, plans, spacing=spacing)
+
+
+def run_resets(seed):
+    run = start_run("resets", MAX_LINES, seed)
+    plans = {70: plan_word(0, 200, sps=4, freq_hz=1e6, mu=3), 71: plan_word(1, 200, sps=4, freq_hz=-4e6, mu=3),
+             72: plan_word(switched(0), 200, sps=4, freq_hz=7e6, mu=3),
+             73: plan_word(2, 150, sps=4, freq_hz=-9e6, mu=3)}
+    lanes = {0: [70], 1: [71], switched(0): [72]}
+    first = load_plans(run, plans) + 960
+    traffic(run, plans, lanes, first, 3)
+    replacement = plan_word(2, 160, sps=4, freq_hz=-8e6, mu=1)
+
+    # AXI reset alone: the staged lower word is lost, the core runs on
+    axi_reset = run.line(first + 2000)
+    axi_reset += axi_reset & 1
+    run.access(0, plan_address(73), replacement & 0xFFFFFFFF, at=axi_reset - 100)
+    run.reset(axi_reset, 16, "axi_rst_n")
+    run.access(0, plan_address(73, True), replacement >> 32, at=axi_reset + 16, note="first cycle after axi_rst_n")
+    run.read(plan_address(73))
+    run.read(plan_address(73, True))
+    kept = (plans[73] & 0xFFFFFFFF) | ((replacement >> 32) << 32)
+    run.info.append(("axi_reset_lines", f"{axi_reset} {axi_reset + 15}"))
+
+    # TAP reset alone, driven by the bench inside this window
+    tap_window = run.line(first + 2600)
+    run.info.append(("trst_window_lines", f"{tap_window} {tap_window + 400}"))
+
+    # a drop to count, then the core reset in mid-traffic
+    run.announce(first + 3000, 73, first + 3000 + 10)
+    before = read_counters(run, at=run.line(first + 3100), note="before rst_n")
+    core_reset = run.line(first + 3500)
+    core_reset += core_reset & 1
+    run.read(plan_address(70, True), at=core_reset + 4, note="during rst_n")
+    run.reset(core_reset, 16)
+    run.axi_next = core_reset + 16
+    run.read(plan_address(70), at=core_reset + 16, note="first cycle after rst_n")
+    run.info.append(("core_reset_lines", f"{core_reset} {core_reset + 15}"))
+    run.info.append(("core_release_cycle0_line", run.epoch))
+    run.stim["slot_start"][run.epoch - 2: run.epoch] = 1
+    run.stim["slot_id"][run.epoch - 2: run.epoch] = 70
+    run.stim["slot_time"][run.epoch - 2: run.epoch] = 500
+
+    # first cycle after release takes an announcement and the next a word
+    plans[73] = kept
+    run.burst(73, kept, 600, lead=600, words_at=632)
+    after = read_counters(run, at=run.line(100), note="after rst_n")
+    traffic(run, plans, lanes, 1800, 4)
+    block, result = simulate(run)
+    expect_counters(before, {"DROP_WINDOW": 1})
+    expect_counters(after, {})
+    return run, result
+
+
+def run_reset_min(seed):
+    run = Scenario("reset_min", MAX_LINES, seed, datapath()[2])
+    run.reset(0, 8)
+    run.reset(0, 8, "axi_rst_n")
+    run.axi_next = run.epoch + 2
+    plans = {80: plan_word(0, 120, sps=4, freq_hz=2e6, mu=2),
+             81: plan_word(switched(1), 120, sps=4, freq_hz=-3e6, mu=2)}
+    first = load_plans(run, plans) + 960
+    traffic(run, plans, {0: [80], switched(1): [81]}, first, 2)
+
+    # minimum lengths alone and together in mid-traffic
+    line = run.line(first + 1200)
+    line += line & 1
+    run.reset(line, 8, "axi_rst_n")
+    run.read(plan_address(80), at=line + 8)
+    line += 200
+    run.reset(line, 8)
+    run.read(plan_address(80, True), at=line + 8)
+    line += 200
+    run.reset(line, 8)
+    run.reset(line, 8, "axi_rst_n")
+    run.read(plan_address(81), at=line + 8)
+    run.info.append(("minimum_reset_lines", f"{line - 400} {line - 200} {line}"))
+
+    # each reset in each cycle of a transfer
+    line += 100
+    trials = []
+    for which in ("rst_n", "axi_rst_n"):
+        for offset in range(12):
+            op = offset & 1
+            if op:
+                run.read(plan_address(81, True), at=line)
+            else:
+                run.access(0, plan_address(80, True), plans[80] >> 32, at=line)
+            run.reset(line + offset, 8, which)
+            run.read(plan_address(80), at=line + 32)
+            trials.append(f"{which}:{line}+{offset}")
+            line += 96
+    run.info.append(("transfer_trials", " ".join(trials)))
+    first = line + 100 - run.epoch
+    traffic(run, plans, {0: [80], switched(1): [81]}, first, 4)
+    reads = read_counters(run, at=run.line(first + 3 * 1100 + 2000), note="reset_min")
+    block, result = simulate(run)
+    expect_counters(reads, {})
+    return run, result
+
+
+RUNS = ("workload", "turnaround", "resets", "reset_min", "slots", "plan", "overbook", "region", "doppler",
+        "axi", "bist", "window")
+
+
+def generate(name, seed, directory):
+    began = time.time()
+    try:
+        run, result = globals()["run_" + name](seed)
+    except (AssertionError, ValueError) as error:
+        raise RuntimeError(f"run {name}: {error}") from None
+    common_info(run, result)
+    write_run(run, result, directory)
+    return name, run.lines, len(run.accesses), len(result.plays), time.time() - began
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    options = parser.parse_args()
+    seeds = {name: options.seed * 1000 + number for number, name in enumerate(RUNS)}
+    with ProcessPoolExecutor(options.jobs) as pool:
+        jobs = [pool.submit(generate, name, seeds[name], options.out) for name in options.runs]
+        for job in jobs:
+            name, lines, accesses, plays, seconds = job.result()
+            print(f"{name:12s} {lines:6d} lines {accesses:4d} accesses {plays:4d} bursts played  {seconds:5.1f} s")
+
+
+if __name__ == "__main__":
+    main()

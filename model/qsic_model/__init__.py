@@ -1,0 +1,3 @@
+"""Reference model of Quitman-SIC."""
+
+from . import axi, block, control, stimulus

@@ -1,0 +1,255 @@
+"""Cycle-level model of the qsic top, line by line of the bench's vectors."""
+
+from dataclasses import dataclass, field
+
+from .axi import Registers, Unknown, SLVERR
+from .control import (
+    COMB_PIPE, INDEX_MASK, LANES_PER_GROUP, LATENCY, NUM_LANES, ContextMemory, Control, is_switched,
+)
+
+STIM_FIELDS = (
+    "rst_n", "axi_rst_n", "iso_en", "cmp_i", "cmp_q", "slot_start", "slot_id", "slot_time",
+    "sym_valid", "sym_slot", "sym_last", "sym_data",
+)
+
+# Lines that an AXI access may take from valid to response. Outcomes and
+# model state are only fixed when nothing they depend on changes inside.
+AXI_SPAN = 40
+
+RESP_FREE = 0xF
+
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+@dataclass
+class Access:
+    start: int
+    op: int
+    address: int
+    wdata: int = 0
+    mask: int = 0xFFFFFFFF
+    resp: int = 0
+    rdata: int = 0
+    line: int = None
+    note: str = ""
+
+
+@dataclass
+class Result:
+    expect: list
+    accesses: list
+    epochs: list
+    plays: list = field(default_factory=list)
+    announcements: list = field(default_factory=list)
+    symbols: list = field(default_factory=list)
+    saves: list = field(default_factory=list)
+    acquisitions: list = field(default_factory=list)
+    lane_samples: dict = field(default_factory=dict)
+    violations: list = field(default_factory=list)
+
+
+class Block:
+    def __init__(self, lane_factory, acquire, keep_lane_samples=False):
+        self.lane_factory = lane_factory
+        self.acquire_function = acquire
+        self.memory = ContextMemory()
+        self.notes = []
+        self.control = Control(self.memory, self.note)
+        self.registers = Registers(self)
+        self.epoch_line = None
+        self.region_ready = False
+        self.held = False
+        self.keep_lane_samples = keep_lane_samples
+
+    def note(self, key, first, last):
+        base = self.epoch_line or 0
+        self.notes.append((key, base + first, base + last))
+
+    def new_lanes(self, lanes):
+        for lane in lanes:
+            self.lanes[lane] = self.lane_factory(lane)
+            self.loaded[lane] = []
+
+    def core_reset(self):
+        # A correlator write or save that the reset cuts short may or may
+        # not have reached the banks.
+        for record in self.control.records:
+            self.control.forget(record)
+        self.control.reset()
+        self.registers.clear_staging()
+        self.lanes = [None] * NUM_LANES
+        self.loaded = [None] * NUM_LANES
+        self.new_lanes(range(NUM_LANES))
+        self.cmp_i = []
+        self.cmp_q = []
+        self.residual = {}
+        self.epoch_line = None
+        self.region_ready = False
+
+    def acquire(self, record):
+        tracked = self.acquire_function(self.cmp_i, self.cmp_q, record.start, record.plan.word)
+        self.result.acquisitions.append(
+            {"slot": record.slot, "start": record.start, "line": self.epoch_line + record.start, "tracked": tracked})
+        return tracked
+
+    def load(self, record):
+        context = record.plan.word | (record.tracked << 64) | (record.bank << 127)
+        symbols = []
+        for word in record.words:
+            symbols.extend((word >> (3 * k)) & 7 for k in range(10))
+        del symbols[record.plan.length:]
+        self.lanes[record.plan.lane].load(context, record.start, symbols)
+        self.loaded[record.plan.lane].append(record)
+        record.context = context
+        record.first_line = self.epoch_line + record.start + LATENCY
+        record.last_line = self.epoch_line + ((record.start + record.plan.span - 1) & INDEX_MASK) + LATENCY
+        self.result.plays.append(record)
+
+    def run(self, stim, accesses, hold=()):
+        stim = {name: [int(v) for v in column] for name, column in stim.items()}
+        lines = len(stim["rst_n"])
+        self.result = Result([], accesses, [])
+        self.core_reset()
+        high_run = 0
+        self.held = False
+        pending = sorted(accesses, key=lambda a: a.start)
+        queue = []
+        axi_low_lines = []
+        core_low_lines = []
+        for line in range(lines):
+            rst_n = stim["rst_n"][line]
+            axi_rst_n = stim["axi_rst_n"][line]
+            if not axi_rst_n:
+                axi_low_lines.append(line)
+                self.registers.clear_staging()
+            if not rst_n:
+                core_low_lines.append(line)
+                if high_run or self.epoch_line is not None or line == 0:
+                    self.core_reset()
+                high_run = 0
+                self.held = False
+                self.result.expect.append((0, 0, 0, 0))
+            else:
+                high_run += 1
+                if high_run == 3:
+                    self.epoch_line = line
+                    self.result.epochs.append(line)
+                if not self.held and any(first <= line <= last for first, last in hold):
+                    self.held = True
+                    self.memory.erase()
+                if self.epoch_line is None or self.held:
+                    self.result.expect.append((0, 0, 0, 0))
+                else:
+                    self.cycle(line, stim)
+
+            while pending and pending[0].start <= line:
+                queue.append(pending.pop(0))
+            if queue and rst_n and axi_rst_n and self.epoch_line is not None and not self.held:
+                access = queue.pop(0)
+                self.perform(access, line)
+
+        for access in queue + pending:
+            raise ValueError(f"AXI access at line {access.start} never served")
+        self.check(accesses, axi_low_lines, core_low_lines)
+        return self.result
+
+    def cycle(self, line, stim):
+        index = (line - self.epoch_line) & INDEX_MASK
+        iso = stim["iso_en"]
+        ready = line - self.epoch_line >= 2 and not iso[line - 1] and not iso[line - 2]
+        if line - self.epoch_line < 2:
+            ready = not iso[line - 1] and not iso[line - 2] if line >= 2 else True
+        if self.region_ready != ready:
+            self.note(("region",), index, index + 8)
+        if self.region_ready and not ready:
+            for record in self.control.region_off(index):
+                record.cancel_line = line
+            self.new_lanes(range(LANES_PER_GROUP, NUM_LANES))
+        self.region_ready = ready
+
+        self.cmp_i.append(stim["cmp_i"][line])
+        self.cmp_q.append(stim["cmp_q"][line])
+
+        if stim["slot_start"][line]:
+            outcome = self.control.announce(index, stim["slot_id"][line], stim["slot_time"][line], ready)
+            outcome["line"] = line
+            self.result.announcements.append(outcome)
+        if stim["sym_valid"][line]:
+            verdict = self.control.symbol_word(index, stim["sym_slot"][line], stim["sym_last"][line],
+                                               stim["sym_data"][line], region_closing=bool(iso[line]) and ready)
+            self.result.symbols.append((line, stim["sym_slot"][line], verdict))
+        self.control.tick(index, self.acquire, self.load)
+
+        # sums at the group pins, clamp, subtract and feed back
+        n = index - (LATENCY - COMB_PIPE)
+        if n >= 0:
+            total_i = 0
+            total_q = 0
+            samples = []
+            for lane, model in enumerate(self.lanes):
+                sample_i, sample_q = model.sample(n)
+                samples.append((sample_i, sample_q))
+                if is_switched(lane) and iso[line]:
+                    continue
+                total_i += sample_i
+                total_q += sample_q
+            residual = (sat(self.cmp_i[n] - total_i, 12), sat(self.cmp_q[n] - total_q, 12))
+            self.residual[n] = residual
+            for model in self.lanes:
+                model.feedback(n, residual[0], residual[1])
+            if self.keep_lane_samples:
+                self.result.lane_samples[n + self.epoch_line] = samples
+            for lane, model in enumerate(self.lanes):
+                for start, save in model.take_saves():
+                    record = next(r for r in self.loaded[lane] if r.start == start)
+                    self.loaded[lane].remove(record)
+                    self.control.finish(record, save, index)
+                    self.result.saves.append({"slot": record.slot, "line": line, "word": save,
+                                              "written": getattr(record, "saved", False)})
+
+        out = index - LATENCY
+        if out >= 0:
+            residual = self.residual.pop(out)
+            self.result.expect.append((1, residual[0] & 0xFFF, residual[1] & 0xFFF, 1))
+        else:
+            self.result.expect.append((0, 0, 0, 1))
+
+    def perform(self, access, line):
+        access.line = line
+        try:
+            if access.op == 0:
+                access.resp = self.registers.write(access.address, access.wdata)
+            else:
+                access.resp, access.rdata = self.registers.read(access.address)
+        except Unknown as error:
+            if access.mask:
+                raise ValueError(f"line {access.start}: {error}") from None
+            access.resp, access.rdata = 0, 0
+        if access.resp == SLVERR:
+            access.rdata = 0
+
+    def check(self, accesses, axi_low_lines, core_low_lines):
+        """Mark accesses whose outcome depends on timing the specification leaves free."""
+        for access in accesses:
+            window = (access.start, access.start + AXI_SPAN)
+            hit_reset = any(window[0] <= l <= window[1] and l - 1 not in low
+                            for low in (set(axi_low_lines), set(core_low_lines)) for l in low)
+            if hit_reset:
+                access.resp = RESP_FREE
+                access.mask = 0
+                continue
+            for key in self.registers.keys(access.op, access.address, access.mask):
+                for note_key, first, last in self.notes:
+                    committing = access.address & 4
+                    if access.op == 0 and committing and key[0] == "plan" and note_key == ("plan_copy", key[1]):
+                        clash = first - 64 <= window[1] and window[0] <= last + 64
+                    elif note_key == key and access.op == 1:
+                        clash = first <= window[1] and window[0] <= last
+                    else:
+                        continue
+                    if clash:
+                        self.result.violations.append(
+                            f"access at line {access.start} to {access.address:#06x} meets {note_key} at {first}..{last}")

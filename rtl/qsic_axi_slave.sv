@@ -1,0 +1,322 @@
+// AXI4-Lite slave on the AXI clock, with the plan staging register
+//
+// The slave takes one access at a time and decodes it here. Errors and lower
+// plan words are answered at once, and every other access is handed to the
+// registers on the core clock by a four-phase request and acknowledge. Every
+// output comes straight from an AXI clock register, and while the core reset
+// is active the ready outputs stay low and an access already taken ends with
+// SLVERR.
+module qsic_axi_slave (
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+  input  logic        test_mode,
+  input  logic        core_rst_n,
+
+  // AXI4-Lite
+  input  logic [15:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [15:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  // access to the core clock registers
+  output logic        req,
+  output logic        req_write,
+  output logic [15:2] req_addr,
+  output logic        req_both,
+  output logic [31:0] req_wdata_lo,
+  output logic [31:0] req_wdata_hi,
+  input  logic        ack,
+  input  logic [31:0] ack_data
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // resets
+
+  logic axi_reset_n;
+  logic ready_reset_n;
+  logic core_ready;
+
+  qsic_reset_sync u_axi_rst_sync (
+    .clk        (axi_clk),
+    .rst_n      (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (axi_reset_n)
+  );
+
+  // The core reset is already synchronous to clk, and axi_clk is clk divided
+  // with aligned edges, so one register retimes its release without a
+  // synchronizer. Its assertion reaches the ready flops at once.
+  always_ff @(posedge axi_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign ready_reset_n = axi_reset_n && core_rst_n;
+
+  // address and data channels
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CORE,
+    WRITE_RESP,
+    READ_RESP
+  } state_t;
+
+  state_t      state;
+  logic        aw_held;
+  logic [15:0] aw_addr;
+  logic        w_held;
+  logic [31:0] w_data;
+  logic [3:0]  w_strb;
+  logic        ar_held;
+  logic [15:0] ar_addr;
+  logic        write_failed;
+  logic        read_failed;
+  logic        last_write;
+
+  logic        aw_take;
+  logic        w_take;
+  logic        ar_take;
+  logic        write_go;
+  logic        read_go;
+  logic        write_served;
+  logic        read_served;
+  logic        b_take;
+  logic        r_take;
+
+  assign aw_take = s_axi_awvalid && s_axi_awready;
+  assign w_take = s_axi_wvalid && s_axi_wready;
+  assign ar_take = s_axi_arvalid && s_axi_arready;
+  assign b_take = s_axi_bvalid && s_axi_bready;
+  assign r_take = s_axi_rvalid && s_axi_rready;
+
+  assign write_served = (state == CORE && req_write) || state == WRITE_RESP;
+  assign read_served = (state == CORE && !req_write) || state == READ_RESP;
+
+  // a write and a read that wait together are taken in turn
+  assign write_go = state == IDLE && aw_held && w_held && !(ar_held && last_write) && !req && !ack;
+  assign read_go = state == IDLE && ar_held && !write_go && !req && !ack;
+
+  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_awready <= core_ready && !(aw_held || aw_take) && state == IDLE;
+      s_axi_wready <= core_ready && !(w_held || w_take) && state == IDLE;
+      s_axi_arready <= core_ready && !(ar_held || ar_take) && state == IDLE;
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      aw_held <= 1'b0;
+      aw_addr <= '0;
+      w_held <= 1'b0;
+      w_data <= '0;
+      w_strb <= '0;
+      ar_held <= 1'b0;
+      ar_addr <= '0;
+    end else begin
+      if (aw_take) begin
+        aw_held <= 1'b1;
+        aw_addr <= s_axi_awaddr;
+      end
+      if (w_take) begin
+        w_held <= 1'b1;
+        w_data <= s_axi_wdata;
+        w_strb <= s_axi_wstrb;
+      end
+      if (ar_take) begin
+        ar_held <= 1'b1;
+        ar_addr <= s_axi_araddr;
+      end
+      if (b_take) begin
+        aw_held <= 1'b0;
+        w_held <= 1'b0;
+      end
+      if (r_take) begin
+        ar_held <= 1'b0;
+      end
+    end
+  end
+
+  // decode
+
+  logic       write_wstrb_ok;
+  logic       write_plan_low;
+  logic       write_plan_high;
+  logic       read_mapped;
+  logic [7:0] write_slot;
+  logic [13:0] read_word;
+
+  assign write_wstrb_ok = w_strb == 4'hF;
+  assign write_plan_low = aw_addr[15:11] == 5'b00010 && aw_addr[2:0] == 3'b000;
+  assign write_plan_high = aw_addr[15:11] == 5'b00010 && aw_addr[2:0] == 3'b100;
+  assign write_slot = aw_addr[10:3];
+  assign read_word = ar_addr[15:2];
+  assign read_mapped = ar_addr[1:0] == 2'b00
+                    && (read_word <= 14'd1
+                    || (read_word >= 14'd4 && read_word <= 14'd11)
+                    || ar_addr[15:11] == 5'b00010
+                    || ar_addr[15:11] == 5'b00100);
+
+  // staging register and sequencing
+
+  logic        stage_valid;
+  logic [7:0]  stage_slot;
+  logic [31:0] stage_data;
+
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      state <= IDLE;
+      write_failed <= 1'b0;
+      read_failed <= 1'b0;
+      last_write <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_slot <= '0;
+      stage_data <= '0;
+      req <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_both <= 1'b0;
+      req_wdata_lo <= '0;
+      req_wdata_hi <= '0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      if (b_take) begin
+        s_axi_bvalid <= 1'b0;
+      end
+      if (r_take) begin
+        s_axi_rvalid <= 1'b0;
+      end
+
+      // an access taken before or during a core reset fails, unless it is
+      // already being answered
+      if (!core_ready && (aw_held || w_held || aw_take || w_take) && !write_served) begin
+        write_failed <= 1'b1;
+      end
+      if (!core_ready && (ar_held || ar_take) && !read_served) begin
+        read_failed <= 1'b1;
+      end
+      if (!core_ready) begin
+        stage_valid <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (write_go) begin
+            last_write <= 1'b1;
+            state <= WRITE_RESP;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= SLVERR;
+            write_failed <= 1'b0;
+            if (write_failed || !core_ready || !write_wstrb_ok) begin
+              s_axi_bresp <= SLVERR;
+            end else if (write_plan_low) begin
+              stage_valid <= 1'b1;
+              stage_slot <= write_slot;
+              stage_data <= w_data;
+              s_axi_bresp <= OKAY;
+            end else if (write_plan_high) begin
+              s_axi_bvalid <= 1'b0;
+              req <= 1'b1;
+              req_write <= 1'b1;
+              req_addr <= aw_addr[15:2];
+              req_both <= stage_valid && stage_slot == write_slot;
+              req_wdata_lo <= stage_data;
+              req_wdata_hi <= w_data;
+              if (stage_slot == write_slot) begin
+                stage_valid <= 1'b0;
+              end
+              state <= CORE;
+            end
+          end else if (read_go) begin
+            last_write <= 1'b0;
+            state <= READ_RESP;
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= SLVERR;
+            s_axi_rdata <= '0;
+            read_failed <= 1'b0;
+            if (read_failed || !core_ready) begin
+              s_axi_rresp <= SLVERR;
+            end else if (read_mapped) begin
+              s_axi_rvalid <= 1'b0;
+              req <= 1'b1;
+              req_write <= 1'b0;
+              req_addr <= ar_addr[15:2];
+              req_both <= 1'b0;
+              state <= CORE;
+            end
+          end
+        end
+
+        CORE: begin
+          if (!core_ready) begin
+            req <= 1'b0;
+            if (req_write) begin
+              write_failed <= 1'b0;
+              s_axi_bvalid <= 1'b1;
+              s_axi_bresp <= SLVERR;
+              state <= WRITE_RESP;
+            end else begin
+              read_failed <= 1'b0;
+              s_axi_rvalid <= 1'b1;
+              s_axi_rresp <= SLVERR;
+              s_axi_rdata <= '0;
+              state <= READ_RESP;
+            end
+          end else if (ack) begin
+            req <= 1'b0;
+            if (req_write) begin
+              s_axi_bvalid <= 1'b1;
+              s_axi_bresp <= OKAY;
+              state <= WRITE_RESP;
+            end else begin
+              s_axi_rvalid <= 1'b1;
+              s_axi_rresp <= OKAY;
+              s_axi_rdata <= ack_data;
+              state <= READ_RESP;
+            end
+          end
+        end
+
+        WRITE_RESP: begin
+          if (b_take) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          if (r_take) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

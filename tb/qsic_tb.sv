@@ -1,0 +1,1104 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of qsic
+module qsic_tb;
+
+  import qsic_tb_pkg::*;
+
+  localparam int LATENCY = 1032;
+  localparam int RELEASE_EDGES = 2;
+  localparam int AXI_TIMEOUT_LINES = 800;
+  localparam int WATCHDOG_MARGIN_LINES = 4000;
+  localparam int RESP_FREE = 'hF;
+  localparam int LEAVE_EDGES = 4;
+
+  typedef struct packed {
+    logic rst_n;
+    logic axi_rst_n;
+    logic iso_en;
+    logic [11:0] cmp_i;
+    logic [11:0] cmp_q;
+    logic slot_start;
+    logic [7:0] slot_id;
+    logic [9:0] slot_time;
+    logic sym_valid;
+    logic [7:0] sym_slot;
+    logic sym_last;
+    logic [31:0] sym_data;
+  } stim_t;
+
+  // care bits: res_valid, res_i, res_q, sym_ready
+  typedef struct packed {
+    logic [3:0] care;
+    logic res_valid;
+    logic [11:0] res_i;
+    logic [11:0] res_q;
+    logic sym_ready;
+  } expect_t;
+
+  typedef struct {
+    int start;
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    int resp;
+    logic [31:0] rdata;
+    logic [31:0] mask;
+    int file_line;
+  } access_t;
+
+  // clocks and ports
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  wire tck;
+  wire trst_n;
+  wire tms;
+  wire tdi;
+  wire tdo;
+
+  logic rst_n;
+  logic axi_rst_n;
+  logic [11:0] cmp_i;
+  logic [11:0] cmp_q;
+  wire [11:0] res_i;
+  wire [11:0] res_q;
+  wire res_valid;
+  logic [31:0] sym_data;
+  logic [7:0] sym_slot;
+  logic sym_last;
+  logic sym_valid;
+  wire sym_ready;
+  logic slot_start;
+  logic [7:0] slot_id;
+  logic [9:0] slot_time;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  logic iso_en;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic [7:0] scan_sw_in;
+  wire [7:0] scan_sw_out;
+
+  qsic dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .tck(tck),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .trst_n(trst_n),
+    .cmp_i(cmp_i),
+    .cmp_q(cmp_q),
+    .res_i(res_i),
+    .res_q(res_q),
+    .res_valid(res_valid),
+    .sym_data(sym_data),
+    .sym_slot(sym_slot),
+    .sym_last(sym_last),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .slot_start(slot_start),
+    .slot_id(slot_id),
+    .slot_time(slot_time),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .iso_en(iso_en),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_sw_in(scan_sw_in),
+    .scan_sw_out(scan_sw_out)
+  );
+
+  // tck runs at 25 MHz with a phase that shares no edge with clk
+  qsic_tb_tap #(.HALF_PERIOD(20.0), .PHASE(13.7)) tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  // run settings
+  string test = "";
+  string case_dir;
+  real period_ns = 6.451;
+  real drive_delay = 0.0;
+
+  // vectors
+  stim_t stim[$];
+  expect_t expected[$];
+  access_t accesses[$];
+  string info_lines[$];
+
+  // per-line observations
+  int line = -1;
+  bit seen_valid[];
+  bit seen_ready[];
+
+  // core reset tracking, from rst_n as the edges of clk saw it
+  int high_edges = 0;
+  int epochs[$];
+  bit core_reset_history[5];
+  bit outputs_armed = 1'b0;
+  bit axi_armed = 1'b0;
+  int compared = 0;
+
+  // lines that expect.txt does not decide, and lines that differed from it
+  bit skipped[];
+  bit differed[];
+
+  // BIST hold, as the bench requested it through the TAP
+  bit hold_expected = 1'b0;
+  bit hold_since_reset = 1'b0;
+  realtime request_fell = 0.0;
+  bit tap_done = 1'b1;
+  int start_updates = -1;
+  int start_line = -1;
+
+  // clocks
+
+  // axi_clk toggles in the same step as the rising edge of clk, so both
+  // domains see their edges together and no delta race between them.
+  initial begin
+    wait (drive_delay > 0.0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // vector files
+
+  function automatic int open_case(string name);
+    string path;
+    int fd;
+    path = {case_dir, "/", name};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      $finish;
+    end
+    return fd;
+  endfunction
+
+  function automatic bit space(byte c);
+    return c == 8'd32 || c == 8'd9 || c == 8'd10 || c == 8'd13;
+  endfunction
+
+  function automatic bit blank(string text);
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text.getc(i);
+      if (c == "#")
+        return 1'b1;
+      if (!space(c))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit is_hex(string token);
+    if (token.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < token.len(); i++) begin
+      byte c;
+      c = token.getc(i);
+      if (!((c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F")))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void bad_line(string name, int number, string text);
+    fail($sformatf("%s line %0d does not parse: %s", name, number, text));
+    $finish;
+  endfunction
+
+  function automatic void read_stim();
+    int fd;
+    int number;
+    string text;
+    int v[12];
+    stim_t s;
+    fd = open_case("stim.txt");
+    number = 0;
+    while ($fgets(text, fd) > 0) begin
+      number++;
+      if (blank(text))
+        continue;
+      if ($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h",
+                  v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10], v[11]) != 12)
+        bad_line("stim.txt", number, text);
+      if (v[0] > 1 || v[1] > 1 || v[2] > 1 || v[3] > 'hFFF || v[4] > 'hFFF || v[5] > 1
+          || v[6] > 'hFF || v[7] > 'h3FF || v[8] > 1 || v[9] > 'hFF || v[10] > 1)
+        bad_line("stim.txt", number, text);
+      s.rst_n = v[0][0];
+      s.axi_rst_n = v[1][0];
+      s.iso_en = v[2][0];
+      s.cmp_i = v[3][11:0];
+      s.cmp_q = v[4][11:0];
+      s.slot_start = v[5][0];
+      s.slot_id = v[6][7:0];
+      s.slot_time = v[7][9:0];
+      s.sym_valid = v[8][0];
+      s.sym_slot = v[9][7:0];
+      s.sym_last = v[10][0];
+      s.sym_data = v[11];
+      stim.push_back(s);
+    end
+    $fclose(fd);
+  endfunction
+
+  // a field of x or - is not compared
+  function automatic void read_expect();
+    int fd;
+    int number;
+    string text;
+    string token[4];
+    int value[4];
+    expect_t e;
+    fd = open_case("expect.txt");
+    number = 0;
+    while ($fgets(text, fd) > 0) begin
+      number++;
+      if (blank(text))
+        continue;
+      if ($sscanf(text, "%s %s %s %s", token[0], token[1], token[2], token[3]) != 4)
+        bad_line("expect.txt", number, text);
+      for (int i = 0; i < 4; i++) begin
+        if (token[i] == "x" || token[i] == "X" || token[i] == "-") begin
+          e.care[3 - i] = 1'b0;
+          value[i] = 0;
+        end else if (is_hex(token[i])) begin
+          e.care[3 - i] = 1'b1;
+          value[i] = token[i].atohex();
+        end else begin
+          bad_line("expect.txt", number, text);
+        end
+      end
+      if (value[0] > 1 || value[1] > 'hFFF || value[2] > 'hFFF || value[3] > 1)
+        bad_line("expect.txt", number, text);
+      e.res_valid = value[0][0];
+      e.res_i = value[1][11:0];
+      e.res_q = value[2][11:0];
+      e.sym_ready = value[3][0];
+      expected.push_back(e);
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_axi();
+    int fd;
+    int number;
+    string text;
+    int v[7];
+    access_t a;
+    fd = open_case("axi.txt");
+    number = 0;
+    while ($fgets(text, fd) > 0) begin
+      number++;
+      if (blank(text))
+        continue;
+      if ($sscanf(text, "%h %h %h %h %h %h %h", v[0], v[1], v[2], v[3], v[4], v[5], v[6]) != 7)
+        bad_line("axi.txt", number, text);
+      if (v[0] < 0 || v[0][0] || v[1] > 1 || v[2] > 'hFFFF || (v[4] > 3 && v[4] != RESP_FREE))
+        bad_line("axi.txt", number, text);
+      if (accesses.size() > 0 && v[0] < accesses[$].start)
+        bad_line("axi.txt", number, text);
+      a.start = v[0];
+      a.write = v[1] == 0;
+      a.addr = v[2][15:0];
+      a.wdata = v[3];
+      a.resp = v[4];
+      a.rdata = v[5];
+      a.mask = v[6];
+      a.file_line = number;
+      accesses.push_back(a);
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_info();
+    int fd;
+    string text;
+    string key;
+    fd = open_case("info.txt");
+    while ($fgets(text, fd) > 0) begin
+      if (blank(text))
+        continue;
+      if ($sscanf(text, "%s", key) != 1)
+        bad_line("info.txt", info_lines.size() + 1, text);
+      info_lines.push_back(text);
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic void split(string text, ref string words[$]);
+    string word;
+    word = "";
+    words.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      byte c;
+      c = text.getc(i);
+      if (space(c)) begin
+        if (word.len() > 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+    if (word.len() > 0)
+      words.push_back(word);
+  endfunction
+
+  // decimal values given for a key, none when the key is absent
+  function automatic void info_list(string key, ref int values[$]);
+    string words[$];
+    values.delete();
+    foreach (info_lines[i]) begin
+      split(info_lines[i], words);
+      if (words.size() > 0 && words[0] == key) begin
+        for (int j = 1; j < words.size(); j++)
+          values.push_back(words[j].atoi());
+        return;
+      end
+    end
+  endfunction
+
+  function automatic int info_value(string key);
+    int values[$];
+    info_list(key, values);
+    if (values.size() == 0) begin
+      fail($sformatf("info.txt gives no %s", key));
+      return -1;
+    end
+    return values[0];
+  endfunction
+
+  // drive
+
+  task automatic apply(int k);
+    stim_t s;
+    s = stim[k];
+    rst_n = s.rst_n;
+    axi_rst_n = s.axi_rst_n;
+    iso_en = s.iso_en;
+    cmp_i = s.cmp_i;
+    cmp_q = s.cmp_q;
+    slot_start = s.slot_start;
+    slot_id = s.slot_id;
+    slot_time = s.slot_time;
+    sym_valid = s.sym_valid;
+    sym_slot = s.sym_slot;
+    sym_last = s.sym_last;
+    sym_data = s.sym_data;
+  endtask
+
+  // AXI4-Lite master
+
+  // Outputs of the slave are sampled at the falling edge of clk before each
+  // rising edge of axi_clk, so the handshake seen here is the one at that edge.
+  int next_access = 0;
+  int current = -1;
+  int access_line = 0;
+  bit aw_open;
+  bit w_open;
+  bit b_open;
+  bit ar_open;
+  bit r_open;
+  int ready_wait;
+  bit sample_awready;
+  bit sample_wready;
+  bit sample_arready;
+  bit sample_bvalid;
+  bit sample_rvalid;
+  logic [1:0] sample_bresp;
+  logic [1:0] sample_rresp;
+  logic [31:0] sample_rdata;
+  bit sample_bready;
+  bit sample_rready;
+  bit sample_axi_rst_n = 1'b0;
+  bit held_b;
+  bit held_r;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+
+  function automatic string access_text(int number);
+    access_t a;
+    string kind;
+    a = accesses[number];
+    kind = "read";
+    if (a.write)
+      kind = "write";
+    return $sformatf("AXI %s %h (axi.txt line %0d, start line %0d, issued line %0d)", kind, a.addr, a.file_line,
+                     a.start, access_line);
+  endfunction
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_close();
+    current = -1;
+    aw_open = 1'b0;
+    w_open = 1'b0;
+    b_open = 1'b0;
+    ar_open = 1'b0;
+    r_open = 1'b0;
+    axi_idle();
+  endtask
+
+  task automatic axi_response(logic [1:0] resp, logic [31:0] data);
+    access_t a;
+    a = accesses[current];
+    if (a.resp != RESP_FREE && resp !== 2'(a.resp))
+      fail($sformatf("%s: response expected %0d got %0d", access_text(current), a.resp, resp));
+    if (!a.write && a.resp != RESP_FREE && $isunknown(data & a.mask))
+      fail($sformatf("%s: rdata %h is unknown in compared bits", access_text(current), data));
+    else if (!a.write && a.resp != RESP_FREE && ((data ^ a.rdata) & a.mask) != 0)
+      fail($sformatf("%s: rdata expected %h got %h (mask %h)", access_text(current), a.rdata & a.mask,
+                     data & a.mask, a.mask));
+  endtask
+
+  task automatic axi_drive(int k);
+    access_t a;
+    if (k % 2 != 0)
+      return;
+
+    // access lost to the AXI reset
+    if (!axi_rst_n) begin
+      if (current >= 0 && accesses[current].resp != RESP_FREE)
+        fail($sformatf("%s: lost to axi_rst_n although a response is expected", access_text(current)));
+      axi_close();
+      return;
+    end
+
+    // handshakes at this edge
+    if (current >= 0) begin
+      if (aw_open && sample_awready)
+        aw_open = 1'b0;
+      if (w_open && sample_wready)
+        w_open = 1'b0;
+      if (ar_open && sample_arready)
+        ar_open = 1'b0;
+      if (b_open && sample_bvalid && sample_bready) begin
+        axi_response(sample_bresp, 32'h0);
+        axi_close();
+      end else if (r_open && sample_rvalid && sample_rready) begin
+        axi_response(sample_rresp, sample_rdata);
+        axi_close();
+      end
+    end
+
+    if (current >= 0) begin
+      if (k - access_line > AXI_TIMEOUT_LINES) begin
+        fail($sformatf("%s: no response after %0d lines", access_text(current), AXI_TIMEOUT_LINES));
+        axi_close();
+        return;
+      end
+      s_axi_awvalid = aw_open;
+      s_axi_wvalid = w_open;
+      s_axi_arvalid = ar_open;
+      if (ready_wait > 0 && ((b_open && sample_bvalid) || (r_open && sample_rvalid)))
+        ready_wait--;
+      s_axi_bready = b_open && ready_wait == 0;
+      s_axi_rready = r_open && ready_wait == 0;
+      return;
+    end
+
+    // next access
+    if (next_access >= accesses.size() || accesses[next_access].start > k)
+      return;
+    current = next_access;
+    next_access++;
+    access_line = k;
+    a = accesses[current];
+
+    // every other access keeps its ready low for one cycle of valid, which
+    // exercises the hold rules, unless the next access is due soon
+    ready_wait = 0;
+    if (current % 2 == 1 && (next_access >= accesses.size() || accesses[next_access].start > k + 32))
+      ready_wait = 1;
+    if (a.write) begin
+      s_axi_awaddr = a.addr;
+      s_axi_wdata = a.wdata;
+      s_axi_wstrb = 4'hF;
+      aw_open = 1'b1;
+      w_open = 1'b1;
+      b_open = 1'b1;
+    end else begin
+      s_axi_araddr = a.addr;
+      ar_open = 1'b1;
+      r_open = 1'b1;
+    end
+    s_axi_awvalid = aw_open;
+    s_axi_wvalid = w_open;
+    s_axi_arvalid = ar_open;
+    s_axi_bready = b_open && ready_wait == 0;
+    s_axi_rready = r_open && ready_wait == 0;
+  endtask
+
+  // protocol rules on the slave side, checked once per axi_clk cycle
+  task automatic axi_sample(int k);
+    if (k % 2 != 1)
+      return;
+    if (axi_armed && !$isunknown({s_axi_bvalid, s_axi_rvalid}) && sample_axi_rst_n && axi_rst_n) begin
+      if (held_b && !(s_axi_bvalid && s_axi_bresp === held_bresp))
+        fail($sformatf("line %0d: bvalid or bresp changed before bready", k));
+      if (held_r && !(s_axi_rvalid && s_axi_rresp === held_rresp && s_axi_rdata === held_rdata))
+        fail($sformatf("line %0d: rvalid, rresp or rdata changed before rready", k));
+      if (s_axi_bvalid && !(b_open && !aw_open && !w_open))
+        fail($sformatf("line %0d: bvalid without an accepted write", k));
+      if (s_axi_rvalid && !(r_open && !ar_open))
+        fail($sformatf("line %0d: rvalid without an accepted read", k));
+    end
+    sample_awready = s_axi_awready;
+    sample_wready = s_axi_wready;
+    sample_arready = s_axi_arready;
+    sample_bvalid = s_axi_bvalid;
+    sample_rvalid = s_axi_rvalid;
+    sample_bresp = s_axi_bresp;
+    sample_rresp = s_axi_rresp;
+    sample_rdata = s_axi_rdata;
+    sample_bready = s_axi_bready;
+    sample_rready = s_axi_rready;
+    sample_axi_rst_n = axi_rst_n;
+    held_b = s_axi_bvalid && !s_axi_bready;
+    held_r = s_axi_rvalid && !s_axi_rready;
+    held_bresp = s_axi_bresp;
+    held_rresp = s_axi_rresp;
+    held_rdata = s_axi_rdata;
+  endtask
+
+  // checks
+
+  function automatic string cycle_text(int k);
+    if (epochs.size() > 0 && high_edges >= RELEASE_EDGES)
+      return $sformatf("line %0d (cycle %0d)", k, high_edges - RELEASE_EDGES);
+    return $sformatf("line %0d (in reset)", k);
+  endfunction
+
+  function automatic void mismatch(int k, string message);
+    differed[k] = 1'b1;
+    fail({cycle_text(k), ": ", message});
+  endfunction
+
+  task automatic check_expect(int k);
+    expect_t e;
+    int sample;
+    if (start_updates >= 0 && tap.updates != start_updates && k < start_line)
+      skipped[k] = 1'b1;
+    if (skipped[k])
+      return;
+    e = expected[k];
+    sample = high_edges - RELEASE_EDGES - LATENCY;
+    compared++;
+    if (e.care[3] && res_valid !== e.res_valid)
+      mismatch(k, $sformatf("res_valid expected %0d got %0d", e.res_valid, res_valid));
+    if (e.care[0] && sym_ready !== e.sym_ready)
+      mismatch(k, $sformatf("sym_ready expected %0d got %0d", e.sym_ready, sym_ready));
+    if (e.care[3] && e.res_valid && e.care[2] && res_i !== e.res_i)
+      mismatch(k, $sformatf("res_i expected %h got %h (sample %0d)", e.res_i, res_i, sample));
+    if (e.care[3] && e.res_valid && e.care[1] && res_q !== e.res_q)
+      mismatch(k, $sformatf("res_q expected %h got %h (sample %0d)", e.res_q, res_q, sample));
+  endtask
+
+  task automatic check_rules(int k);
+    bit core_reset;
+    bit core_reset_held;
+    int cycle;
+
+    core_reset = !rst_n || high_edges < RELEASE_EDGES;
+    cycle = high_edges - RELEASE_EDGES;
+    for (int i = 4; i > 0; i--)
+      core_reset_history[i] = core_reset_history[i - 1];
+    core_reset_history[0] = core_reset;
+    core_reset_held = 1'b1;
+    foreach (core_reset_history[i])
+      core_reset_held &= core_reset_history[i];
+
+    // Unknown outputs once every reset has acted. Data is held to this only
+    // while it is valid, because memories start unknown in four states.
+    if (!outputs_armed && rst_n && axi_rst_n && trst_n && high_edges >= RELEASE_EDGES)
+      outputs_armed = 1'b1;
+    if (outputs_armed) begin
+      if ($isunknown({res_valid, sym_ready}) || (res_valid === 1'b1 && $isunknown({res_i, res_q})))
+        fail($sformatf("%s: unknown core output (res_valid %b sym_ready %b res_i %h res_q %h)", cycle_text(k),
+                       res_valid, sym_ready, res_i, res_q));
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                      s_axi_rresp}))
+        fail($sformatf("%s: unknown AXI control output (awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b)",
+                       cycle_text(k), s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                       s_axi_rvalid, s_axi_rresp));
+      if ($isunknown({scan_out, scan_sw_out}))
+        fail($sformatf("%s: unknown scan output (scan_out %h scan_sw_out %h)", cycle_text(k), scan_out, scan_sw_out));
+    end
+    if (!axi_armed && axi_rst_n && rst_n)
+      axi_armed = 1'b1;
+
+    // no transfer while the logic behind a port is in reset
+    if (core_reset && sym_ready !== 1'b0)
+      fail($sformatf("%s: sym_ready high during core reset", cycle_text(k)));
+    if (core_reset && res_valid !== 1'b0)
+      fail($sformatf("%s: res_valid high during core reset", cycle_text(k)));
+    if (!axi_rst_n && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("%s: awready, wready or arready high during axi_rst_n", cycle_text(k)));
+    if (!axi_rst_n && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("%s: bvalid or rvalid high during axi_rst_n", cycle_text(k)));
+    if (core_reset_held && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("%s: awready, wready or arready high during core reset", cycle_text(k)));
+
+    // residual timing after the release
+    if (!core_reset && cycle < LATENCY && res_valid !== 1'b0)
+      fail($sformatf("%s: res_valid high before the latency has passed", cycle_text(k)));
+    if (!core_reset && cycle >= LATENCY && !hold_since_reset && res_valid !== 1'b1)
+      fail($sformatf("%s: res_valid low in a running core", cycle_text(k)));
+    if (!core_reset && cycle >= RELEASE_EDGES && !hold_since_reset && sym_ready !== 1'b1)
+      fail($sformatf("%s: sym_ready low in a running core", cycle_text(k)));
+
+    // BIST hold
+    if (hold_expected && (sym_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("%s: sym_ready or res_valid high during BIST hold", cycle_text(k)));
+
+  endtask
+
+  task automatic observe(int k);
+    seen_valid[k] = res_valid === 1'b1;
+    seen_ready[k] = sym_ready === 1'b1;
+  endtask
+
+  // figures
+
+  task automatic workload_figures();
+    int first_valid;
+    int steady_first;
+    int steady_last;
+    int valid_lines;
+    first_valid = -1;
+    if (epochs.size() == 0) begin
+      fail("workload: the core never left reset");
+      return;
+    end
+    for (int k = epochs[0]; k < stim.size() && first_valid < 0; k++)
+      if (seen_valid[k])
+        first_valid = k;
+    if (first_valid < 0) begin
+      fail("workload: res_valid never rose");
+      return;
+    end
+    $display("FIGURE latency_cycles %0d", first_valid - epochs[0]);
+    if (first_valid - epochs[0] != info_value("latency"))
+      fail($sformatf("latency %0d differs from the model's %0d", first_valid - epochs[0],
+                     info_value("latency")));
+
+    // residual rate over the steady window of the run
+    steady_first = info_value("steady_first_line");
+    steady_last = info_value("steady_last_line");
+    if (steady_first < epochs[0] || steady_last >= stim.size() || steady_last <= steady_first) begin
+      fail($sformatf("workload: steady window %0d to %0d lies outside the run", steady_first, steady_last));
+      return;
+    end
+    valid_lines = 0;
+    for (int k = steady_first; k <= steady_last; k++)
+      valid_lines += seen_valid[k];
+    $display("FIGURE residual_per_kcycle %0d", (valid_lines * 1000) / (steady_last - steady_first + 1));
+  endtask
+
+  // A lane's samples can be seen at the ports only where they are nonzero,
+  // so the gap is measured at the boundaries where the model marks both the
+  // last sample of one burst and the first of the next as active. Both
+  // bursts must match expect.txt on every line. A lane that stopped early or
+  // started late would change the residual at those nonzero samples, so an
+  // exact residual there shows that the design played them on those lines.
+  task automatic turnaround_figure();
+    int lane[$];
+    int first[$];
+    int last[$];
+    int first_active[$];
+    int last_active[$];
+    int values[$];
+    int largest;
+    int boundaries;
+    largest = -1;
+    boundaries = 0;
+    for (int n = 0; ; n++) begin
+      info_list($sformatf("burst%0d_lane", n), values);
+      if (values.size() == 0)
+        break;
+      lane.push_back(values[0]);
+      first.push_back(info_value($sformatf("burst%0d_first_line", n)));
+      last.push_back(info_value($sformatf("burst%0d_last_line", n)));
+      first_active.push_back(info_value($sformatf("burst%0d_first_active_line", n)));
+      last_active.push_back(info_value($sformatf("burst%0d_last_active_line", n)));
+    end
+    foreach (lane[i]) begin
+      int next;
+      next = -1;
+      foreach (lane[j])
+        if (lane[j] == lane[i] && first[j] > last[i] && (next < 0 || first[j] < first[next]))
+          next = j;
+      if (next < 0 || last_active[i] != last[i] || first_active[next] != first[next])
+        continue;
+      if (first[i] < 0 || last[next] >= stim.size()) begin
+        fail($sformatf("turnaround: burst lines %0d to %0d lie outside the run", first[i], last[next]));
+        continue;
+      end
+      for (int k = first[i]; k <= last[next]; k++)
+        if (skipped[k] || differed[k] || !seen_valid[k]) begin
+          fail($sformatf("turnaround: lane %0d residual not exact at line %0d", lane[i], k));
+          return;
+        end
+      boundaries++;
+      if (first[next] - last[i] > largest)
+        largest = first[next] - last[i];
+    end
+    if (boundaries == 0) begin
+      fail("turnaround: info.txt gives no boundary with both edges active");
+      return;
+    end
+    if (boundaries != info_value("observable_boundaries"))
+      fail($sformatf("turnaround: %0d boundaries measured, the model has %0d", boundaries,
+                     info_value("observable_boundaries")));
+    $display("turnaround measured at %0d boundaries", boundaries);
+    $display("FIGURE turnaround_cycles %0d", largest);
+  endtask
+
+  // sequences on the test access port
+
+  // line k runs from the rising edge of clk at (k + 0.5) periods
+  function automatic int line_at(realtime t);
+    return int'($floor(t / period_ns - 0.5));
+  endfunction
+
+  // a line from which no core or AXI reset is near
+  function automatic int quiet_line(int from);
+    for (int k = from; k + 200 < stim.size(); k++) begin
+      bit quiet;
+      quiet = 1'b1;
+      for (int j = k - 200; j < k + 200 && quiet; j++)
+        if (j >= 0 && (!stim[j].rst_n || !stim[j].axi_rst_n))
+          quiet = 1'b0;
+      if (quiet)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  task automatic tap_start();
+    wait (trst_n === 1'b1);
+    tap.idle(1);
+    tap.check_idcode("after power-up", 1'b0);
+    tap.check_bypass();
+    tap.check_idcode("loaded", 1'b1);
+  endtask
+
+  // trst_n in mid-traffic, then an access in the first tck cycle after it
+  task automatic tap_reset_at(int k, int cycles, string when, int limit);
+    wait (line >= k);
+    #(drive_delay);
+    tap.reset_pulse(cycles);
+    if (line > limit)
+      fail($sformatf("trst_n %s ended on line %0d, after line %0d", when, line, limit));
+    tap.idle(1);
+    tap.check_idcode($sformatf("in the first cycle after trst_n %s (line %0d)", when, k), 1'b0);
+    tap.check_idcode($sformatf("after trst_n %s", when), 1'b1);
+  endtask
+
+  task automatic tap_resets();
+    int window[$];
+    tap_start();
+    info_list("trst_window_lines", window);
+    if (window.size() != 2) begin
+      fail("info.txt gives no trst_window_lines");
+      return;
+    end
+    tap_reset_at(window[0] + 10, 3, "alone", window[1]);
+  endtask
+
+  task automatic tap_reset_min();
+    int lines[$];
+    int alone;
+    tap_start();
+    info_list("minimum_reset_lines", lines);
+    if (lines.size() != 3) begin
+      fail("info.txt gives no minimum_reset_lines");
+      return;
+    end
+    alone = quiet_line(lines[0] - 400);
+    if (alone < 0 || alone > lines[0]) begin
+      fail("no quiet stretch for trst_n alone");
+      return;
+    end
+    tap_reset_at(alone, 2, "alone", alone + 40);
+    tap_reset_at(lines[2], 2, "with rst_n and axi_rst_n", lines[2] + 40);
+  endtask
+
+  // The core must run again by the LEAVE_EDGES-th rising edge of clk after
+  // its request fell, and stay running until the next request.
+  task automatic check_leave(string what);
+    int fell;
+    int last_held;
+    fell = line_at(request_fell);
+    last_held = -1;
+    for (int k = fell; k < line; k++)
+      if (!seen_ready[k])
+        last_held = k;
+    if (last_held < 0)
+      $display("%s: core running on line %0d", what, fell);
+    else
+      $display("%s: core held until line %0d, %0d rising edges of clk after the request fell", what, last_held,
+               last_held + 1 - fell);
+    if (last_held + 1 - fell > LEAVE_EDGES)
+      fail($sformatf("%s: core still held on line %0d, %0d rising edges of clk after its request fell", what,
+                     last_held, last_held + 1 - fell));
+  endtask
+
+  // BIST started in traffic, run to the end, then the hold dropped by the
+  // register and by trst_n in each clk cycle that the request spends crossing
+  task automatic tap_bist();
+    int hold_first;
+    int hold_last;
+    int update_line;
+    int sweep_line;
+    logic [3:0] status;
+    logic [31:0] unused;
+
+    hold_first = info_value("bist_first_line");
+    hold_last = info_value("bist_last_line");
+    tap_start();
+    tap.scan_ir(IR_BIST_CTRL);
+
+    // The request crosses into clk through a synchronizer, so the line at
+    // which the hold begins is not exact. The start is placed 8 to 40 lines
+    // ahead of the model's hold, and the lines in between are not compared.
+    wait (line >= hold_first - 60);
+    hold_since_reset = 1'b1;
+    start_line = hold_first;
+    start_updates = tap.updates;
+    tap.scan_dr(1, 32'h1, unused);
+    update_line = line_at(tap.update_time);
+    $display("BIST requested on line %0d", update_line);
+    if (update_line > hold_first - 8 || update_line < hold_first - 40) begin
+      fail($sformatf("BIST start landed on line %0d, the hold begins at %0d", update_line, hold_first));
+      return;
+    end
+    wait (line >= update_line + 8);
+    hold_expected = 1'b1;
+
+    // run to the end
+    tap.scan_ir(IR_BIST_STATUS);
+    status = '0;
+    while (!status[3] && line < hold_last - 1400)
+      tap.bist_status(status);
+    if (!status[3]) begin
+      fail($sformatf("BIST not done by line %0d", line));
+      return;
+    end
+    if (status[2:0] != 3'b000)
+      fail($sformatf("BIST reports fail_top %b fail_aon %b fail_sw %b", status[2], status[1], status[0]));
+    $display("BIST done by line %0d, %0d lines after the start", line, line - update_line);
+
+    // the hold ends, and the core must leave it within four cycles
+    sweep_line = line;
+    hold_expected = 1'b0;
+    for (int k = sweep_line; k <= hold_last; k++)
+      skipped[k] = 1'b1;
+    tap.scan_ir(IR_BIST_CTRL);
+    tap.scan_dr(1, 32'h0, unused);
+    request_fell = tap.update_time;
+    tap.idle(8);
+    check_leave("BIST_CTRL cleared");
+    for (int offset = 0; offset < 6; offset++) begin
+      tap.scan_dr(1, 32'h1, unused);
+      #((offset + 0.3) * period_ns);
+      request_fell = $realtime;
+      tap.reset_pulse(2);
+      tap.idle(1);
+      tap.scan_ir(IR_BIST_CTRL);
+      check_leave($sformatf("trst_n %0.1f cycles after the request", offset + 0.3));
+    end
+    if (line >= hold_last - 40)
+      fail($sformatf("the BIST sequence ran to line %0d, past the hold window", line));
+  endtask
+
+  // run control
+
+  initial begin : run
+    int watchdog_lines;
+    int model_epochs[$];
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 5.0;
+    if (!$value$plusargs("test=%s", test)) begin
+      fail("no +test= given");
+      $finish;
+    end
+    case_dir = {"tests/cases/", test};
+    read_stim();
+    read_expect();
+    read_axi();
+    read_info();
+    if (stim.size() == 0 || stim.size() != expected.size()) begin
+      fail($sformatf("stim.txt has %0d lines and expect.txt %0d", stim.size(), expected.size()));
+      $finish;
+    end
+    seen_valid = new[stim.size()];
+    seen_ready = new[stim.size()];
+    skipped = new[stim.size()];
+    differed = new[stim.size()];
+    $display("test %s: %0d lines, %0d AXI accesses, clk period %0.3f ns", test, stim.size(), accesses.size(),
+             period_ns);
+
+    watchdog_lines = stim.size() + WATCHDOG_MARGIN_LINES;
+    fork
+      begin
+        #(period_ns * watchdog_lines);
+        fail($sformatf("watchdog: %0d lines of clk have passed", watchdog_lines));
+        $finish;
+      end
+    join_none
+
+    // static inputs and the state before line 0
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    scan_sw_in = '0;
+
+    // resets start as line 0 has them, so no pulse below the minimum length
+    rst_n = stim[0].rst_n;
+    axi_rst_n = stim[0].axi_rst_n;
+    iso_en = 1'b0;
+    cmp_i = '0;
+    cmp_q = '0;
+    slot_start = 1'b0;
+    slot_id = '0;
+    slot_time = '0;
+    sym_valid = 1'b0;
+    sym_slot = '0;
+    sym_last = 1'b0;
+    sym_data = '0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_araddr = '0;
+    axi_close();
+    foreach (core_reset_history[i])
+      core_reset_history[i] = 1'b0;
+    sample_axi_rst_n = 1'b0;
+    held_b = 1'b0;
+    held_r = 1'b0;
+
+    if (test == "resets" || test == "reset_min" || test == "bist") begin
+      tap_done = 1'b0;
+      fork
+        begin
+          case (test)
+            "resets": tap_resets();
+            "reset_min": tap_reset_min();
+            default: tap_bist();
+          endcase
+          tap_done = 1'b1;
+        end
+      join_none
+    end
+
+    for (int k = 0; k < stim.size(); k++) begin
+      @(posedge clk);
+      line = k;
+      if (rst_n) begin
+        high_edges++;
+        if (high_edges == RELEASE_EDGES) begin
+          epochs.push_back(k);
+          hold_since_reset = 1'b0;
+        end
+      end else begin
+        high_edges = 0;
+      end
+
+      #(drive_delay);
+      apply(k);
+      if (!rst_n)
+        high_edges = 0;
+      axi_drive(k);
+
+      @(negedge clk);
+      check_rules(k);
+      check_expect(k);
+      observe(k);
+      axi_sample(k);
+    end
+
+    if (current >= 0 || next_access < accesses.size())
+      fail($sformatf("%0d AXI accesses not completed by the end of the vectors",
+                     accesses.size() - next_access + (current >= 0 ? 1 : 0)));
+    if (!tap_done)
+      fail("the TAP sequence did not finish within the vectors");
+
+    // the model and the bench must agree on where cycle 0 lies
+    info_list("epochs", model_epochs);
+    if (model_epochs.size() != epochs.size())
+      fail($sformatf("%0d core releases, the model has %0d", epochs.size(), model_epochs.size()));
+    foreach (epochs[i])
+      if (i < model_epochs.size() && epochs[i] != model_epochs[i])
+        fail($sformatf("core release %0d at line %0d, the model has %0d", i, epochs[i], model_epochs[i]));
+
+    if (test == "workload")
+      workload_figures();
+    if (test == "turnaround")
+      turnaround_figure();
+
+    $display("test %s: %0d lines compared, %0d AXI accesses, %0d core releases", test, compared, next_access,
+             epochs.size());
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
