@@ -92,7 +92,10 @@ module qsic
     end
   end
 
-  assign region_rst_in_n = core_rst_n & ~(iso_en & iso_en_q);
+  // The raw rst_n, not the synchronized one, so that the region leaves reset
+  // in the same cycle as the core and a switched lane can take a slot
+  // announced in cycle 0.
+  assign region_rst_in_n = rst_n & ~(iso_en & iso_en_q);
 
   qsic_reset_sync u_region_rst_sync (
     .clk        (clk),

@@ -21,8 +21,8 @@ module qsic_correlator
   input  logic [22:0]           arm_step,
   input  logic [19:0]           arm_freq,
 
-  output logic [7:0]            chan_busy,
-  input  logic [7:0]            chan_cancel,
+  output logic [NUM_LANES-1:0]  chan_busy,
+  input  logic [NUM_LANES-1:0]  chan_cancel,
 
   output logic                  res_valid,
   output logic [2:0]            res_lane,

@@ -1,10 +1,10 @@
 package qsic_pkg;
 
   // sizing
-  localparam int LANES_PER_GROUP = 4;
+  localparam int LANES_PER_GROUP = 2;
   localparam int NUM_LANES = 2 * LANES_PER_GROUP;
   localparam int LANE_BITS = 3;
-  localparam int GROUP_LANE_BITS = 2;
+  localparam int GROUP_LANE_BITS = 1;
 
   // time base
   localparam int INDEX_BITS = 20;
