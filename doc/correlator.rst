@@ -287,8 +287,8 @@ rises in cycle ``t + 30`` or ``t + 31``.
      - ``S + 844``
      - ``S + 875`` at most
 
-The worst case is all eight channels finishing together at 24 samples per
-symbol. Four are granted in the cycles ``t + 5`` to ``t + 12`` and give
+The worst case, at the largest build of eight lanes, is all eight channels
+finishing together at 24 samples per symbol. Four are granted in the cycles ``t + 5`` to ``t + 12`` and give
 results by ``t + 37``. The others are granted as the first results leave the
 queue, and the last result rises by ``t + 63``, that is by ``S + 907``, which
 meets the specification's ``S + 940`` with 33 cycles to spare while

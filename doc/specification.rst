@@ -9,9 +9,10 @@ combiner subtracts the sum of the lanes from the delayed sample and sends the
 residual to the channelizer. Each lane adds one reconstructed sample per
 cycle, so the number of lanes sets how many bursts can be cancelled at once.
 
-The block has eight lanes in two copies of the hardened partition
-``qsic_lane_group`` (``LANES_PER_GROUP`` = 4 in ``qsic_pkg``). Lanes 0 to 3 sit
-in ``u_lanes_aon`` on ``VDD``. Lanes 4 to 7 sit in ``u_lanes_sw`` on the
+The block has four lanes in two copies of the hardened partition
+``qsic_lane_group`` (``LANES_PER_GROUP`` = 2 in ``qsic_pkg``, chosen from the
+first synthesis as the run records explain). Lanes 0 and 1 sit in
+``u_lanes_aon`` on ``VDD``. Lanes 2 and 3 sit in ``u_lanes_sw`` on the
 switched rail ``VDD_SW``, which the chip turns off when the carrier plan
 needs fewer concurrent bursts. In general the switched lanes are lanes
 ``LANES_PER_GROUP`` to ``2 * LANES_PER_GROUP - 1``.
@@ -321,8 +322,9 @@ before a core reset hits it gets a SLVERR response.
 Memory BIST
 -----------
 
-Memory BIST runs March C- on all 24 macros through their own BIST ports, in
-three engines of eight macros (one in each group, one at the top). It is
+Memory BIST runs March C- on all 16 macros through their own BIST ports, in
+three engines: one in each group over its ``2 * LANES_PER_GROUP`` symbol banks,
+and one at the top over the four context and four delay-line banks. It is
 started and read back through the TAP. A start first holds the core: the delay
 line, context manager and router stop, ``sym_ready`` and ``res_valid`` fall,
 and every memory enable stays low for two cycles on either side of the change
