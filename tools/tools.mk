@@ -1,0 +1,28 @@
+# Tools and their command lines, included by the Makefile
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+VIEWER_EXE ?= openroad
+
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+
+# one layout stage: a Tcl script under flow/
+PNR_CMD = $(PNR_EXE) -threads $(THREADS) -exit
+
+# pictures need a display server, so the viewer draws offscreen
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -threads $(THREADS) -no_init -exit
+
+# simulation and equivalence
+SIM_CMD = $(SIM_EXE) sim
+EQUIV_CMD = $(EQUIV_EXE) --config
+
+# Each tool stamps a version line into its logs and outputs. Their lines
+# are dropped before content hashes are taken, so that only real changes
+# start the next stage again.
+VERSION_LINE = generated-by:
