@@ -1,0 +1,142 @@
+# Floorplan: outline from the netlist, rows, tracks, keep-outs, macros, pins
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $results/synth.v
+link_design $level
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# area of the netlist
+# Flops are counted at the size of their scan twins, which replace them
+# right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $scan_twins $name]} {
+    set twin [$db findMaster [dict get $scan_twins $name]]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "outline: cells %.0f um2 (%d flops as scan flops), macros %.0f um2, core %.0f um2 at %.0f%%" \
+  $cell_area $flop_count $macro_area $core_area [expr {100 * $utilization}]]
+
+foreach lib [$db getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site_object getWidth]]
+set row_height [microns [$site_object getHeight]]
+
+# outline
+switch $outline_shape {
+  box {
+    set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+    set core_height [expr {$core_width * $aspect_ratio}]
+  }
+  L {
+    # The L covers the box less the notch, and the box is twice as wide as
+    # tall. It must also hold the two groups and the channel between them.
+    set covered [expr {1.0 - $notch_width_share * $notch_height_share}]
+    set core_height [expr {sqrt($core_area / $covered * $aspect_ratio)}]
+    set core_width [expr {$core_height / $aspect_ratio}]
+    set group [$db findMaster $group_master]
+    set group_width [microns [$group getWidth]]
+    set group_height [microns [$group getHeight]]
+    set fit_width [expr {$group_width / (1.0 - $notch_width_share)}]
+    set fit_height [expr {2 * $group_height + $group_channel}]
+    puts [format "outline: box %.0f x %.0f um from area, at least %.0f x %.0f um for the groups" \
+      $core_width $core_height $fit_width $fit_height]
+    set core_height [expr {max($core_height, $fit_height, $fit_width * $aspect_ratio)}]
+    set core_width [expr {$core_height / $aspect_ratio}]
+  }
+}
+set core_width [snap_up $core_width $site_width]
+set core_height [snap_up $core_height $row_height]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# tracks on the cells' grid
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+foreach layer $coarse_track_layers {
+  make_tracks $layer
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# notch: no cells, no wires and no supply on any layer
+if {$outline_shape eq "L"} {
+  set notch_x [snap_up [expr {$die_width * (1.0 - $notch_width_share)}] $site_width]
+  set notch_y [snap_up [expr {$die_height * (1.0 - $notch_height_share)}] $row_height]
+  set notch [list $notch_x $notch_y $die_width $die_height]
+  puts "notch: $notch"
+  create_blockage -region $notch
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      odb::dbObstruction_create $block $layer \
+        [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+        [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    }
+  }
+
+  # rows end at the notch's west edge
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set row_y [microns [lindex $origin 1]]
+    if {$row_y + $row_height <= $notch_y + 1e-6} {
+      continue
+    }
+    set row_x [microns [lindex $origin 0]]
+    set sites [expr {int(round(($notch_x - $row_x) / $site_width))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_object [lindex $origin 0] [lindex $origin 1] \
+      $orient HORIZONTAL $sites [$site_object getWidth]
+  }
+}
+
+source $::env(FLOW_DIR)/macros.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+report_design_area
+save_stage floorplan
+write_def $results/floorplan.def

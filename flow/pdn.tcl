@@ -1,0 +1,176 @@
+# Power grid
+
+source $::env(FLOW_DIR)/load.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+
+# supply pins of cells and macros
+# The switched group takes VDD_SW on its supply pin. Its rule comes first,
+# since a pin keeps the first rule that joins it.
+if {[info exists group_switched]} {
+  add_global_connection -net VDD_SW -inst_pattern "^${group_switched}\$" -pin_pattern {^VDD$} -power
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+if {![info exists group_switched]} {
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  # Metal1 and Metal5 both run across, so the rails reach the Metal5 straps
+  # through Metal4 straps. Metal4 is blocked over the banks, where the
+  # straps stop.
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer Metal4 -width $strap_m4_width -pitch $strap_m4_pitch \
+    -offset $strap_m4_offset
+  add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+    -offset $strap_m5_offset
+  add_pdn_connect -grid core -layers {Metal1 Metal4}
+  add_pdn_connect -grid core -layers {Metal4 Metal5}
+
+  # The banks' supply pins run upright on Metal4, under the core's Metal5
+  # straps.
+  define_pdn_grid -macro -name banks -cells $bank_master -voltage_domains CORE -halo 0
+  add_pdn_connect -grid banks -layers {Metal4 Metal5}
+} else {
+  set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+  # top cells: rails joined straight to upright TopMetal1 straps
+  define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+  add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+    -offset $strap_tm1_offset -nets {VDD VSS}
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+  # top SRAMs: Metal5 straps across their Metal4 pins, under TopMetal1
+  define_pdn_grid -macro -name banks -cells $bank_master -voltage_domains CORE -halo $bank_grid_halo
+  add_pdn_stripe -grid banks -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+    -offset $strap_m5_offset
+  add_pdn_connect -grid banks -layers {Metal4 Metal5}
+  add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+
+  # groups
+  # u_lanes_aon takes the core's straps on its Metal5 supply pins through a
+  # grid of vias alone. Over u_lanes_sw the straps are its own, VSS and
+  # VDD_SW, set off from the core's so that VDD_SW never lines up with VDD.
+  # Its VSS is joined to the core's below it, after pdngen.
+  define_pdn_grid -macro -name group_aon -instances "^${group_always_on}\$" -voltage_domains CORE \
+    -halo 0
+  add_pdn_connect -grid group_aon -layers {Metal5 TopMetal1}
+
+  define_pdn_grid -macro -name group_sw -instances "^${group_switched}\$" -voltage_domains CORE \
+    -halo [list 0 $group_sw_join 0 0]
+  add_pdn_stripe -grid group_sw -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+    -offset [expr {$strap_tm1_offset + $strap_tm1_pitch / 2}] -nets {VSS}
+  add_pdn_stripe -grid group_sw -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+    -offset [expr {$strap_tm1_offset + $strap_tm1_pitch / 4}] -nets {VDD_SW}
+  add_pdn_connect -grid group_sw -layers {Metal5 TopMetal1}
+}
+
+pdngen
+
+# VSS over u_lanes_sw is a grid of its own, which pdngen leaves apart from
+# the core's. Each of its TopMetal1 straps is joined to the nearest core VSS
+# strap that ends under the group, by a TopMetal1 bridge across the gap.
+if {[info exists group_switched]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set group_box [[$block findInst $group_switched] getBBox]
+  set vss [$block findNet VSS]
+  set inside {}
+  set below {}
+  foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$box yMin] >= [$group_box yMin]} {
+        lappend inside $box
+      } elseif {[$box yMax] < [$group_box yMin] && [$box xMax] <= [$group_box xMax]} {
+        lappend below $box
+      }
+    }
+  }
+  set bridge_swire [lindex [$vss getSWires] 0]
+  set bridges 0
+  foreach upper $inside {
+    set middle [expr {([$upper xMin] + [$upper xMax]) / 2}]
+    set nearest ""
+    foreach lower $below {
+      set distance [expr {abs(([$lower xMin] + [$lower xMax]) / 2 - $middle)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $lower
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "" || $nearest_distance > $group_sw_join_reach * $dbu} {
+      continue
+    }
+    set x0 [expr {min([$upper xMin], [$nearest xMin])}]
+    set x1 [expr {max([$upper xMax], [$nearest xMax])}]
+    set y0 [expr {[$nearest yMax] - round($group_sw_join * $dbu)}]
+    set y1 [expr {[$upper yMin] + round($group_sw_join * $dbu)}]
+    odb::dbSBox_create $bridge_swire [$upper getTechLayer] $x0 $y0 $x1 $y1 STRIPE
+    incr bridges
+  }
+  puts "pdn: $bridges VSS bridges into $group_switched"
+
+  # The straps of a macro grid make no pins, so VDD_SW gets its pins here,
+  # on its TopMetal1 straps as the core's nets have them.
+  set switched [$block findNet VDD_SW]
+  set bterm [odb::dbBTerm_create $switched VDD_SW]
+  $bterm setSigType POWER
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  foreach swire [$switched getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+foreach net [list VDD VSS {*}[expr {[info exists group_switched] ? "VDD_SW" : ""}]] {
+  check_power_grid -net $net
+}
+
+# supply taps
+# Feed points for the drop analysis, at the middle of TopMetal1 straps of
+# each net (bridges left out), spread evenly from west to east.
+if {[info exists supply_taps]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sources [open $results/power_sources.toml w]
+  foreach {net_name count} $supply_taps {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
+            && [$box yMax] - [$box yMin] > 100 * $dbu} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    if {[llength $straps] < $count} {
+      error "pdn: $net_name has [llength $straps] TopMetal1 straps for $count taps"
+    }
+    set points {}
+    for {set tap 0} {$tap < $count} {incr tap} {
+      set index [expr {int(($tap + 0.5) * [llength $straps] / $count)}]
+      lassign [lindex $straps $index] x y0 y1
+      set y [expr {($y0 + $y1) / 2}]
+      lappend points [format {["TopMetal1", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+    puts "pdn: $count taps on $net_name"
+  }
+  close $sources
+}
+
+save_stage pdn

@@ -1,0 +1,129 @@
+# Layout settings of qsic, by stage
+
+# floorplan
+# The outline is an L: a box twice as wide as tall, less a notch in the
+# north-east of 40% of the width and half the height. The box is sized from
+# the netlist (cells with their scan flops, SRAMs and both groups) at 62% of
+# the L, and grown where the groups would not fit. The die stays the whole
+# box, and the notch is blocked for cells, wires and supply on every layer.
+set site CoreSite
+set outline_shape L
+set utilization 0.62
+set aspect_ratio 0.5
+set notch_width_share 0.4
+set notch_height_share 0.5
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# groups: u_lanes_sw in the north-west, u_lanes_aon mirrored under the
+# notch, with a channel of at least group_channel between their pin edges
+set group_master qsic_lane_group
+set group_switched u_lanes_sw
+set group_always_on u_lanes_aon
+set group_channel 150.0
+
+# SRAMs, in facing pairs east of the west logic: delay line at the south,
+# context banks under the band below u_lanes_sw. Over the banks only Metal5
+# and TopMetal1 are open, so wires that cross the stack from south to north
+# need the gaps between and beside the banks.
+set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set delay_pattern {u_delay_line.*}
+set context_pattern {u_ctx_mgr.*}
+set bank_gap 60.0
+set bank_channel 100.0
+set bank_halo 10.0
+set bank_east_gap 120.0
+set bank_south_margin 80.0
+set bank_west_margin 100.0
+set bank_pair_gap 40.0
+set band_margin 40.0
+
+# pins: composite on the west edge of the top logic, residual on the notch's
+# south edge next to the inner corner, the rest on the south edge west of
+# u_lanes_aon. iso_en goes to the east end of the south edge, nearest the
+# clamps in the channel, since its 3.2 ns budget leaves little for the tree
+# that reaches them.
+set pin_pitch 2.4
+set pin_pitch_min 0.96
+set pin_plan {
+  {{cmp_*} left {0.25 * $band_y} {0.25 * $band_y + 24 * 4.8} {Metal3 Metal5}}
+  {{res_*} notch {$notch_x + 20.0} {$notch_x + 20.0 + 25 * 4.8} {Metal2 Metal4}}
+  {{iso_en} bottom {$aon_x - 30.0} {$aon_x - 20.0} {Metal2}}
+  {* bottom {40.0} {$aon_x - 40.0} {Metal2 Metal4}}
+}
+
+# tracks: Metal1 to Metal5 on the cells' grid, 0.48 across and 0.42 up
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set coarse_track_layers {TopMetal1 TopMetal2}
+
+# routing: TopMetal2 belongs to the chip
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-Metal5
+
+# pdn
+# Upright TopMetal1 straps: VDD and VSS over the always-on area, VDD_SW and
+# VSS over u_lanes_sw only, joined to the groups' Metal5 supply pins. Metal5
+# straps cross the top SRAMs' Metal4 pins.
+set rail_width 0.44
+set strap_tm1_width 5.0
+set strap_tm1_pitch 60.0
+set strap_tm1_offset 20.0
+set strap_m5_width 2.6
+set strap_m5_pitch 37.8
+set strap_m5_offset 9.0
+set bank_grid_halo 5.0
+set group_sw_join 5.0
+set group_sw_join_reach 20.0
+
+# supply taps on TopMetal1, as the sign-off's power.sources
+set supply_taps {VDD 6 VSS 6 VDD_SW 4}
+
+# scan
+# 16 chains on scan_in and scan_out, of which the first 8 run through the
+# chains of u_lanes_aon. The chains of u_lanes_sw stay on scan_sw_in and
+# scan_sw_out through the clamps.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_enable_fanout 8
+set scan_exclude {u_tap.*}
+set sync_first_stage {*.meta*}
+set scan_group_instance u_lanes_aon
+set scan_group_chains 8
+set scan_group_in_pin scan_in
+set scan_group_out_pin scan_out
+set scan_region_instance u_lanes_sw
+set scan_region_in_port scan_sw_in
+set scan_region_out_port scan_sw_out
+
+# the group's longest chain, from its own stitching
+set scan_group_chain_length 0
+set group_chain_report [file dirname $results]/qsic_lane_group/reports/scan_chains.rpt
+if {[file exists $group_chain_report]} {
+  set chain_file [open $group_chain_report]
+  foreach line [lrange [split [read $chain_file] "\n"] 1 end] {
+    if {[string is integer -strict [lindex $line 0]]} {
+      set scan_group_chain_length [expr {max($scan_group_chain_length, [lindex $line 4])}]
+    }
+  }
+  close $chain_file
+}
+
+# place
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill* sg13g2_antennanp}
+set place_density 0.65
+set place_pad_global 0
+set place_pad_detail 0
+
+# groute
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
