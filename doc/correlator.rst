@@ -4,8 +4,9 @@ Correlator
 The correlator acquires delay, Doppler and complex gain from the unique word
 at the start of every burst. It has one channel for each lane and one
 estimator that the channels share. The context manager arms a lane's channel
-for the lane's next burst, the channel correlates the 8-bit composite copy
-while the burst's first 32 symbols pass, and the estimator turns the
+for the lane's next burst, the channel mixes the 8-bit composite copy down
+to the burst's carrier, filters it to about the burst's band and correlates
+it while the burst's first 32 symbols pass, and the estimator turns the
 channel's sums into a tracked-state word (the specification, section
 Contexts). The bit-exact model is ``model/qsic_model/correlator.py``, and its
 ``acquire`` function gives the 63-bit result of a burst from the composite and
@@ -120,6 +121,72 @@ with arithmetic shifts. It is 9 bits signed, at 127/128 of the 8-bit scale.
    * - 16 to 31
      - 88 83 78 73 68 63 57 51 46 40 34 28 22 16 9 3
 
+The mixed samples then pass a low-pass pre-filter, so that other bursts on
+air at other carriers add little to the correlation. Without it, every
+carrier on the composite reaches the sums at full power, and a second burst
+100 MHz away at 4 samples per symbol leaves about 5 dB of cancellation. The
+filter is a boxcar of about one symbol, followed by the sum of two
+neighbouring boxcar outputs. The boxcar's nulls fall on multiples of the
+symbol rate, and the two-sample sum adds a null at half the sample rate,
+where the nearest alias of a distant carrier falls at low rates.
+
+The filter's length follows from the step through the rate code ``r``,
+which is ``floor(2 * sps + 1/2)`` limited to 8 to 48:
+
+.. math::
+
+   r = 8 + \#\{\, n \in 9 \ldots 48 : step \le \lfloor 2^{26} / (2n - 1) \rfloor \,\}
+
+The boxcar has ``N = r >> 1`` taps, which is ``floor(sps + 1/4)``, and
+the result is brought back to 9 bits by ``shift = ceil(log2 N) + 1``. With
+``y(m)`` the mixed sample ``m`` and ``y(m) = 0`` for ``m < 0``, the filter
+gives
+
+.. math::
+
+   b(m) = \sum_{i = m - N + 1}^{m} y(i), \qquad
+   z(m) = (b(m) + b(m - 1) + 2^{shift - 1}) \gg shift
+
+with an arithmetic shift. Its weights are 1, 2, ..., 2, 1 over ``N + 1``
+samples, so the window of ``z(m)`` is centred on ``m - N/2``. The table
+gives the codes of the common rates.
+
+.. list-table:: Pre-filter by rate
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Samples per symbol
+     - 4
+     - 5
+     - 9.5
+     - 17.3
+     - 24
+   * - ``r``
+     - 8
+     - 10
+     - 19
+     - 35
+     - 48
+   * - ``N``
+     - 4
+     - 5
+     - 9
+     - 17
+     - 24
+   * - ``shift``
+     - 3
+     - 4
+     - 5
+     - 6
+     - 6
+
+The boxcar is a running sum over a delay line of 24 mixed samples, with the
+tap at ``N``. It restarts at ``m = 0`` and subtracts nothing for its first
+``N`` samples, so samples from before the start never reach it, even when a
+channel is armed again right after a cancel. Because ``|y| <= 254``, ``b``
+fits 14 bits and ``z`` stays within 9 bits like the mixed sample, and the
+sums below keep their widths.
+
 The nominal centre of symbol ``k`` is the first sample at or after
 ``4 + k`` symbol times, which is
 
@@ -129,12 +196,16 @@ The nominal centre of symbol ``k`` is the first sample at or after
    T_k = c_k \cdot step - (4 + k) \cdot 2^{24}
 
 where ``T_k`` is the timing accumulator's value there (``acc(S) = 0``, plus
-``step`` a sample). In the hardware the accumulator runs four samples ahead,
-starting at ``4 * step``, so a centre is known before the first sample that
-uses it.
+``step`` a sample).
 
-Hypothesis ``h`` (-4 to +4) adds sample ``c_k + h`` of every symbol, turned by
-``(-j) ** q_k``, into its accumulator. Each accumulator keeps two sums:
+Hypothesis ``h`` (-4 to +4) adds ``z(c_k + h + lag)`` of every symbol, with
+``lag = (N + 1) >> 1``, turned by ``(-j) ** q_k``, into its accumulator. Its
+window is centred on ``c_k + h`` for an even ``N`` and on ``c_k + h + 1/2``
+for an odd one, which the estimator takes back. In the hardware the timing
+accumulator starts at ``4 * step`` but only ``lag + 2`` samples after the
+start, which covers the filter's delay and its two registers, so a centre
+is known before the first filtered sample that uses it. Each accumulator
+keeps two sums:
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +228,8 @@ Hypothesis ``h`` (-4 to +4) adds sample ``c_k + h`` of every symbol, turned by
 Centres are at least four samples apart, so among the hypotheses -4 to -1,
 and among +1 to +4, at most one is active in a cycle. The nine accumulators
 therefore share three adders. The channel is done after hypothesis +4 of
-symbol 31, which uses sample ``c_31 + 4``, and it keeps its sums until its
-result leaves the estimator.
+symbol 31, whose window ends at sample ``c_31 + 4 + lag``, and it keeps its
+sums until its result leaves the estimator.
 
 Estimator
 ---------
@@ -181,18 +252,22 @@ and angles are in 2\ :sup:`-16` turns, wrapped to 16 bits signed.
 #. The centre offset is ``o = div(4R + s, 2s)`` with ``s = step >> 8``. It is
    the mean of ``T_k / step`` in 1/64 sample, because the nominal centres lie
    up to one sample after the true symbol times.
-#. The delay is ``64 * centre + fraction + o``, limited to -256 to 256.
+#. The delay is ``64 * centre + fraction + o``, plus 32 for an odd ``N``,
+   limited to -256 to 256.
 #. ``B = S[p] - A[p]``. CORDIC vectoring gives angle and magnitude of
    ``A[p]`` and of ``B``, and the half step is ``D = angle_B - angle_A``.
 #. The Doppler is ``sat16((D * (step >> 7) + 4096) >> 13)``. One half covers
    ``16 * 2^24 / step`` samples, so this is ``D * step / 2^20`` in the
    Doppler field's 2\ :sup:`-24` turns a sample.
-#. The gain magnitude is ``g = ((mag_A + mag_B) * G[min(|D| >> 8, 63)] + 2048) >> 12``.
-#. The gain phase is ``angle_A - 8192 - ((23 * D) >> 5) - ((doppler * p) >> 8)``.
-   The first half is centred 11.5 symbol times after ``S``, which is
-   ``23/32`` of a half step, its samples sit ``p`` samples off the nominal
-   centres, and 8,192 removes the unique word's eighth of a turn.
-#. CORDIC rotation of ``(g, 0)`` by that phase gives ``(x, y)``, and the gain
+#. The gain magnitude is ``g = ((mag_A + mag_B) * G[min(|D| >> 8, 63)] + 2048) >> 12``,
+   then ``g' = min((g * F[r] + 512) >> 10, 16383)``.
+#. The gain phase is
+   ``angle_A - 8192 - ((23 * D) >> 5) - ((doppler * (2p + odd)) >> 9)``,
+   with ``odd`` 1 for an odd ``N``. The first half is centred 11.5 symbol
+   times after ``S``, which is ``23/32`` of a half step, its windows are
+   centred ``p`` (or ``p + 1/2``) samples off the nominal centres, and 8,192
+   removes the unique word's eighth of a turn.
+#. CORDIC rotation of ``(g', 0)`` by that phase gives ``(x, y)``, and the gain
    is ``sat12((x + 2) >> 2)`` and ``sat12((y + 2) >> 2)``.
 
 ``div(a, b)`` is a restoring division with a 7-bit quotient, most significant
@@ -246,6 +321,39 @@ copy and the composite, so the gain comes out in composite LSBs for a symbol
 of unit magnitude, on the same phase reference as the lane's NCO (phase 0 at
 index ``S``). Half steps above a quarter turn use entry 63.
 
+The pre-filter scales every term by its response to the pulse, about
+``1.7 N``, and by ``2^-shift``. The table ``F`` takes both back. It is
+indexed by the rate code and holds
+
+.. math::
+
+   F[r] = round\Big(\frac{2^{10 + shift}}{P(r)}\Big)
+
+where ``P(r)`` is the mean of ``(|A| + |B|) / 32`` for the noise-free
+unique word, filtered and taken at the window centre, in units of one symbol
+of unit magnitude. The mean runs over the rate code's range of samples per
+symbol (``r/2 - 1/4`` to ``r/2 + 1/4``, within 4 to 24) and over window
+centres up to half a sample either side of the pulse peak, both on an
+8-point midpoint grid, for the root-raised-cosine pulse of roll-off 0.25
+normalized to 1 at its peak. Through the unique word's sidelobes it includes
+the filter's spill from neighbouring symbols. Codes below 8 and above 48
+repeat the ends.
+
+.. list-table:: Pre-filter gain ``F[r]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``r``
+     - ``F[r]``
+   * - 8 to 17
+     - 1209 1179 1938 1884 1607 1570 1374 1346 1200 1179
+   * - 18 to 27
+     - 2130 2096 1915 1888 1740 1717 1594 1575 1471 1455
+   * - 28 to 37
+     - 1365 1351 1274 1262 1194 1183 2247 2228 2122 2105
+   * - 38 to 48
+     - 2010 1995 1909 1896 1818 1806 1735 1724 1660 1649 1593
+
 As an example, take 24 samples per symbol (step 699,051) and 100 kHz of
 Doppler. One half lasts 384 samples, so ``D`` is 0.2477 turn (89.2 degrees,
 16,236 in 2\ :sup:`-16` turns) and the Doppler field is 10,824. Adding the
@@ -253,7 +361,7 @@ halves without the rotation would lose ``cos(D/2) = 0.712``, and with the
 in-half loss ``L = 0.902`` the gain would start at 0.64 of the true value.
 With the magnitudes added, only ``L`` is left, and entry 63 (844, against 761
 at zero Doppler) divides it out. In the unit test, bursts of this kind give a
-gain of 1.003 of the true magnitude on average, against 0.683 from the
+gain of 1.006 of the true magnitude on average, against 0.676 from the
 plain sum ``S[p]``.
 
 Timing
@@ -265,10 +373,10 @@ four results are in the pipeline or the queue, so a result is never lost
 while ``res_ready`` is low. A result waits in the queue as long as
 ``res_ready`` stays low.
 
-The last sample a channel uses is ``c_31 + 4``. When that sample is at the
-ports in cycle ``t`` (``cmp_index = S + c_31 + 4``), the channel is done in
-cycle ``t + 5``, the grant falls in ``t + 5`` or ``t + 6``, and ``res_valid``
-rises in cycle ``t + 30`` or ``t + 31``.
+The last sample a channel uses is ``c_31 + 4 + lag``. When that sample is at
+the ports in cycle ``t`` (``cmp_index = S + c_31 + 4 + lag``), the channel is
+done in cycle ``t + 7``, the grant falls in ``t + 7`` or ``t + 8``, and
+``res_valid`` rises in cycle ``t + 32`` or ``t + 33``.
 
 .. list-table:: Result deadline with a free estimator
    :header-rows: 1
@@ -280,19 +388,21 @@ rises in cycle ``t + 30`` or ``t + 31``.
      - Result
    * - 4 samples per symbol
      - 140
-     - ``S + 144``
-     - ``S + 175`` at most
+     - ``S + 146``
+     - ``S + 179`` at most
    * - 24 samples per symbol
      - 840
-     - ``S + 844``
-     - ``S + 875`` at most
+     - ``S + 856``
+     - ``S + 889`` at most
 
 The worst case, at the largest build of eight lanes, is all eight channels
-finishing together at 24 samples per symbol. Four are granted in the cycles ``t + 5`` to ``t + 12`` and give
-results by ``t + 37``. The others are granted as the first results leave the
-queue, and the last result rises by ``t + 63``, that is by ``S + 907``, which
-meets the specification's ``S + 940`` with 33 cycles to spare while
-``res_ready`` is high. The unit test measures ``S + 906`` for this case.
+finishing together at 24 samples per symbol. Four are granted in the cycles
+``t + 7`` to ``t + 14`` and give results by ``t + 39``. The others are
+granted as the first results leave the queue, and the last result rises by
+``t + 65``, that is by ``S + 921``, which meets the specification's
+``S + 940`` with 19 cycles to spare while ``res_ready`` is high. The unit
+test measures ``S + 920`` for this case in an eight-lane build and
+``S + 894`` with four lanes.
 
 Cancel and hold
 ---------------
@@ -307,10 +417,13 @@ burst by its lane and tag.
 Accuracy
 --------
 
-The unit test feeds single bursts of 150 to 300 LSB amplitude with noise of
-8 LSB rms in I and Q through the model, which is bit-exact with the RTL, and
+The unit test feeds bursts of 150 to 300 LSB amplitude with noise of 8 LSB
+rms in I and Q through the model, which is bit-exact with the RTL, and
 compares the acquired values with the true ones (40 bursts a row, random
-delay within 3.5 samples and random phase).
+carrier, delay within 3.5 samples and phase). In the last two rows a second
+burst of the same rate is on air at a carrier 60 MHz (24 samples per
+symbol) or 100 MHz (4 samples per symbol) away, so that the two bands do not
+overlap.
 
 .. list-table::
    :header-rows: 1
@@ -323,41 +436,71 @@ delay within 3.5 samples and random phase).
      - Phase rms
      - Plain sum ratio
    * - 24 sps, 90 to 100 kHz
-     - 0.90
-     - 2.3 kHz
-     - 1.003
-     - 2.2 degrees
-     - 0.683
+     - 1.13
+     - 1.1 kHz
+     - 1.006
+     - 1.4 degrees
+     - 0.676
    * - 4 sps, 90 to 100 kHz
-     - 0.08
-     - 10.1 kHz
-     - 0.992
-     - 1.8 degrees
-     - 0.980
+     - 0.07
+     - 9.6 kHz
+     - 0.995
+     - 1.7 degrees
+     - 0.984
    * - 24 sps, 0 to 10 kHz
-     - 0.61
-     - 1.5 kHz
+     - 0.56
+     - 1.2 kHz
+     - 1.010
+     - 1.2 degrees
      - 1.007
-     - 1.8 degrees
+   * - 4 sps, 0 to 10 kHz
+     - 0.06
+     - 9.2 kHz
+     - 0.992
+     - 1.7 degrees
+     - 0.991
+   * - 24 sps, 0 to 10 kHz, two carriers
+     - 0.62
+     - 1.0 kHz
+     - 1.008
+     - 1.0 degrees
      - 1.005
+   * - 4 sps, 0 to 10 kHz, two carriers
+     - 0.10
+     - 12.9 kHz
+     - 0.996
+     - 2.0 degrees
+     - 0.994
 
 At 24 samples per symbol the nine hypotheses cover only a third of a symbol,
-where the pulse is flat, so the delay rests on small metric differences and
-the 8-bit copy's quantization shows in it. At 4 samples per symbol a half
-word lasts only 64 samples, and the Doppler is resolved from a half step of
-a few degrees. Both are limits of the unique word's length and of the 8-bit
-copy, and the lane's gain tracking takes up the remaining phase drift.
+where the filtered pulse is flat, so the delay rests on small metric
+differences and the 8-bit copy's quantization shows in it. At 4 samples per
+symbol a half word lasts only 64 samples, and the Doppler is resolved from a
+half step of a few degrees. Both are limits of the unique word's length and
+of the 8-bit copy, and the lane's gain tracking takes up the remaining phase
+drift. Without the pre-filter, the second carrier raises the Doppler error
+to 14 kHz at 24 and 82 kHz at 4 samples per symbol, and the phase error to
+about 16 degrees in both.
+
+At 4 samples per symbol the boxcar's sidelobes still pass the other carrier
+at about -11 dB before the two-sample sum, so the second carrier costs some
+Doppler accuracy there. Carriers whose bands overlap cannot be separated by
+any filter of the channel. Four bursts at 4 samples per symbol 40 MHz apart
+overlap in this way and leave little cancellation with or without it.
 
 Size
 ----
 
-A trial synthesis for the slow corner at 6.451 ns gives about 54,600 cells,
-8,800 of them registers, against the 19,000 that the plan budgets for the
-correlator. This is an estimate from synthesis alone. Each channel takes
-about 4,300 cells and the estimator about 17,100. In a channel the nine
+A trial synthesis of the correlator alone, with four channels, for the slow
+corner at 6.451 ns gives about 40,900 cells, 8,200 of them registers. This
+is an estimate from synthesis alone. Each channel takes about 6,000 cells,
+and the estimator with the rate code about 16,800. In a channel the nine
 hypotheses' two sums are 486 registers, and their load enables and the three
 shared adders take about as many cells again. The mixer's four 9 x 7 bit
-products take about 1,200. In the estimator the two CORDICs take 4,400, the
-8-to-1 read of a channel's 486 bits of sums about 1,500, and the pipeline and
-queue registers 2,700. The budget cannot be met by trimming widths, because
-the sums of eight channels alone exceed a third of it.
+products take about 1,200. The pre-filter adds about 1,500 cells to a
+channel, 528 of them registers, most of which hold the delay line of 24
+mixed samples. In the estimator the two CORDICs take 4,400, the read of a
+channel's 486 bits of sums about 1,500 in the eight-lane build, and the
+pipeline and queue registers 2,700. The plan budgets 19,000 cells for the correlator. It cannot be met
+by trimming widths, because the sums of eight channels alone exceed a third
+of it.

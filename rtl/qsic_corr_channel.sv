@@ -1,10 +1,11 @@
 // Correlator channel: the unique-word correlation of one lane's bursts.
 // Once armed, the channel mixes the 8-bit composite down with its own NCO from
-// the start index on and adds each symbol-centre sample, turned by the unique
-// word's symbol, into the accumulator of each of nine timing hypotheses. The
-// timing accumulator runs four samples ahead, so a centre is known before its
-// earliest hypothesis sample arrives. The sums wait for the estimator until
-// the channel is released.
+// the start index on and low-pass filters it with a boxcar of about one symbol
+// and a two-sample sum. Each filtered symbol-centre sample, turned by the
+// unique word's symbol, goes into the accumulator of each of nine timing
+// hypotheses. The timing accumulator starts late by the filter's delay, so a
+// centre is known just before its earliest hypothesis sample leaves the
+// filter. The sums wait for the estimator until the channel is released.
 module qsic_corr_channel
   import qsic_corr_tables_pkg::*;
 (
@@ -19,6 +20,7 @@ module qsic_corr_channel
   input  logic [19:0]             arm_start,
   input  logic [22:0]             arm_step,
   input  logic [19:0]             arm_freq,
+  input  logic [5:0]              arm_rate,
   input  logic [3:0]              arm_tag,
   input  logic                    cancel,
   input  logic                    grant,
@@ -33,6 +35,7 @@ module qsic_corr_channel
   output logic [8:0][12:0]        first_q,
   output logic [22:0]             step,
   output logic [19:0]             residue_sum,
+  output logic [5:0]              rate,
   output logic [3:0]              tag
 );
 
@@ -59,8 +62,10 @@ module qsic_corr_channel
   logic [23:0] timing;
   logic [5:0]  count;
   flag_t       flag;
+  logic [3:0]  settle;
 
   logic        take;
+  logic        advance;
   logic [24:0] timing_sum;
   logic [5:0]  count_next;
   logic [5:0]  symbol;
@@ -68,8 +73,9 @@ module qsic_corr_channel
 
   // sample intake
   assign take = (state == RUN) || ((state == WAIT) && (sample_index == start));
+  assign advance = take && (settle == '0);
 
-  // timing, four samples ahead
+  // timing, four samples ahead of the mixer input once settled
   assign timing_sum = {1'b0, timing} + {2'b00, step};
   assign count_next = count + {5'd0, timing_sum[24]};
   assign symbol = count_next - 6'd4;
@@ -139,35 +145,70 @@ module qsic_corr_channel
   assign busy = (state != IDLE);
   assign done = (state == DONE);
 
+  // filter length N = rate / 2, its delay (N + 1) / 2 and the normalizing
+  // shift ceil(log2(N)) + 1, one-hot from 3 to 6
+  logic [4:0] arm_length;
+  logic [4:0] length;
+  logic [3:0] arm_shift;
+  logic [3:0] shift;
+
+  assign arm_length = arm_rate[5:1];
+  assign length = rate[5:1];
+
+  always_comb begin
+    if (arm_length <= 5'd4) begin
+      arm_shift = 4'b0001;
+    end else if (arm_length <= 5'd8) begin
+      arm_shift = 4'b0010;
+    end else if (arm_length <= 5'd16) begin
+      arm_shift = 4'b0100;
+    end else begin
+      arm_shift = 4'b1000;
+    end
+  end
+
   // burst parameters, NCO and timing
+  // The timing accumulator waits for the filter's delay plus its two
+  // registers, so the flags meet the filtered sample that ends each window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= '0;
       step <= '0;
       freq <= '0;
+      rate <= '0;
+      shift <= '0;
       tag <= '0;
       phase <= '0;
       timing <= '0;
       count <= '0;
       flag <= '0;
+      settle <= '0;
       residue_sum <= '0;
     end else if (arm && (state == IDLE)) begin
       start <= arm_start;
       step <= arm_step;
       freq <= arm_freq;
+      rate <= arm_rate;
+      shift <= arm_shift;
       tag <= arm_tag;
       phase <= '0;
       timing <= {arm_step[21:0], 2'b00};
       count <= {5'd0, arm_step[22]};
       flag <= '0;
+      settle <= 4'((arm_length + 5'd1) >> 1) + 4'd2;
       residue_sum <= '0;
     end else if (take) begin
       phase <= phase + freq;
-      timing <= timing_sum[23:0];
-      count <= count_next;
-      flag <= flag_next;
-      if (flag_next.valid) begin
-        residue_sum <= residue_sum + {5'd0, timing_sum[22:8]};
+      flag <= '0;
+      if (!advance) begin
+        settle <= settle - 4'd1;
+      end else begin
+        timing <= timing_sum[23:0];
+        count <= count_next;
+        flag <= flag_next;
+        if (flag_next.valid) begin
+          residue_sum <= residue_sum + {5'd0, timing_sum[22:8]};
+        end
       end
     end
   end
@@ -177,6 +218,7 @@ module qsic_corr_channel
   logic signed [7:0] a_q;
   logic [6:0]        a_point;
   flag_t             a_flag;
+  logic              a_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,11 +226,13 @@ module qsic_corr_channel
       a_q <= '0;
       a_point <= '0;
       a_flag <= '0;
+      a_first <= 1'b0;
     end else begin
       a_i <= sample_i;
       a_q <= sample_q;
       a_point <= phase[19:13];
       a_flag <= take ? flag : '0;
+      a_first <= take && (state == WAIT);
     end
   end
 
@@ -208,18 +252,134 @@ module qsic_corr_channel
   );
 
   flag_t b_flag;
+  logic  b_first;
+  logic  mixed_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_flag <= '0;
+      b_first <= 1'b0;
       mixed_flag <= '0;
+      mixed_first <= 1'b0;
     end else begin
       b_flag <= a_flag;
+      b_first <= a_first;
       mixed_flag <= b_flag;
+      mixed_first <= b_first;
+    end
+  end
+
+  // boxcar over the last N mixed samples
+  // The sum restarts with the burst's first sample, and samples from before
+  // it are not subtracted, so a re-arm right after a cancel is exact.
+  localparam int LINE = 24;
+
+  logic signed [8:0]  line_i [LINE];
+  logic signed [8:0]  line_q [LINE];
+  logic signed [8:0]  oldest_i;
+  logic signed [8:0]  oldest_q;
+  logic [4:0]         fill;
+  logic               full;
+  logic signed [13:0] box_i;
+  logic signed [13:0] box_q;
+  logic signed [13:0] box_base_i;
+  logic signed [13:0] box_base_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < LINE; e++) begin
+        line_i[e] <= '0;
+        line_q[e] <= '0;
+      end
+    end else begin
+      line_i[0] <= mixed_i;
+      line_q[0] <= mixed_q;
+      for (int e = 1; e < LINE; e++) begin
+        line_i[e] <= line_i[e - 1];
+        line_q[e] <= line_q[e - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_i = line_i[LINE - 1];
+    oldest_q = line_q[LINE - 1];
+    for (int e = 3; e < LINE - 1; e++) begin
+      if (length == 5'(e + 1)) begin
+        oldest_i = line_i[e];
+        oldest_q = line_q[e];
+      end
+    end
+  end
+
+  assign full = (fill == length);
+  assign box_base_i = mixed_first ? '0 : box_i;
+  assign box_base_q = mixed_first ? '0 : box_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+      box_i <= '0;
+      box_q <= '0;
+    end else begin
+      if (mixed_first) begin
+        fill <= 5'd1;
+      end else if (!full) begin
+        fill <= fill + 5'd1;
+      end
+      box_i <= box_base_i + 14'(mixed_i) - ((full && !mixed_first) ? 14'(oldest_i) : 14'sd0);
+      box_q <= box_base_q + 14'(mixed_q) - ((full && !mixed_first) ? 14'(oldest_q) : 14'sd0);
+    end
+  end
+
+  // two-sample sum, rounded back to 9 bits
+  logic signed [13:0] last_box_i;
+  logic signed [13:0] last_box_q;
+  logic signed [15:0] pair_i;
+  logic signed [15:0] pair_q;
+  logic signed [15:0] rounding;
+  logic signed [8:0]  filtered_i;
+  logic signed [8:0]  filtered_q;
+  logic signed [8:0]  scaled_i;
+  logic signed [8:0]  scaled_q;
+
+  assign rounding = {10'd0, shift, 2'b00};
+  assign pair_i = 16'(box_i) + 16'(last_box_i) + rounding;
+  assign pair_q = 16'(box_q) + 16'(last_box_q) + rounding;
+
+  always_comb begin
+    if (shift[0]) begin
+      scaled_i = 9'(pair_i >>> 3);
+      scaled_q = 9'(pair_q >>> 3);
+    end else if (shift[1]) begin
+      scaled_i = 9'(pair_i >>> 4);
+      scaled_q = 9'(pair_q >>> 4);
+    end else if (shift[2]) begin
+      scaled_i = 9'(pair_i >>> 5);
+      scaled_q = 9'(pair_q >>> 5);
+    end else begin
+      scaled_i = 9'(pair_i >>> 6);
+      scaled_q = 9'(pair_q >>> 6);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_box_i <= '0;
+      last_box_q <= '0;
+      filtered_i <= '0;
+      filtered_q <= '0;
+    end else begin
+      last_box_i <= box_i;
+      last_box_q <= box_q;
+      filtered_i <= scaled_i;
+      filtered_q <= scaled_q;
     end
   end
 
   // hypothesis taps: position p (h = p - 4) uses the flag delayed by p samples
+  // and meets the filtered sample whose window is centred on the symbol
+  // centre plus h, or half a sample later for an odd N
   flag_t tap [9];
   flag_t flag_delay [8];
 
@@ -279,20 +439,20 @@ module qsic_corr_channel
       end
       case (group_flag[g].quarter)
         2'd0: begin
-          term_i = mixed_i;
-          term_q = mixed_q;
+          term_i = filtered_i;
+          term_q = filtered_q;
         end
         2'd1: begin
-          term_i = mixed_q;
-          term_q = -mixed_i;
+          term_i = filtered_q;
+          term_q = -filtered_i;
         end
         2'd2: begin
-          term_i = -mixed_i;
-          term_q = -mixed_q;
+          term_i = -filtered_i;
+          term_q = -filtered_q;
         end
         default: begin
-          term_i = -mixed_q;
-          term_q = mixed_i;
+          term_i = -filtered_q;
+          term_q = filtered_i;
         end
       endcase
       if (group_flag[g].first && !group_flag[g].second) begin

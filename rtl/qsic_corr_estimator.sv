@@ -2,8 +2,9 @@
 // It finds the peak of |re| + |im| over the nine full-word sums and fits a
 // parabola for the fractional delay, then reads the peak's half-word sums back
 // and takes the Doppler from the CORDIC angle step between them. The gain is
-// the corrected sum of the half-word magnitudes, rotated to the carrier phase
-// at the start index. Results queue in a four-entry FIFO, and a channel is
+// the sum of the half-word magnitudes, corrected for the Doppler loss within
+// a half and for the channel's pre-filter, rotated to the carrier phase at
+// the start index. Results queue in a four-entry FIFO, and a channel is
 // granted only while the FIFO has room for every result in flight, so the
 // pipeline never stalls.
 module qsic_corr_estimator
@@ -22,6 +23,7 @@ module qsic_corr_estimator
   input  logic [NUM_LANES-1:0][8:0][12:0] first_q,
   input  logic [NUM_LANES-1:0][22:0] chan_step,
   input  logic [NUM_LANES-1:0][19:0] chan_residue,
+  input  logic [NUM_LANES-1:0][5:0] chan_rate,
   input  logic [NUM_LANES-1:0][3:0] chan_tag,
   output logic [NUM_LANES-1:0]      grant,
   output logic [NUM_LANES-1:0]      release_channel,
@@ -260,6 +262,7 @@ module qsic_corr_estimator
   logic signed [13:0] total4_q;
   logic [22:0]        step4;
   logic [19:0]        residue4;
+  logic [5:0]         rate4;
   logic [3:0]         tag [PIPE + 1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -276,6 +279,7 @@ module qsic_corr_estimator
       total4_q <= '0;
       step4 <= '0;
       residue4 <= '0;
+      rate4 <= '0;
       tag[4] <= '0;
     end else begin
       left4 <= pick_metric(metric3, centre3 - 4'(spacing3));
@@ -290,6 +294,7 @@ module qsic_corr_estimator
       total4_q <= pick_total(read_total_q, peak3);
       step4 <= read_step;
       residue4 <= chan_residue[read_lane];
+      rate4 <= chan_rate[read_lane];
       tag[4] <= chan_tag[read_lane];
     end
   end
@@ -318,6 +323,7 @@ module qsic_corr_estimator
   logic [22:0]        step5;
   logic signed [13:0] first5_i;
   logic signed [13:0] first5_q;
+  logic [5:0]         rate5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,6 +340,7 @@ module qsic_corr_estimator
       step5 <= '0;
       first5_i <= '0;
       first5_q <= '0;
+      rate5 <= '0;
     end else begin
       second5_i <= total4_i - 14'(first4_i);
       second5_q <= total4_q - 14'(first4_q);
@@ -348,6 +355,7 @@ module qsic_corr_estimator
       centre5 <= centre4;
       peak5 <= peak4;
       step5 <= step4;
+      rate5 <= rate4;
     end
   end
 
@@ -434,6 +442,7 @@ module qsic_corr_estimator
   logic        fraction_zero [PIPE + 1];
   logic        fraction_full [PIPE + 1];
   logic [15:0] scaled_step [PIPE + 1];
+  logic [5:0]  rate [PIPE + 1];
 
   always_comb begin
     spacing[5] = spacing5;
@@ -441,6 +450,7 @@ module qsic_corr_estimator
     peak[5] = peak5;
     rising[5] = rising5;
     scaled_step[5] = step5[22:7];
+    rate[5] = rate5;
     fraction_zero[6] = fraction_zero6;
     fraction_full[6] = fraction_full6;
   end
@@ -453,12 +463,14 @@ module qsic_corr_estimator
         peak[s + 1] <= '0;
         rising[s + 1] <= 1'b0;
         scaled_step[s + 1] <= '0;
+        rate[s + 1] <= '0;
       end else begin
         spacing[s + 1] <= spacing[s];
         centre[s + 1] <= centre[s];
         peak[s + 1] <= peak[s];
         rising[s + 1] <= rising[s];
         scaled_step[s + 1] <= scaled_step[s];
+        rate[s + 1] <= rate[s];
       end
     end
   end
@@ -552,6 +564,7 @@ module qsic_corr_estimator
   logic signed [15:0] phase15;
   logic signed [9:0]  fraction15;
   logic [6:0]         offset15;
+  logic [11:0]        filter_gain15;
   logic signed [33:0] doppler_sum;
   logic signed [20:0] doppler_shifted;
   logic [6:0]         fraction_magnitude;
@@ -578,6 +591,7 @@ module qsic_corr_estimator
       phase15 <= '0;
       fraction15 <= '0;
       offset15 <= '0;
+      filter_gain15 <= '0;
     end else begin
       if (doppler_shifted > 21'sd32767) begin
         doppler15 <= 16'sd32767;
@@ -590,20 +604,28 @@ module qsic_corr_estimator
       phase15 <= phase14;
       fraction15 <= rising[14] ? fraction_scaled : -fraction_scaled;
       offset15 <= offset14;
+      filter_gain15 <= FILTER_GAIN[rate[14]];
     end
   end
 
-  // stage 16: Doppler phase over the peak offset, delay
+  // stage 16: Doppler phase over the window offset, delay, filter gain
+  // An odd filter length centres every window half a sample after its
+  // hypothesis sample, which the delay and the Doppler phase take back.
   logic signed [19:0] doppler_phase16;
   logic signed [9:0]  delay16;
   logic signed [15:0] phase16;
-  logic [13:0]        magnitude16;
+  logic [15:0]        magnitude16;
   logic signed [15:0] doppler16;
-  logic signed [4:0]  hypothesis15;
+  logic               odd15;
+  logic signed [4:0]  window15;
   logic signed [11:0] delay_sum;
+  logic [25:0]        filter_product;
 
-  assign hypothesis15 = $signed({1'b0, peak[15]}) - 5'sd4;
-  assign delay_sum = (12'($signed({1'b0, centre[15]})) - 12'sd4) * 12'sd64 + 12'(fraction15) + 12'($signed({1'b0, offset15}));
+  assign odd15 = rate[15][1];
+  assign window15 = 5'($signed({1'b0, peak[15], odd15}) - 6'sd8);
+  assign delay_sum = (12'($signed({1'b0, centre[15]})) - 12'sd4) * 12'sd64 + 12'(fraction15)
+                     + 12'($signed({1'b0, offset15})) + (odd15 ? 12'sd32 : 12'sd0);
+  assign filter_product = magnitude15 * filter_gain15 + 26'd512;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,7 +635,7 @@ module qsic_corr_estimator
       magnitude16 <= '0;
       doppler16 <= '0;
     end else begin
-      doppler_phase16 <= doppler15 * hypothesis15;
+      doppler_phase16 <= doppler15 * window15;
       if (delay_sum > 12'sd256) begin
         delay16 <= 10'sd256;
       end else if (delay_sum < -12'sd256) begin
@@ -622,7 +644,7 @@ module qsic_corr_estimator
         delay16 <= 10'(delay_sum);
       end
       phase16 <= phase15;
-      magnitude16 <= magnitude15;
+      magnitude16 <= filter_product[25:10];
       doppler16 <= doppler15;
     end
   end
@@ -631,13 +653,15 @@ module qsic_corr_estimator
     if (!rst_n) begin
       peak[15] <= '0;
       centre[15] <= '0;
+      rate[15] <= '0;
     end else begin
       peak[15] <= peak[14];
       centre[15] <= centre[14];
+      rate[15] <= rate[14];
     end
   end
 
-  // stage 17: carrier phase at the start index
+  // stage 17: carrier phase at the start index, magnitude limited to 14 bits
   logic signed [15:0] phase17;
   logic [13:0]        magnitude17;
 
@@ -646,8 +670,8 @@ module qsic_corr_estimator
       phase17 <= '0;
       magnitude17 <= '0;
     end else begin
-      phase17 <= phase16 - 16'(doppler_phase16 >>> 8);
-      magnitude17 <= magnitude16;
+      phase17 <= phase16 - 16'(doppler_phase16 >>> 9);
+      magnitude17 <= (magnitude16 > 16'd16383) ? 14'd16383 : magnitude16[13:0];
     end
   end
 

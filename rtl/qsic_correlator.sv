@@ -1,10 +1,12 @@
 // Correlator: acquisition of delay, Doppler and complex gain from each burst's
-// unique word. One channel a lane correlates the 8-bit composite copy while
-// the burst's first 32 symbols pass, and the shared estimator turns the
-// channel's sums into a tracked-state word. An arm is taken only for an idle
-// channel and a start index that has not yet passed.
+// unique word. One channel a lane mixes down, filters and correlates the
+// 8-bit composite copy while the burst's first 32 symbols pass, and the
+// shared estimator turns the channel's sums into a tracked-state word. An arm
+// is taken only for an idle channel and a start index that has not yet
+// passed. The arm's step also gives the rate code that sets the filter.
 module qsic_correlator
   import qsic_pkg::*;
+  import qsic_corr_tables_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -63,6 +65,19 @@ module qsic_correlator
     end
   end
 
+  // rate code of the arm, floor(2 * samples per symbol + 1/2)
+  // The thresholds fall with the code, so the last one passed gives the code.
+  logic [5:0] arm_rate;
+
+  always_comb begin
+    arm_rate = 6'd8;
+    for (int n = 0; n < 40; n++) begin
+      if (arm_step <= RATE_THRESHOLD[n]) begin
+        arm_rate = 6'(n + 9);
+      end
+    end
+  end
+
   // channels
   logic [NUM_LANES-1:0]            chan_done;
   logic [NUM_LANES-1:0]            chan_dropped;
@@ -74,6 +89,7 @@ module qsic_correlator
   logic [NUM_LANES-1:0][8:0][12:0] first_q;
   logic [NUM_LANES-1:0][22:0]      chan_step;
   logic [NUM_LANES-1:0][19:0]      chan_residue;
+  logic [NUM_LANES-1:0][5:0]       chan_rate;
   logic [NUM_LANES-1:0][3:0]       chan_tag;
 
   for (genvar c = 0; c < NUM_LANES; c++) begin : g_channel
@@ -87,6 +103,7 @@ module qsic_correlator
       .arm_start       (arm_start),
       .arm_step        (arm_step),
       .arm_freq        (arm_freq),
+      .arm_rate        (arm_rate),
       .arm_tag         (arm_tag),
       .cancel          (chan_cancel[c]),
       .grant           (grant[c]),
@@ -100,6 +117,7 @@ module qsic_correlator
       .first_q         (first_q[c]),
       .step            (chan_step[c]),
       .residue_sum     (chan_residue[c]),
+      .rate            (chan_rate[c]),
       .tag             (chan_tag[c])
     );
   end
@@ -117,6 +135,7 @@ module qsic_correlator
     .first_q         (first_q),
     .chan_step       (chan_step),
     .chan_residue    (chan_residue),
+    .chan_rate       (chan_rate),
     .chan_tag        (chan_tag),
     .grant           (grant),
     .release_channel (release_channel),

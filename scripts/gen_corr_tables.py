@@ -38,6 +38,12 @@ def main():
         "  // gain scale by |half step| / 256, 2**-12 units",
         array("GAIN_CORRECTION", 10, correlator.CORRECTION),
         "",
+        "  // largest step of rate codes 9 to 48, floor(2 * samples per symbol + 1/2)",
+        array("RATE_THRESHOLD", 23, correlator.RATE_THRESHOLD),
+        "",
+        "  // gain scale of the pre-filter by rate code, 2**-10 units",
+        array("FILTER_GAIN", 12, correlator.FILTER_GAIN),
+        "",
         "endpackage",
     ]
     with open(args.output, "w") as handle:

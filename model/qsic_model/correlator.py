@@ -21,6 +21,11 @@ HYPOTHESIS_MIN = -4
 FIRST_CENTRE = 4
 
 MIX_SCALE = 127
+ROLLOFF = 0.25
+RATE_MIN = 8
+RATE_MAX = 48
+FILTER_MAX = 24
+FILTER_GAIN_SHIFT = 10
 ACC_BITS = 14
 HOLD_BITS = 13
 
@@ -34,7 +39,7 @@ SPACING_ONE_STEP = 2796203
 SPACING_TWO_STEP = 1677722
 
 # cycles from the last correlated sample at the ports to res_valid, estimator free
-CHANNEL_LATENCY = 5
+CHANNEL_LATENCY = 7
 GRANT_WAIT = 1
 ESTIMATOR_LATENCY = 25
 
@@ -94,7 +99,96 @@ def correction_table():
     return table
 
 
+def rate_thresholds():
+    """Largest step of each rate code from RATE_MIN + 1 up: the code is at least n for a step
+    of at most 2**26 // (2n - 1), so it is floor(2 * samples per symbol + 1/2)."""
+    return [(1 << 26) // (2 * n - 1) for n in range(RATE_MIN + 1, RATE_MAX + 1)]
+
+
+def rate_code(step):
+    """floor(2 * samples per symbol + 1/2), limited to RATE_MIN..RATE_MAX."""
+    return RATE_MIN + sum(1 for threshold in RATE_THRESHOLD if step <= threshold)
+
+
+def filter_length(rate):
+    """Boxcar length, floor(samples per symbol + 1/4)."""
+    return rate >> 1
+
+
+def filter_shift(length):
+    """Right shift that brings the filter's sum back to 9 bits, ceil(log2(length)) + 1."""
+    return (length - 1).bit_length() + 1
+
+
+def pulse(tau):
+    """Root-raised-cosine pulse, normalized to 1 at its peak."""
+    beta = ROLLOFF
+    if abs(tau) < 1e-9:
+        return 1.0
+    if abs(abs(tau) - 1 / (4 * beta)) < 1e-9:
+        value = beta / math.sqrt(2) * ((1 + 2 / math.pi) * math.sin(math.pi / (4 * beta))
+                                       + (1 - 2 / math.pi) * math.cos(math.pi / (4 * beta)))
+    else:
+        value = (math.sin(math.pi * tau * (1 - beta)) + 4 * beta * tau * math.cos(math.pi * tau * (1 + beta))) \
+            / (math.pi * tau * (1 - (4 * beta * tau) ** 2))
+    return value / (1 - beta + 4 * beta / math.pi)
+
+
+def filter_lag(length):
+    """Samples from a hypothesis's own sample to the last sample of its window."""
+    return (length + 1) >> 1
+
+
+def filter_weights(length):
+    """A boxcar of the given length followed by the sum of two neighbouring outputs."""
+    return [1] + [2] * (length - 1) + [1]
+
+
+def uw_lags():
+    """Aperiodic autocorrelation of each half of the unique word with the whole word."""
+    word = [complex(math.cos(math.pi / 4 * i), math.sin(math.pi / 4 * i)) for i in UNIQUE_WORD]
+    lags = {}
+    for half in range(2):
+        for lag in range(-3, 4):
+            lags[(half, lag)] = sum(word[k].conjugate() * word[k + lag] for k in range(16 * half, 16 * half + 16)
+                                    if 0 <= k + lag < UW_SYMBOLS)
+    return lags
+
+
+def filter_peak(rate, points=8):
+    """Mean of the half-word correlation magnitudes of the unique word through the filter,
+    over the rate code's range of samples per symbol and over window centres up to half a
+    sample either side of the pulse peak, in units of one symbol."""
+    weights = filter_weights(filter_length(rate))
+    middle = (len(weights) - 1) / 2
+    low = max(rate / 2 - 0.25, RATE_MIN / 2)
+    high = min(rate / 2 + 0.25, RATE_MAX / 2)
+    lags = uw_lags()
+    total = 0.0
+    for a in range(points):
+        sps = low + (high - low) * (a + 0.5) / points
+        for b in range(points):
+            shift = (b + 0.5) / points - 0.5
+            response = {lag: sum(w * pulse(lag + (i - middle + shift) / sps) for i, w in enumerate(weights))
+                        for lag in range(-3, 4)}
+            for half in range(2):
+                total += abs(sum(lags[(half, lag)] * response[lag] for lag in range(-3, 4))) / 16
+    return total / (2 * points * points)
+
+
+def filter_gain_table():
+    """Gain scale by rate code: undoes the filter's response and its normalizing shift.
+    Codes outside RATE_MIN..RATE_MAX repeat the nearest end."""
+    scales = {}
+    for rate in range(RATE_MIN, RATE_MAX + 1):
+        scale = (1 << (FILTER_GAIN_SHIFT + filter_shift(filter_length(rate)))) / filter_peak(rate)
+        scales[rate] = int(math.floor(scale + 0.5))
+    return [scales[max(RATE_MIN, min(RATE_MAX, rate))] for rate in range(64)]
+
+
 MIX_COSINE = mix_cosine_table()
+RATE_THRESHOLD = rate_thresholds()
+FILTER_GAIN = filter_gain_table()
 ATAN = atan_table()
 CORRECTION = correction_table()
 
@@ -137,28 +231,52 @@ def centres(step):
 
 def last_offset(step):
     """Offset from the start of the last sample that the channel correlates."""
-    return centres(step)[-1][0] + (HYPOTHESES - 1 + HYPOTHESIS_MIN)
+    return centres(step)[-1][0] + (HYPOTHESES - 1 + HYPOTHESIS_MIN) + filter_lag(filter_length(rate_code(step)))
 
 
 def channel(sample_i8, sample_q8, start, step, freq):
     """Correlate one burst. sample_i8/q8 are indexed by sample index (8-bit signed values).
 
-    Returns the first-half sums A[h], the full sums S[h] (h = -4..4 as list
-    positions 0..8) and the timing residue sum.
+    Each hypothesis takes the pre-filter output whose window (N + 1 samples, weights
+    1, 2, ..., 2, 1) ends (N + 1) // 2 samples after its own sample. Returns the first-half
+    sums A[h], the full sums S[h] (h = -4..4 as list positions 0..8), the timing residue
+    sum and the rate code.
     """
     freq &= INDEX_MASK
+    rate = rate_code(step)
+    length = filter_length(rate)
+    shift = filter_shift(length)
+    lag = filter_lag(length)
+    plan = centres(step)
+
+    # boxcar and two-sample sum of the mixed samples from the start on
+    mixed = []
+    for m in range(last_offset(step) + 1):
+        n = (start + m) & INDEX_MASK
+        mixed.append(mix(signed(sample_i8[n], 8), signed(sample_q8[n], 8), (freq * m) & INDEX_MASK))
+    box = []
+    sum_i = 0
+    sum_q = 0
+    for m, (mixed_i, mixed_q) in enumerate(mixed):
+        sum_i += mixed_i
+        sum_q += mixed_q
+        if m >= length:
+            sum_i -= mixed[m - length][0]
+            sum_q -= mixed[m - length][1]
+        box.append((sum_i, sum_q))
+    pair = [(box[m][0] + (box[m - 1][0] if m else 0), box[m][1] + (box[m - 1][1] if m else 0))
+            for m in range(len(box))]
+    filtered = [((a + (1 << (shift - 1))) >> shift, (b + (1 << (shift - 1))) >> shift) for a, b in pair]
+
     first = [[0, 0] for _ in range(HYPOTHESES)]
     total = [[0, 0] for _ in range(HYPOTHESES)]
     residue_sum = 0
-    for k, (offset, residue) in enumerate(centres(step)):
+    for k, (offset, residue) in enumerate(plan):
         residue_sum += residue >> 8
         quarter = (UNIQUE_WORD[k] - 1) >> 1
         for position in range(HYPOTHESES):
-            m = offset + position + HYPOTHESIS_MIN
-            n = (start + m) & INDEX_MASK
-            phase = (freq * m) & INDEX_MASK
-            mixed = mix(signed(sample_i8[n], 8), signed(sample_q8[n], 8), phase)
-            term = rotate_quarter(mixed[0], mixed[1], quarter)
+            m = offset + position + HYPOTHESIS_MIN + lag
+            term = rotate_quarter(filtered[m][0], filtered[m][1], quarter)
             if k == HALF:
                 first[position] = list(total[position])
             if k == 0:
@@ -168,7 +286,7 @@ def channel(sample_i8, sample_q8, start, step, freq):
     for position in range(HYPOTHESES):
         assert all(-(1 << (HOLD_BITS - 1)) <= v < (1 << (HOLD_BITS - 1)) for v in first[position])
         assert all(-(1 << (ACC_BITS - 1)) <= v < (1 << (ACC_BITS - 1)) for v in total[position])
-    return {"first": first, "total": total, "residue_sum": residue_sum}
+    return {"first": first, "total": total, "residue_sum": residue_sum, "rate": rate}
 
 
 # estimator
@@ -233,6 +351,8 @@ def estimate(sums, step):
     """Delay, Doppler and complex gain from one channel's sums."""
     total = sums["total"]
     first = sums["first"]
+    rate = sums["rate"]
+    half = filter_length(rate) & 1
     metric = [abs(re) + abs(im) for re, im in total]
     peak = max(range(HYPOTHESES), key=lambda h: (metric[h], -h))
 
@@ -254,7 +374,7 @@ def estimate(sums, step):
     scaled_step = step >> 8
     offset = divide(4 * sums["residue_sum"] + scaled_step, 2 * scaled_step, 7)
     hypothesis = peak + HYPOTHESIS_MIN
-    delay = max(-DELAY_LIMIT, min(DELAY_LIMIT, 64 * (centre + HYPOTHESIS_MIN) + fraction + offset))
+    delay = max(-DELAY_LIMIT, min(DELAY_LIMIT, 64 * (centre + HYPOTHESIS_MIN) + fraction + offset + 32 * half))
 
     # Doppler from the phase step between the halves
     a = first[peak]
@@ -267,7 +387,9 @@ def estimate(sums, step):
     # gain at the start index
     index = min(abs(half_step) >> 8, CORRECTION_ENTRIES - 1)
     magnitude = ((magnitude_a + magnitude_b) * CORRECTION[index] + (1 << (CORRECTION_SHIFT - 1))) >> CORRECTION_SHIFT
-    phase = angle_a - (1 << 13) - ((23 * half_step) >> 5) - ((doppler * hypothesis) >> 8)
+    magnitude = (magnitude * FILTER_GAIN[rate] + (1 << (FILTER_GAIN_SHIFT - 1))) >> FILTER_GAIN_SHIFT
+    magnitude = min(magnitude, (1 << 14) - 1)
+    phase = angle_a - (1 << 13) - ((23 * half_step) >> 5) - ((doppler * (2 * hypothesis + half)) >> 9)
     x, y = rotate(magnitude, signed(phase, ANGLE_BITS))
     gain_i = saturate((x + 2) >> 2, 12)
     gain_q = saturate((y + 2) >> 2, 12)

@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, HERE)
 
 from qsic_model import correlator  # noqa: E402
+from qsic_model.control import NUM_LANES  # noqa: E402
 import burst  # noqa: E402
 
 RTL = ["qsic_pkg.sv", "qsic_corr_tables_pkg.sv", "qsic_corr_mixer.sv", "qsic_corr_channel.sv",
@@ -24,6 +25,7 @@ RTL = ["qsic_pkg.sv", "qsic_corr_tables_pkg.sv", "qsic_corr_mixer.sv", "qsic_cor
 STEP_4 = 4194304
 STEP_24 = 699051
 RESET_LINES = 8
+CLOCK_HZ = 155e6
 DEADLINE = 940
 
 
@@ -42,10 +44,14 @@ class Scenario:
         self.ready = np.ones(lines, dtype=int)
         self.hold = np.zeros(lines, dtype=int)
 
-    def add_burst(self, lane, tag, start, sps, doppler_hz, arm_line=None, amplitude=None, expect=True):
+    def add_burst(self, lane, tag, start, sps, doppler_hz, arm_line=None, amplitude=None, expect=True,
+                  carrier_hz=None):
         rng = self.rng
         step = step_for(sps)
-        freq = int(rng.integers(-300000, 300000)) & 0xFFFFF
+        if carrier_hz is None:
+            freq = int(rng.integers(-300000, 300000)) & 0xFFFFF
+        else:
+            freq = int(round(carrier_hz / CLOCK_HZ * (1 << 20))) & 0xFFFFF
         symbols = list(correlator.UNIQUE_WORD) + [int(s) for s in rng.integers(0, 8, 64)]
         delay = float(rng.uniform(-3.5, 3.5))
         amplitude = amplitude if amplitude is not None else float(rng.uniform(150, 300))
@@ -69,20 +75,21 @@ class Scenario:
 
 
 def build_scenario(seed):
-    s = Scenario(9600, seed)
+    s = Scenario(11800, seed)
     rng = s.rng
 
-    # eight bursts with one start at 24 samples per symbol, Doppler near 100 kHz
-    for lane in range(8):
+    # every channel with one start at 24 samples per symbol, Doppler near 100 kHz
+    for lane in range(NUM_LANES):
         s.add_burst(lane, lane, 1000, 24.0, float(rng.choice([-1, 1]) * rng.uniform(90e3, 100e3)),
                     arm_line=960 + lane, amplitude=120.0)
 
     # 4 samples per symbol and other rates, with backpressure
     for lane in range(4):
-        s.add_burst(lane, 8 + lane, 2200 + 37 * lane, 4.0, float(rng.uniform(-100e3, 100e3)))
-    for lane, sps in zip(range(4, 8), (6.0, 9.5, 13.0, 17.3)):
-        s.add_burst(lane, 8 + lane, 2300 + 11 * lane, sps, float(rng.uniform(-60e3, 60e3)))
-    s.ready[2250:3400] = (rng.random(1150) > 0.4).astype(int)
+        s.add_burst(lane % NUM_LANES, 8 + lane, 2200 + 37 * lane, 4.0, float(rng.uniform(-100e3, 100e3)))
+    for number, sps in enumerate((6.0, 9.5, 13.0, 17.3)):
+        s.add_burst((4 + number) % NUM_LANES, 12 + number, 2600 + 11 * number, sps,
+                    float(rng.uniform(-60e3, 60e3)))
+    s.ready[2250:3700] = (rng.random(1450) > 0.4).astype(int)
 
     # cancel while correlating, a late arm, and a hold
     s.add_burst(0, 3, 4000, 8.0, 20e3, expect=False)
@@ -92,12 +99,19 @@ def build_scenario(seed):
     s.hold[4500:4540] = 1
     s.add_burst(3, 6, 4600, 4.0, 70e3, arm_line=4520, expect=False)
     s.add_burst(3, 7, 5800, 24.0, -99e3)
-    s.add_burst(5, 9, 5800, 4.0, 99e3)
+    s.add_burst(5 % NUM_LANES, 2, 5800, 4.0, 99e3)
 
     # cancel while the estimator holds the burst
-    s.add_burst(6, 10, 7000, 4.0, 10e3, expect=False)
-    s.cancels[7000 + correlator.last_offset(STEP_4) + 12] = 0x40
-    s.add_burst(6, 11, 8000, 7.0, -30e3)
+    cancelled = 6 % NUM_LANES
+    s.add_burst(cancelled, 1, 7000, 4.0, 10e3, expect=False)
+    s.cancels[7000 + correlator.last_offset(STEP_4) + 12] = 1 << cancelled
+    s.add_burst(cancelled, 11, 8000, 7.0, -30e3)
+
+    # two carriers on air together, 60 MHz apart at 24 and 100 MHz apart at 4 samples per symbol
+    s.add_burst(0, 14, 8800, 24.0, 20e3, carrier_hz=-30e6)
+    s.add_burst(1, 15, 8800, 24.0, -20e3, carrier_hz=30e6)
+    s.add_burst(3, 12, 11300, 4.0, 10e3, carrier_hz=-50e6)
+    s.add_burst(2, 13, 11300, 4.0, -10e3, carrier_hz=50e6)
     return s
 
 
@@ -178,16 +192,32 @@ def check(s, i8, q8, results, base):
     return failures, latencies
 
 
+ACCURACY_CASES = (
+    (24.0, (90e3, 100e3), 0.0),
+    (4.0, (90e3, 100e3), 0.0),
+    (24.0, (0.0, 10e3), 0.0),
+    (4.0, (0.0, 10e3), 0.0),
+    (24.0, (0.0, 10e3), 60e6),
+    (4.0, (0.0, 10e3), 100e6),
+)
+
+
 def accuracy(seed, count):
-    """Acquired against true values for single bursts, from the model (bit-exact with the RTL)."""
+    """Acquired against true values for single bursts and for a burst with a second carrier on air,
+    from the model (bit-exact with the RTL)."""
     rng = np.random.default_rng(seed)
     rows = []
-    for sps, doppler_range in ((24.0, (90e3, 100e3)), (4.0, (90e3, 100e3)), (24.0, (0.0, 10e3))):
+    for sps, doppler_range, spacing_hz in ACCURACY_CASES:
         step = step_for(sps)
         stats = {"delay": [], "doppler": [], "gain": [], "phase": [], "uncorrected": []}
         for _ in range(count):
             s = Scenario(1300, int(rng.integers(1 << 30)))
-            s.add_burst(0, 0, 100, sps, float(rng.choice([-1, 1]) * rng.uniform(*doppler_range)))
+            carrier_hz = float(rng.uniform(-CLOCK_HZ / 2, CLOCK_HZ / 2))
+            s.add_burst(0, 0, 100, sps, float(rng.choice([-1, 1]) * rng.uniform(*doppler_range)),
+                        carrier_hz=carrier_hz)
+            if spacing_hz:
+                other_hz = (carrier_hz + spacing_hz + CLOCK_HZ / 2) % CLOCK_HZ - CLOCK_HZ / 2
+                s.add_burst(1, 1, 100 + int(rng.integers(0, 40)), sps, 0.0, carrier_hz=other_hz)
             i8, q8 = s.composite(8.0)
             b = s.bursts[0]
             sums = correlator.channel(i8, q8, b["start"], step, b["freq"])
@@ -198,9 +228,10 @@ def accuracy(seed, count):
             stats["gain"].append(abs(gain) / abs(b["gain"]))
             stats["phase"].append(math.degrees(cmath.phase(gain / b["gain"])))
             peak = r["peak"] - correlator.HYPOTHESIS_MIN
-            total = complex(*sums["total"][peak])
+            total = complex(*sums["total"][peak]) * correlator.FILTER_GAIN[sums["rate"]] \
+                / (1 << correlator.FILTER_GAIN_SHIFT)
             stats["uncorrected"].append(abs(total) / (2 * 127 / 128) / abs(b["gain"]))
-        rows.append((sps, doppler_range, stats))
+        rows.append((sps, doppler_range, spacing_hz, stats))
     return rows
 
 
@@ -232,10 +263,11 @@ def main():
     for sps, lane, tag, latency in sorted(latencies):
         print(f"  sps {sps:5.2f} lane {lane} tag {tag:2d}: result at S + {latency}")
     if args.accuracy:
-        print("acquired minus true, single bursts with noise 8 LSB rms, amplitude 150 to 300 LSB")
-        for sps, doppler_range, stats in accuracy(args.seed + 100, args.accuracy):
+        print("acquired minus true, noise 8 LSB rms, amplitude 150 to 300 LSB")
+        for sps, doppler_range, spacing_hz, stats in accuracy(args.seed + 100, args.accuracy):
             gain = np.array(stats["gain"])
-            print(f"  sps {sps:4.1f} Doppler {doppler_range[0] / 1e3:.0f}-{doppler_range[1] / 1e3:.0f} kHz: "
+            carriers = f"second carrier {spacing_hz / 1e6:.0f} MHz away" if spacing_hz else "single"
+            print(f"  sps {sps:4.1f} Doppler {doppler_range[0] / 1e3:.0f}-{doppler_range[1] / 1e3:.0f} kHz, {carriers}: "
                   f"delay rms {np.sqrt(np.mean(np.square(stats['delay']))):.3f} max {np.max(np.abs(stats['delay'])):.3f} "
                   f"sample, Doppler rms {np.sqrt(np.mean(np.square(stats['doppler']))):.0f} Hz, "
                   f"|gain| ratio {gain.mean():.3f} ({gain.min():.3f} to {gain.max():.3f}), "

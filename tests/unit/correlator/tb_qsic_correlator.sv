@@ -1,5 +1,7 @@
 // Correlator unit testbench: plays stim.txt, one line a cycle, and logs every result
-module tb_qsic_correlator;
+module tb_qsic_correlator
+  import qsic_pkg::*;
+;
 
   logic        clk;
   logic        rst_n;
@@ -13,8 +15,8 @@ module tb_qsic_correlator;
   logic [19:0] arm_start;
   logic [22:0] arm_step;
   logic [19:0] arm_freq;
-  logic [7:0]  chan_busy;
-  logic [7:0]  chan_cancel;
+  logic [NUM_LANES-1:0] chan_busy;
+  logic [NUM_LANES-1:0] chan_cancel;
   logic        res_valid;
   logic [2:0]  res_lane;
   logic [3:0]  res_tag;
@@ -108,7 +110,7 @@ module tb_qsic_correlator;
       arm_start = start_value[19:0];
       arm_step = step_value[22:0];
       arm_freq = freq_value[19:0];
-      chan_cancel = cancel_value[7:0];
+      chan_cancel = cancel_value[NUM_LANES-1:0];
       res_ready = ready_value[0];
       line = line + 1;
     end
