@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second pass over the plan added the
 cases D1 to D6. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. A covering test that has not run yet is marked
-as planned.
+as planned. The bench runs named here pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ as planned.
      - high
      - Announcements carry ``slot_time``, the start index modulo 1024,
        32 to 960 cycles ahead, and the context manager queues them.
-     - bench run ``slots`` (planned)
+     - bench run ``slots``
    * - R2
      - The bus between the groups and the top logic crossed a 70 um neck,
        with about 430 wires for some 330 tracks.
@@ -39,7 +39,7 @@ as planned.
      - Plan writes go through a 64-bit staging register committed by the
        upper word. Each burst reads the copy of its plan made at its
        announcement.
-     - bench run ``plan`` (planned)
+     - bench run ``plan``
    * - R4
      - Short back-to-back bursts put five bursts of one lane in flight
        against a bank pair of two, and the router stalled the shared symbol
@@ -48,7 +48,7 @@ as planned.
      - Bursts on a lane start at least 1,024 samples apart. A burst that
        breaks a rule or arrives incomplete is dropped whole and counted,
        and the router never stalls.
-     - bench run ``overbook`` (planned)
+     - bench run ``overbook``
    * - R5
      - The region came back in the middle of a symbol stream and wrote the
        second half of a slot's words as the first rows of a bank. Lanes 4
@@ -57,7 +57,7 @@ as planned.
      - The switched lanes follow ``LANES_PER_GROUP``. Whether a switched
        lane takes a slot is decided at the announcement, and every record of
        a switched lane is cancelled when ``region_ready`` falls (D3).
-     - bench run ``region`` (planned); four-state netlist simulation
+     - bench run ``region``; four-state netlist simulation
        with the region unknown (planned)
    * - R6
      - BIST started from the TAP in mid-traffic switched ``A_BIST_EN`` while
@@ -67,7 +67,7 @@ as planned.
      - A BIST start holds the core first, memory enables stay low for two
        cycles either side of the switch, and a core reset and plan reload
        follow.
-     - bench run ``bist`` (planned); BIST simulation on the final netlist
+     - bench run ``bist``; BIST simulation on the final netlist
        (planned)
    * - R7
      - A group grid of Metal5 straps alone joins a Metal1 rail only where a
@@ -98,13 +98,13 @@ as planned.
      - The second half is rotated back by the measured step before the
        halves are added, and the sum is corrected from a table indexed by
        the step.
-     - bench run ``doppler`` (planned); correlator unit test
+     - bench run ``doppler``; correlator unit test
    * - R11
      - At natural widths the plan needs 77 bits and the tracked state 84,
        against 64 each.
      - medium
      - The field table fixes 64 bits each (specification, Contexts).
-     - bench run ``axi`` (planned)
+     - bench run ``axi``
    * - D1
      - Symbols sent right after their announcement find both banks of the
        lane still taken, and the burst is dropped although every rule was
@@ -113,21 +113,21 @@ as planned.
      - Each slot has a symbol window from index S + 32 to S + 960, by
        which time the burst two before has finished playing.
      - bench run ``overbook`` with words in the first and last cycle of
-       the window (planned)
+       the window
    * - D2
      - A slot number that repeats soon has its new acquisition overwritten
        by the save of the burst still playing.
      - high
      - The lane loads from the in-flight record, and a save is suppressed
        once a newer burst of the same slot has been announced.
-     - bench run ``window`` (planned)
+     - bench run ``window``
    * - D3
      - Bursts accepted before the region goes off survive in the always-on
        records and later play unknown bank contents.
      - high
      - When ``region_ready`` falls, every record, load and save of a
        switched lane is cancelled and counted.
-     - bench run ``region`` (planned)
+     - bench run ``region``
    * - D4
      - At 1,024-sample spacing a burst's pulse tails overlap the next burst,
        and the start rule after a context switch was left open.
@@ -135,17 +135,17 @@ as planned.
      - Playback starts by composite index. The span with tails is
        specified, and a burst is dropped if its lane is still playing at
        its start.
-     - bench runs ``window`` and ``turnaround`` (planned)
+     - bench runs ``window`` and ``turnaround``
    * - D5
      - A length field of 4,095 allows bursts that overrun a 2,560-symbol
        bank.
      - medium
      - Lengths above 2,560 are dropped and counted at the announcement.
-     - bench run ``overbook`` with 2,560 and 2,561 symbols (planned)
+     - bench run ``overbook`` with 2,560 and 2,561 symbols
    * - D6
      - Writing only a plan's upper word commits another slot's staged lower
        word.
      - medium
      - The staged lower word carries its slot and a valid flag, and a
        mismatched upper write commits the upper word alone.
-     - bench run ``axi`` (planned)
+     - bench run ``axi``

@@ -77,8 +77,8 @@ base, and the first valid residual leaves in cycle 1032.
        hold lasts until they have left BIST mode, about 12 ``clk`` cycles
        in all.
 
-The switched region has a reset of its own, made in always-on logic from the
-released core reset and ``iso_en``. It goes through ``u_region_rst_sync``,
+The switched region has a reset of its own, made in always-on logic from
+``rst_n`` and the registered copy of ``iso_en``. It goes through ``u_region_rst_sync``,
 whose output is both the reset of ``u_lanes_sw`` and the status
 ``region_ready``. In test mode both synchronizers pass their input straight
 through, so ``rst_n`` controls every flop during scan.
@@ -89,26 +89,25 @@ Power sequence of the switched region
 The chip turns ``VDD_SW`` off when the carrier plan needs at most
 ``LANES_PER_GROUP`` concurrent bursts. The sequence is:
 
-#. Raise ``iso_en``. The clamps act at once, since they are driven from the
-   port through one gate. One cycle later the region reset is asserted and
-   ``region_ready`` falls, from a registered copy of ``iso_en``.
+#. Raise ``iso_en``. It is registered at its pin, and one cycle later the
+   clamps act, the region reset is asserted and ``region_ready`` falls.
 #. Turn ``VDD_SW`` off, and later on again.
-#. Once the rail is stable, lower ``iso_en``. The region reset is released
-   at once, ``region_ready`` rises two cycles later through
-   ``u_region_rst_sync``, and switched lanes take slots announced from
-   then on.
+#. Once the rail is stable, lower ``iso_en``. One cycle later the clamps
+   open and the region reset is released, ``region_ready`` rises two cycles
+   after that through ``u_region_rst_sync``, and switched lanes take slots
+   announced from then on.
 
 ``iso_en`` must stay high for at least 8 ``clk`` cycles. The reset input of
-``u_region_rst_sync`` is ``core reset released & ~(iso_en & iso_en_q)``, so
-the path from the port through the synchronizer's reset to the context
-manager is a timed path within the ``iso_en`` budget of 3.2 ns, as are the
-clamps.
+``u_region_rst_sync`` is ``rst_n & ~iso_en_q``, with ``iso_en_q`` forced low in
+test mode so that the scan chains can shift through it. Only the register
+at the pin sees the port's budget of 3.2 ns, and the clamps and the reset get
+a whole cycle from it.
 
 Clamps
 ------
 
 ``u_iso_clamp`` holds one kit gate (``sg13g2_nor2b_1``, output
-``data & ~iso_en``) for each output bit of ``u_lanes_sw``. Every output of
+``data & ~iso_en_q``) for each output bit of ``u_lanes_sw``. Every output of
 the region is data, a strobe or a status and is inactive at 0, so every
 clamp holds 0. The region has no active-low output. The gates must be kept
 through synthesis, also on save bits that the context manager does not

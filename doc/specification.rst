@@ -254,22 +254,22 @@ The newer burst's acquisition is then kept.
 Region power
 ------------
 
-The switched region is held in reset while ``rst_n`` is low or ``iso_en`` is
-high. The region reset is released through a synchronizer in always-on logic,
-and its output is ``region_ready``. The chip's power sequence is:
+``iso_en`` is registered at its pin. The registered copy drives the clamps
+and holds the switched region in reset, together with ``rst_n``. The region
+reset is released through a synchronizer in always-on logic, and its output
+is ``region_ready``. The chip's power sequence is:
 
-#. Raise ``iso_en``. The region's outputs are clamped in the same cycle, and
-   ``region_ready`` falls one cycle later.
+#. Raise ``iso_en``. One cycle later the region's outputs are clamped and
+   ``region_ready`` falls.
 #. Turn ``VDD_SW`` off, and later on again.
-#. Lower ``iso_en`` no earlier than the rail is stable. ``region_ready`` rises
-   two cycles later.
+#. Lower ``iso_en`` no earlier than the rail is stable. The clamps open one
+   cycle later, and ``region_ready`` rises three cycles later.
 
 ``iso_en`` must stay high for at least 8 cycles. When ``region_ready`` falls,
 the context manager cancels every in-flight record of a switched lane, with
 its pending load and save. A symbol word of such a slot that transfers in
 the cycle in which ``iso_en`` rises, or later, is dropped and counted in
-``DROP_SYMBOL``.
-Such bursts are counted in ``DROP_REGION``. A burst whose lane start has been
+``DROP_SYMBOL``. Such bursts are counted in ``DROP_REGION``. A burst whose lane start has been
 given is no longer in flight. It was counted in ``CANCELLED`` at its start, so
 the region going off only cuts its playback. A switched lane takes no slot
 announced while ``region_ready`` is low. With the region off, status read from
@@ -277,7 +277,7 @@ the switched lanes is 0.
 
 The group's sum of index ``n`` reaches the clamps in cycle ``n + 1028``, so
 residual ``n`` takes no contribution from the switched lanes when ``iso_en``
-is high in that cycle. A burst cancelled in mid-play contributes nothing
+was high in the cycle before. A burst cancelled in mid-play contributes nothing
 after that point, since the region reset clears the group's pipeline before
 ``iso_en`` falls.
 

@@ -480,6 +480,14 @@ def run_axi(seed):
         run.read(plan_address(slot))
         run.read(plan_address(slot, True))
 
+    # every row address bit of the plan banks, each slot with its own words
+    walk = [0] + [1 << bit for bit in range(8)]
+    for slot in walk:
+        run.write_plan(slot, (0x3C00_0000_0000_0000 | (slot << 40) | (slot << 8) | 0x11) ^ (slot << 52))
+    for slot in walk:
+        run.read(plan_address(slot))
+        run.read(plan_address(slot, True))
+
     # staged lower word is not visible until its upper word
     run.access(0, plan_address(102), 0x01234567)
     run.read(plan_address(102))

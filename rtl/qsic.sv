@@ -78,10 +78,10 @@ module qsic
     .rst_sync_n (core_rst_n)
   );
 
-  // The clamps act on iso_en in its first cycle. The region reset, and with
-  // it region_ready, is asserted one cycle later from the registered copy,
-  // but released as soon as iso_en falls, so region_ready rises two cycles
-  // after iso_en falls.
+  // iso_en is registered at its pin, and the clamps and the region reset both
+  // take the registered copy. The port then keeps its whole budget, and the
+  // wide clamp fan-out gets a full cycle. Clamps and reset act one cycle
+  // after iso_en rises, and region_ready rises three cycles after it falls.
   logic iso_en_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -95,7 +95,12 @@ module qsic
   // The raw rst_n, not the synchronized one, so that the region leaves reset
   // in the same cycle as the core and a switched lane can take a slot
   // announced in cycle 0.
-  assign region_rst_in_n = rst_n & ~(iso_en & iso_en_q);
+  // In test mode iso_en_q is a scan flop like any other, so it is kept away
+  // from the clamps and the region reset while the chains shift.
+  logic iso_active;
+
+  assign iso_active = iso_en_q & ~test_mode;
+  assign region_rst_in_n = rst_n & ~iso_active;
 
   qsic_reset_sync u_region_rst_sync (
     .clk        (clk),
@@ -266,6 +271,12 @@ module qsic
   logic [GROUP_LANE_BITS-1:0] save_lane_sw;
   logic [63:0]                save_data_aon;
   logic [63:0]                save_data_sw;
+  logic                       group_save_valid;
+  logic [GROUP_LANE_BITS-1:0] group_save_lane;
+  logic [63:0]                group_save_data;
+  logic                       region_save_valid_clamped;
+  logic [GROUP_LANE_BITS-1:0] region_save_lane_clamped;
+  logic [63:0]                region_save_data_clamped;
   logic [2*NUM_LANES-1:0]     rec_valid;
   logic [7:0]                 rec_slot [2*NUM_LANES];
   logic [10:0]                rec_age [2*NUM_LANES];
@@ -492,9 +503,9 @@ module qsic
     .fb_q         (fb_q),
     .sum_i        (sum_aon_i),
     .sum_q        (sum_aon_q),
-    .save_valid   (save_valid[0]),
-    .save_lane    (save_lane_aon),
-    .save_data    (save_data_aon),
+    .save_valid   (group_save_valid),
+    .save_lane    (group_save_lane),
+    .save_data    (group_save_data),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[7:0]),
@@ -547,12 +558,30 @@ module qsic
   qsic_iso_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_iso_clamp (
-    .iso_en     (iso_en),
+    .iso_en     (iso_active),
     .region_out ({region_scan_out, region_bist_fail, region_bist_done, region_save_data,
                   region_save_lane, region_save_valid, region_sum_q, region_sum_i}),
-    .clamped    ({scan_sw_out, sw_fail, sw_done, save_data_sw,
-                  save_lane_sw, save_valid[1], sum_sw_q, sum_sw_i})
+    .clamped    ({scan_sw_out, sw_fail, sw_done, region_save_data_clamped,
+                  region_save_lane_clamped, region_save_valid_clamped, sum_sw_q, sum_sw_i})
   );
+
+  // save buses registered in the channel, since they cross the die to the
+  // context manager
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      save_valid <= '0;
+      save_lane_aon <= '0;
+      save_lane_sw <= '0;
+      save_data_aon <= '0;
+      save_data_sw <= '0;
+    end else begin
+      save_valid <= {region_save_valid_clamped, group_save_valid};
+      save_lane_aon <= group_save_lane;
+      save_lane_sw <= region_save_lane_clamped;
+      save_data_aon <= group_save_data;
+      save_data_sw <= region_save_data_clamped;
+    end
+  end
 
   // combiner
   qsic_combiner u_combiner (

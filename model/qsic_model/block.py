@@ -159,9 +159,10 @@ class Block:
     def cycle(self, line, stim):
         index = (line - self.epoch_line) & INDEX_MASK
         iso = stim["iso_en"]
-        ready = line - self.epoch_line >= 2 and not iso[line - 1] and not iso[line - 2]
-        if line - self.epoch_line < 2:
-            ready = not iso[line - 1] and not iso[line - 2] if line >= 2 else True
+        # iso_en is registered at its pin, and the region reset synchronizer
+        # takes the registered copy: region_ready rises three cycles after
+        # iso_en falls.
+        ready = not any(iso[max(line - back, 0)] for back in (1, 2, 3)) if line >= 1 else True
         if self.region_ready != ready:
             self.note(("region",), index, index + 8)
         if self.region_ready and not ready:
@@ -192,7 +193,7 @@ class Block:
             for lane, model in enumerate(self.lanes):
                 sample_i, sample_q = model.sample(n)
                 samples.append((sample_i, sample_q))
-                if is_switched(lane) and iso[line]:
+                if is_switched(lane) and line >= 1 and iso[line - 1]:
                     continue
                 total_i += sample_i
                 total_q += sample_q
