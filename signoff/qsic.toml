@@ -1,0 +1,118 @@
+include = "signoff/qsic.limits.toml"
+design = "design.json"
+
+# Where the group's flow leaves its final views. An early run of the top can
+# point this at the views of a placed group with -D group_views=FOLDER.
+[vars]
+group_views = "build/qsic_lane_group/final"
+
+[files]
+synth = "build/qsic/synth.v"
+def = "build/qsic/final.def"
+gds = "build/qsic/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/qsic_func.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/qsic_func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsic_shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the hardened partition, as its own flow writes it
+[[macro]]
+name = "qsic_lane_group"
+lef = "$group_views/qsic_lane_group.lef"
+gds = "$group_views/qsic_lane_group.gds"
+lib = { slow = "$group_views/qsic_lane_group_slow.lib", typical = "$group_views/qsic_lane_group_typ.lib", fast = "$group_views/qsic_lane_group_fast.lib" }
+
+# port budgets that the specification leaves to us
+# The host drives tms and tdi on the falling edge of tck and samples tdo on
+# the rising edge, with 8 ns of each half period for the board.
+[[timing.port]]
+name = ["tms", "tdi"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["tdo"]
+output_ns = [0.0, 8.0]
+
+# scan ports: 40% of the period on each side, in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_sw_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out*", "scan_sw_out*"]
+output_pct = [0, 40]
+
+# in shift the tester gives every other port 40% of its 40 ns period too
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# crossings
+# u_region_rst_sync has no entry. In the functional modes it takes the
+# synchronized core reset and iso_en, both on clk, so its clear is timed for
+# recovery and removal like any other path.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "func_off"]
+reason = "core reset pin, asserted at once and released through u_core_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func", "func_off"]
+reason = "AXI slave reset pin, asserted at once and released through u_axi_slave.u_axi_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "func_off"]
+reason = "the test reset clears the TAP directly, as IEEE 1149.1 has it; the host holds tms high while it releases trst_n, so the TAP stays in Test-Logic-Reset and every TAP flop but the first stage of u_tap.u_sync_bist_done keeps its reset value at the next tck edge, and a release near that edge changes nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req*"]
+reason = "BIST request level from tck into the core clock through u_bist_ctrl.u_sync_bist_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.bist_done*"]
+reason = "BIST done flag from the core clock into tck through u_tap.u_sync_bist_done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.bist_fail*"]
+reason = "BIST fail bits, held stable from before done rises, are captured into the status register only together with the synchronized done flag"
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*", "scan_sw_in*", "scan_sw_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan ports stand in the RTL with their outputs tied low, and the chains are stitched after placement"
+
+# supply feed points
+# Six taps each for VDD and VSS over the always-on area and four for VDD_SW
+# inside the region, on TopMetal1, as [layer, x, y] in um. The grid stage
+# writes them to build/qsic/power_sources.toml, and they are copied here
+# whenever the floorplan moves.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 324.800, 631.610], ["TopMetal1", 984.800, 631.610], ["TopMetal1", 1584.800, 631.610], ["TopMetal1", 2244.800, 958.435], ["TopMetal1", 2904.800, 481.020], ["TopMetal1", 3504.800, 481.020]]
+sources.VSS = [["TopMetal1", 234.800, 1581.480], ["TopMetal1", 714.800, 1581.480], ["TopMetal1", 1184.800, 631.405], ["TopMetal1", 1568.000, 143.640], ["TopMetal1", 2444.800, 481.020], ["TopMetal1", 3344.800, 481.020]]
+sources.VDD_SW = [["TopMetal1", 219.800, 1600.380], ["TopMetal1", 639.800, 1600.380], ["TopMetal1", 1059.800, 1600.380], ["TopMetal1", 1479.800, 1600.380]]
