@@ -556,6 +556,8 @@ def run_window(seed):
         plans[slot] = plan_word(1, 256, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
     for number in range(4):
         plans[63 + number] = plan_word(2, 248, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
+    for number in range(4):
+        plans[90 + number] = plan_word(NUM_LANES - 1, 120, sps=4, freq_hz=-20e6, mu=0)
     first = load_plans(run, plans) + 960
 
     # slot 7 repeated 1,100 samples later, the first burst's words sent after
@@ -576,6 +578,13 @@ def run_window(seed):
 
     # 1,024-sample bursts back to back
     stream(run, [63, 64, 65, 66], first + 400, 4, plans)
+
+    # bursts whose first word is not the unique word, at delays that start the
+    # pulse window at different symbols; the lane plays what it was given
+    for number, delay in enumerate((-3.6, -1.2, 0.7, 3.4)):
+        slot = 90 + number
+        symbols = [int(value) for value in run.rng.integers(0, 8, 120)]
+        run.burst(slot, plans[slot], first + 3000 + 1100 * number, lead=700, delay=delay, symbols=symbols)
     reads = read_counters(run, at=run.line(first + 5 * 1024 + LATENCY + 600), note="window")
     block, result = simulate(run)
     expect_counters(reads, {"DROP_OVERBOOK": 2, "DROP_SYMBOL": 26})
