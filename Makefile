@@ -1,6 +1,7 @@
 # Quitman-SIC: synthesis and layout of qsic_lane_group and qsic
 #
 #   make synth | floorplan | place | groute     both levels up to that stage
+#   make cts | final                           both levels up to the tree, or to GDS
 #   make <level>-<stage>                       one level, for example qsic_lane_group-pdn
 #   make check                                 floorplan and scan check of both levels
 #

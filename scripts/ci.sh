@@ -1,0 +1,63 @@
+#!/bin/bash
+# Checks of every landing. Each step's log is in build/ci/; a step that
+# cannot run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CI=build/ci
+mkdir -p $CI
+THREADS=${THREADS:-8}
+export THREADS
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > $CI/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $CI/$name.log:"
+    tail -15 $CI/$name.log | sed 's/^/      /'
+  fi
+}
+
+# sign-off verdict of a run: OPEN and PARTIAL pass, FAIL and ERROR do not
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out $CI/$out -j $THREADS
+}
+
+# sources: lock, design rules, bench, coverage and mutants
+step top_bench signoff_step top_bench signoff/qsic.toml --only lock,design,bench
+step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lock,design,bench
+step top_mutants signoff_step top_mutants signoff/qsic.toml --only coverage,mutants
+
+# unit tests
+step unit_lane python3 tests/unit/lane/run_lane.py --seed 1 --runs 4
+step unit_correlator python3 tests/unit/correlator/run.py
+step unit_control bash scripts/unit_control.sh
+step unit_infra bash scripts/unit_infra.sh
+
+# flow at full size, both levels, and the floorplan and scan check
+step flow make THREADS=$THREADS groute
+step floorplan_check make THREADS=$THREADS check
+
+# constraints and taps on the placed databases
+step top_early signoff_step top_early signoff/qsic.toml --early build/qsic/place.def -D group_views=build/qsic_lane_group/views
+step group_early signoff_step group_early signoff/qsic_lane_group.toml --early build/qsic_lane_group/place.def
+
+# the last netlists against the RTL
+step group_equiv make THREADS=$THREADS qsic_lane_group-equiv
+step top_equiv make THREADS=$THREADS qsic-equiv
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

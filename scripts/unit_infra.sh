@@ -1,0 +1,34 @@
+#!/bin/bash
+# Unit tests of the delay line and combiner, TAP, BIST engine and flow, and clamps
+set -euo pipefail
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MACRO="-DFUNCTIONAL $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+VL="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2"
+T=tests/unit/infra
+mkdir -p build/unit
+
+$VL --top-module tb_delay_combiner -Mdir build/unit/dc $MACRO \
+  rtl/qsic_pkg.sv rtl/qsic_reset_sync.sv rtl/qsic_cmp_in.sv rtl/qsic_sram_256x32.sv \
+  rtl/qsic_delay_line.sv rtl/qsic_combiner.sv $T/tb_delay_combiner.sv
+build/unit/dc/Vtb_delay_combiner
+
+$VL --top-module tb_tap -Mdir build/unit/tap rtl/qsic_sync2.sv rtl/qsic_tap.sv $T/tb_tap.sv
+build/unit/tap/Vtb_tap
+
+for faulty in -1 3; do
+  $VL --top-module tb_mbist -GFAULTY_MEM=$faulty -Mdir build/unit/mbist$faulty $MACRO \
+    rtl/qsic_mbist.sv rtl/qsic_sram_256x32.sv $T/faulty_sram_256x32.sv $T/tb_mbist.sv
+  build/unit/mbist$faulty/Vtb_mbist
+done
+
+$VL --top-module tb_iso_clamp -Mdir build/unit/clamp \
+  rtl/qsic_iso_clamp.sv $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v $T/tb_iso_clamp.sv
+build/unit/clamp/Vtb_iso_clamp
+
+for faulty in 0 1; do
+  $VL --top-module tb_bist_flow -GFAULTY_SW=$faulty -Mdir build/unit/flow$faulty $MACRO \
+    rtl/qsic_sync2.sv rtl/qsic_reset_sync.sv rtl/qsic_tap.sv rtl/qsic_bist_ctrl.sv \
+    rtl/qsic_mbist.sv rtl/qsic_sram_256x32.sv $T/faulty_sram_256x32.sv $T/tb_bist_flow.sv
+  build/unit/flow$faulty/Vtb_bist_flow
+done
