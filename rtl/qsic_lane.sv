@@ -160,10 +160,13 @@ module qsic_lane
   assign bist_rdata1 = rdata[1];
 
   // datapath clock, on from the start until the last burst has drained
+  // The gate is open during reset, so that the gated registers take their
+  // reset from any power-up state. A reset that is already low when the
+  // simulation starts gives them no edge otherwise.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
-      datapath_enable <= 1'b0;
+      datapath_enable <= 1'b1;
     end else begin
       if (burst_start || playing) begin
         drain_count <= DRAIN_CYCLES;
