@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 BUILD := build
 LEVELS := qsic_lane_group qsic
-STAGES := synth floorplan scan pdn place groute abstract
+STAGES := synth floorplan scan pdn place groute abstract cts global detail final views
 
 # kit and platform views
 PDK_ROOT ?= /opt/pdk
@@ -23,6 +23,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+PYTHON_EXE ?= python3
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR THREADS
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -30,6 +31,9 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
 export SRAM_LIB_SLOW := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export SDC_INCLUDE_DIR := /opt/signoff
 export RTL_DIR := rtl
 export FLOW_DIR := flow
@@ -53,8 +57,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 RTL_qsic_lane_group ?= $(RTL_FILES)
 RTL_qsic ?= $(RTL_FILES)
 
-# the group as the top sees it
-GROUP_VIEWS := $(BUILD)/qsic_lane_group/views
+# The group as the top sees it: its routed views (GROUP_HANDOFF=views), or
+# for an early top the views of its global route (GROUP_HANDOFF=abstract).
+GROUP_HANDOFF ?= views
+GROUP_VIEWS := $(BUILD)/qsic_lane_group/$(if $(filter abstract,$(GROUP_HANDOFF)),views,final)
 
 MACRO_LEFS_qsic_lane_group := $(SRAM_LEF)
 MACRO_LEFS_qsic := $(SRAM_LEF) $(GROUP_VIEWS)/qsic_lane_group.lef
@@ -63,6 +69,8 @@ MACRO_LIBS_qsic := $(SRAM_LIB_SLOW) $(GROUP_VIEWS)/qsic_lane_group_slow.lib
 BLACKBOXES_qsic_lane_group :=
 BLACKBOXES_qsic := qsic_lane_group
 PLACE_INPUTS_qsic := $(BUILD)/qsic_lane_group/reports/scan_chains.rpt
+GDS_qsic_lane_group := $(CELL_GDS) $(SRAM_GDS)
+GDS_qsic := $(GROUP_VIEWS)/qsic_lane_group.gds $(CELL_GDS) $(SRAM_GDS)
 
 # read by every layout stage of a level
 STAGE_COMMON_qsic_lane_group = flow/load.tcl flow/settings_qsic_lane_group.tcl $(MACRO_LIBS_qsic_lane_group)
@@ -92,6 +100,11 @@ endef
 
 # one session for each corner's timing view
 VIEWS_CMD = for corner in slow typ fast; do VIEW_CORNER=$$$$corner $(PNR_CMD) flow/abstract.tcl || exit 1; done
+FINAL_VIEWS_CMD = for corner in slow typ fast; do VIEW_CORNER=$$$$corner $(PNR_CMD) flow/views.tcl || exit 1; done
+
+# GDS of a level: its DEF with the layouts of its cells, group first
+GDS_CMD = $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(LAYER_MAP) \
+  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$(1)) -- $(GDS_$(1))
 
 # per-level environment of every stage
 define level_env
@@ -118,12 +131,22 @@ $(call stage,$(1),pdn,$(BUILD)/$(1)/scan.odb $$(STAGE_COMMON_$(1)) flow/pdn.tcl,
 $(call stage,$(1),place,$(BUILD)/$(1)/pdn.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUTS_$(1)),$(BUILD)/$(1)/place.odb,$(PNR_CMD) flow/place.tcl && $(PICTURE_CMD) flow/picture.tcl)
 $(call stage,$(1),groute,$(BUILD)/$(1)/place.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/groute.tcl,$(BUILD)/$(1)/groute.odb,$(PNR_CMD) flow/groute.tcl && STAGE=groute $(PICTURE_CMD) flow/picture.tcl)
 $(call stage,$(1),abstract,$(BUILD)/$(1)/groute.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/abstract.tcl,$(BUILD)/$(1)/views/$(1)_fast.lib,$(VIEWS_CMD))
+$(call stage,$(1),cts,$(BUILD)/$(1)/place.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/cts.tcl,$(BUILD)/$(1)/cts.odb,$(PNR_CMD) flow/cts.tcl)
+$(call stage,$(1),global,$(BUILD)/$(1)/cts.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/global.tcl,$(BUILD)/$(1)/global.odb,$(PNR_CMD) flow/global.tcl)
+$(call stage,$(1),detail,$(BUILD)/$(1)/global.odb $$(STAGE_COMMON_$(1)) flow/detail.tcl,$(BUILD)/$(1)/detail.odb,$(PNR_CMD) flow/detail.tcl)
+$(call stage,$(1),final,$(BUILD)/$(1)/detail.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/final.tcl flow/stream_gds.py $(GDS_$(1)),$(BUILD)/$(1)/final.gds,$(PNR_CMD) flow/final.tcl && $(GDS_CMD) && STAGE=final $(PICTURE_CMD) flow/picture.tcl)
+$(call stage,$(1),views,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/views.tcl,$(BUILD)/$(1)/final/$(1)_fast.lib,$(FINAL_VIEWS_CMD))
 $(1)-floorplan: $(1)-synth
 $(1)-scan: $(1)-floorplan
 $(1)-pdn: $(1)-scan
 $(1)-place: $(1)-pdn
 $(1)-groute: $(1)-place
 $(1)-abstract: $(1)-groute
+$(1)-cts: $(1)-place
+$(1)-global: $(1)-cts
+$(1)-detail: $(1)-global
+$(1)-final: $(1)-detail
+$(1)-views: $(1)-final
 $(1)-check: $(1)-place
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(PNR_CMD) scripts/check_floorplan.tcl
 $(1): $(1)-groute
@@ -132,13 +155,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # The top is built on the group's abstract and timing views, and on the
 # length of its scan chains, so the group goes first.
-qsic-synth: qsic_lane_group-abstract
+qsic-synth: qsic_lane_group-$(GROUP_HANDOFF)
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 groute: $(addsuffix -groute,$(LEVELS))
+cts: $(addsuffix -cts,$(LEVELS))
+final: $(addsuffix -final,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
 
-.PHONY: synth floorplan place groute check $(LEVELS) \
+.PHONY: synth floorplan place groute cts final check $(LEVELS) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check))
+
+# checks and simulation: the README's test command is 'make ci'
+include mk/checks.mk

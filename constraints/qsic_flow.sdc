@@ -18,4 +18,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports iso_en]
 set_input_delay {*}$outside -max 2.58 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
+# scan_en switches only between shift and capture, on the tester's 40 ns
+# clock, and the shift modes time it at that period. Two core periods of
+# setup leave its tree room before the groups' scan_en pins, whose views ask
+# 2.8 ns of setup. Hold stays on the launch edge, counted in periods of the
+# capturing clock, which is axi_clk at the AXI slave.
+set_multicycle_path -setup -end 2 -from [get_ports scan_en]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en]
+
 source constraints/qsic_crossings.sdc

@@ -109,10 +109,15 @@ if {$outline_shape eq "L"} {
   set notch [list $notch_x $notch_y $die_width $die_height]
   puts "notch: $notch"
   create_blockage -region $notch
+
+  # The residual pins end on the notch's south edge, and the router takes a
+  # pin that touches an obstruction for a short. The obstructions start a
+  # spacing above that edge, too little for a wire to pass.
+  set obstruction_y [expr {$notch_y + $notch_pin_clearance}]
   foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
       odb::dbObstruction_create $block $layer \
-        [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+        [expr {round($notch_x * $dbu)}] [expr {round($obstruction_y * $dbu)}] \
         [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
     }
   }

@@ -116,6 +116,75 @@ if {![info exists group_master]} {
     put_row $lower $x_base -1 $y_base MX $bank_gap
     put_row $upper $x_base -1 [expr {$y_base + $bank_height + $bank_channel}] R0 $bank_gap
   }
+
+  # thin placement at the groups' pin edges
+  # The wires from 320 pins a group leave on Metal2 to Metal4 and must climb
+  # through the first rows of cells in front of the edge, which overflowed
+  # there when the placer filled them as densely as the rest.
+  foreach name [list $group_switched $group_always_on] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pin_x0 ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [microns [$pin_box xMin]]
+      set pin_y [microns [$pin_box yMin]]
+      if {$pin_x0 eq ""} {
+        set pin_x0 $x
+        set pin_x1 $x
+      }
+      set pin_x0 [expr {min($pin_x0, $x)}]
+      set pin_x1 [expr {max($pin_x1, $x)}]
+    }
+    # The wires that leave westward turn round the group's corner, so the
+    # thin strip reaches past the corner too.
+    set x0 [expr {max($core_x0, min($pin_x0, [microns [$box xMin]]) - $pin_edge_margin)}]
+    set x1 [expr {min($core_x1, $pin_x1 + $pin_edge_margin)}]
+    # pin_edge_steps gives the density by depth, in steps away from the edge
+    set edge [expr {abs($pin_y - [microns [$box yMin]]) < abs($pin_y - [microns [$box yMax]]) ? [microns [$box yMin]] : [microns [$box yMax]]}]
+    set direction [expr {$edge == [microns [$box yMin]] ? -1 : 1}]
+    set from 0.0
+    foreach {depth density} $pin_edge_steps {
+      set y0 [expr {$edge + $direction * $from}]
+      set y1 [expr {$edge + $direction * $depth}]
+      create_blockage -region [list $x0 [expr {min($y0, $y1)}] $x1 [expr {max($y0, $y1)}]] -max_density $density
+      puts [format "macros: cells at most %d%% dense from %.1f to %.1f um off the pins of %s" \
+        $density $from $depth $name]
+      set from $depth
+    }
+  }
+
+  # thin placement in the gaps of the SRAM stack and in the gap to
+  # u_lanes_aon, from the foot of each pair to its top, channel included:
+  # wires that cross the stack from south to north meet the channel's own
+  # there
+  set bank_boxes {}
+  foreach name [concat $delay $context] {
+    set inst [$block findInst $name]
+    if {[$inst getOrient] ne "MX"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend bank_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]]]
+  }
+  set bank_boxes [lsort -real -index 0 $bank_boxes]
+  foreach box $bank_boxes {
+    lassign $box x0 y0 x1
+    set next_x $aon_x
+    foreach other $bank_boxes {
+      if {[lindex $other 1] == $y0 && [lindex $other 0] > $x1} {
+        set next_x [expr {min($next_x, [lindex $other 0])}]
+      }
+    }
+    if {$next_x - $x1 > 2 * $bank_halo} {
+      set y1 [expr {$y0 + 2 * $bank_height + $bank_channel}]
+      create_blockage -region [list [expr {$x1 + $bank_halo}] $y0 [expr {$next_x - $bank_halo}] $y1] \
+        -max_density $bank_gap_density
+    }
+  }
 }
 
 # no rows under the macros, nor in their halos

@@ -41,11 +41,14 @@ if {![info exists group_switched]} {
   set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
   # top cells: rails joined straight to upright TopMetal1 straps
+  # Each join is a stack through Metal2 to Metal5. Across the whole strap it
+  # closed a column of Metal2 and Metal4 under every strap, where the global
+  # route overflowed, so the stacks keep to a few cuts across.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
     -offset $strap_tm1_offset -nets {VDD VSS}
-  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
   # top SRAMs: Metal5 straps across their Metal4 pins, under TopMetal1
   define_pdn_grid -macro -name banks -cells $bank_master -voltage_domains CORE -halo $bank_grid_halo

@@ -5,9 +5,27 @@ load_stage pdn
 
 set_dont_use $layout_dont_use
 
+# Cells that the RTL instantiates by hand, such as the isolation clamps, stay
+# as they are: timing-driven placement and repair would size, merge or
+# rebuild them with the logic around them.
+set block [ord::get_db_block]
+if {[info exists keep_instances]} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    foreach pattern $keep_instances {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept instances kept as they are"
+}
+
 # global placement
-global_placement -timing_driven -density $place_density \
-  -pad_left $place_pad_global -pad_right $place_pad_global
+set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability \
+  -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global
 report_worst_slack -max > $reports/place_global_wns.rpt
 
 # scan chains by location
@@ -16,9 +34,32 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # port buffers, then slew, load and fanout (the scan enable gets its tree here)
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves alone the nets of kept cells, so an output port that a
+# clamp drives gets its buffer here, with the clamp freed for that step.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$driver isDoNotTouch]} {
+      $driver setDoNotTouch 0
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer \
+        -net_name port_net
+      $driver setDoNotTouch 1
+    }
+  }
+}
 repair_design
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 puts "scan: $scan_enable_port drives [llength [$enable_net getITerms]] pins after repair"
+
+# setup repair on the placement
+# Global placement sizes only along the paths it weighs, and a few weak
+# drivers were left on wires that stitching and port buffers lengthened.
+repair_timing -setup -setup_margin $place_setup_margin
 
 # detailed placement
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail

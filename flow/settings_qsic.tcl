@@ -14,6 +14,7 @@ set notch_width_share 0.4
 set notch_height_share 0.5
 set core_margin_x 4.8
 set core_margin_y 3.78
+set notch_pin_clearance 0.3
 
 # groups: u_lanes_sw in the north-west, u_lanes_aon mirrored under the
 # notch, with a channel of at least group_channel between their pin edges
@@ -25,18 +26,26 @@ set group_channel 150.0
 # SRAMs, in facing pairs east of the west logic: delay line at the south,
 # context banks under the band below u_lanes_sw. Over the banks only Metal5
 # and TopMetal1 are open, so wires that cross the stack from south to north
-# need the gaps between and beside the banks.
+# need the gaps between and beside the banks. The channel between facing
+# rows carries both rows' pins out to the gaps, and at 100 um it still
+# overflowed where it meets the middle gap of the context pair.
 set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set delay_pattern {u_delay_line.*}
 set context_pattern {u_ctx_mgr.*}
 set bank_gap 60.0
-set bank_channel 100.0
+set bank_channel 130.0
 set bank_halo 10.0
 set bank_east_gap 120.0
 set bank_south_margin 80.0
 set bank_west_margin 100.0
 set bank_pair_gap 40.0
 set band_margin 40.0
+
+# cell density in front of the groups' pin edges, by depth in um, and in
+# the SRAM gaps
+set pin_edge_steps {80.0 40}
+set pin_edge_margin 20.0
+set bank_gap_density 20
 
 # pins: composite on the west edge of the top logic, residual on the notch's
 # south edge next to the inner corner, the rest on the south edge west of
@@ -70,6 +79,7 @@ set rail_width 0.44
 set strap_tm1_width 5.0
 set strap_tm1_pitch 60.0
 set strap_tm1_offset 20.0
+set rail_via_columns 2
 set strap_m5_width 2.6
 set strap_m5_pitch 37.8
 set strap_m5_offset 9.0
@@ -121,9 +131,52 @@ if {[file exists $group_chain_report]} {
 # place
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill* sg13g2_antennanp}
-set place_density 0.65
+# The top fills 54% of its core. Its placer spread cells at 0.65 and the
+# last overflow sat where cells reached that density right beside the
+# thinned strips, so it spreads them at 0.6.
+set place_density 0.6
+# Cells swell where the routes crowd, at the mouth between u_lanes_aon's
+# corner and the notch above all, through which the whole pocket east of it
+# routes west.
+set place_routability 1
 set place_pad_global 0
 set place_pad_detail 0
+set place_setup_margin 0.0
+set keep_instances {u_iso_clamp.*}
+set port_buffer sg13g2_buf_4
 
 # groute
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The group routed clean in a few passes at 0.65 and 0.5, and so did the top
+# at 0.5 and 0.4, in under six. Its last overflow was a few tracks short of
+# Metal2 at SRAM pins and of Metal3 and Metal5 at the mouth of the pocket
+# east of u_lanes_aon, in places that moved with each placement, so the top
+# keeps less of these in hand.
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+
+# cts
+# Leaves of at most 8 sinks, by the kit's fanout limit. Hold is repaired at
+# the fast corner with 0.1 ns in hand, which the SRAMs' inputs need.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_ndr half
+set cts_port_buffer sg13g2_buf_8
+set cts_setup_margin 0.05
+set hold_margin 0.1
+
+# global, detail
+set diode_cell sg13g2_antennanp
+set edge_diodes blocks
+set antenna_margin 10
+# On the global routes setup is repaired with 0.15 ns in hand: a weak gate on
+# a long wire read 0.36 ns slower once routed in detail.
+set global_setup_margin 0.15
+set bottom_routing_layer Metal2
+set top_routing_layer TopMetal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# libraries of the fast and typical corners, from the slow ones' names
+set view_corners {
+  typ {slow_1p08V_125C typ_1p20V_25C lane_group_slow lane_group_typ}
+  fast {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C bm_bist_slow_1p08V_125C bm_bist_fast_1p32V_m55C
+    lane_group_slow lane_group_fast}
+}

@@ -74,6 +74,7 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 set place_density 0.65
 set place_pad_global 0
 set place_pad_detail 0
+set place_setup_margin 0.0
 
 # views: library names of the other corners, from the slow ones
 set view_corners {
@@ -83,3 +84,22 @@ set view_corners {
 
 # groute
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# cts
+# Leaves of at most 8 sinks, by the kit's fanout limit. Hold is repaired at
+# the fast corner with 0.1 ns in hand, which the SRAMs' inputs need.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_ndr half
+set cts_port_buffer sg13g2_buf_8
+set cts_setup_margin 0.05
+set hold_margin 0.1
+
+# global, detail
+set diode_cell sg13g2_antennanp
+set edge_diodes ports
+set antenna_margin 10
+set global_setup_margin 0.0
+set bottom_routing_layer Metal2
+set top_routing_layer Metal5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run below went from synthesis through global route at the slow corner
-(1.08 V, 125 C), before any clock tree, so hold is read on ideal clocks and
-the routing DRC count has no value yet. Slack is at global route. Area is the
-cell area after placement, SRAMs and groups not included.
+(1.08 V, 125 C). The first table gives each run at that global route, before
+any clock tree, so hold is read on ideal clocks there. Area is the cell area
+after placement, SRAMs and groups not included. Runs that went on to the
+clock tree and detailed routing are in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +76,289 @@ cell area after placement, SRAMs and groups not included.
      - 11
      - not run
      - 1,308,832
+   * - ``group-03``
+     - final GDS and views
+     - +0.43
+     - 0
+     - -0.54
+     - 0
+     - 0
+     - 471,513
+   * - ``group-04``
+     - final GDS and views
+     - +0.43
+     - 0
+     - -0.54
+     - 0
+     - 0
+     - 471,513
+   * - ``top-06``
+     - global route
+     - -0.60
+     - -5.59
+     - -0.44
+     - 66
+     - not run
+     - 1,543,771
+   * - ``top-07``
+     - global route
+     - -0.62
+     - -12.05
+     - -5.97
+     - 12
+     - not run
+     - 1,539,491
+   * - ``top-08``
+     - global route
+     - +0.17
+     - 0
+     - -0.53
+     - 242
+     - not run
+     - 1,579,426
+   * - ``top-09``
+     - global route
+     - +0.34
+     - 0
+     - -0.45
+     - 28
+     - not run
+     - 1,588,897
+   * - ``top-10``
+     - global route
+     - -0.11
+     - -0.49
+     - -0.44
+     - 8
+     - not run
+     - 1,595,369
+   * - ``top-11``
+     - global route
+     - +0.13
+     - 0
+     - -0.45
+     - 24
+     - not run
+     - 1,591,187
+   * - ``top-12``
+     - global route
+     - +0.34
+     - 0
+     - -0.45
+     - 7
+     - not run
+     - 1,588,897
+   * - ``top-13``
+     - global route behind the tree
+     - +0.39
+     - 0
+     - -0.46
+     - 1
+     - not run
+     - 1,578,934
+   * - ``top-14``
+     - global route behind the tree
+     - +0.45
+     - 0
+     - -0.47
+     - 3
+     - not run
+     - 1,590,643
+   * - ``top-15``
+     - final GDS
+     - +0.45
+     - 0
+     - -0.46
+     - 1
+     - 25
+     - 1,587,857
+   * - ``top-16``
+     - global route behind the tree
+     - +0.21
+     - 0
+     - -0.50
+     - 0
+     - not run
+     - 1,590,862
+   * - ``top-17``
+     - final GDS
+     - +0.22
+     - 0
+     - -0.50
+     - 0
+     - 0
+     - 1,590,862
+   * - ``top-18``
+     - global route behind the tree
+     - +0.22
+     - 0
+     - -0.50
+     - 0
+     - not run
+     - 1,591,586
+   * - ``top-19``
+     - global route behind the tree
+     - +0.28
+     - 0
+     - -0.46
+     - 0
+     - not run
+     - 1,594,721
+   * - ``top-20``
+     - final GDS
+     - +0.35
+     - 0
+     - -0.44
+     - 0
+     - 0
+     - 1,591,245
+   * - ``top-21``
+     - global route behind the tree
+     - +0.01
+     - 0
+     - -0.51
+     - 24
+     - not run
+     - 1,592,439
+   * - ``top-22``
+     - final GDS
+     - +0.01
+     - 0
+     - -0.51
+     - 4
+     - 0
+     - 1,592,439
+   * - ``top-23``
+     - final GDS
+     - +0.01
+     - 0
+     - -0.51
+     - 6
+     - 0
+     - 1,608,669
+
+Behind the tree slack is read with propagated clocks, and hold at the slow
+and fast corners together. The routed figures come from extracted wires.
+Overflow is that of the global route behind the tree, and DRC counts the
+router's own violations after detailed routing. Area is taken behind the
+tree, where repair gives back some of the area that placement took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 12 12 12 14
+
+   * - Run
+     - Tree WNS (ns)
+     - Tree hold (ns)
+     - Routed WNS / TNS (ns)
+     - Routed hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - ``group-03``
+     - +0.30
+     - +0.10
+     - +0.34 / 0
+     - +0.05
+     - 0
+     - 0
+     - 487,233
+   * - ``group-04``
+     - +0.30
+     - +0.10
+     - +0.26 / 0
+     - +0.04
+     - 0
+     - 0
+     - 486,070
+   * - ``top-13``
+     - +0.13
+     - +0.10
+     - not routed
+     -
+     - 3
+     - not run
+     - 1,394,457
+   * - ``top-14``
+     - +0.18
+     - +0.10
+     - not routed
+     -
+     - 1
+     - not run
+     - 1,417,150
+   * - ``top-15``
+     - 0.00
+     - +0.10
+     - +0.21 / 0
+     - +0.08
+     - 0
+     - 25
+     - 1,425,227
+   * - ``top-16``
+     - +0.11
+     - +0.10
+     - not routed
+     -
+     - 3
+     - not run
+     - 1,398,949
+   * - ``top-17``
+     - +0.11
+     - +0.10
+     - -0.14 / -0.14
+     - +0.05
+     - 0
+     - 0
+     - 1,404,266
+   * - ``top-18``
+     - +0.04
+     - +0.10
+     - not routed
+     -
+     - 39
+     - not run
+     - 1,405,225
+   * - ``top-19``
+     - +0.17
+     - +0.10
+     - not routed
+     -
+     - 1
+     - not run
+     - 1,400,437
+   * - ``top-20``
+     - +0.03
+     - +0.10
+     - +0.12 / 0
+     - +0.06
+     - 0
+     - 0
+     - 1,401,011
+   * - ``top-21``
+     - -0.27
+     - +0.10
+     - not routed
+     -
+     - 8
+     - not run
+     - 1,400,134
+   * - ``top-22``
+     - -0.27
+     - +0.10
+     - -0.17 / -0.17
+     - +0.05
+     - 0
+     - 0
+     - 1,393,581
+   * - ``top-23``
+     - -0.30
+     - +0.10
+     - +0.24 / 0
+     - +0.06
+     - 0
+     - 0
+     - 1,399,869
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -89,3 +373,8 @@ Records of the runs that decided something:
   by strips.
 - "group-02, top-04 and top-05: two lanes a group", and the isolation
   enable's pin.
+- "group-03 and group-04: qsic_lane_group to GDS", with the group's sign-off
+  checks of slack, layout and antennas.
+- "top-06 to top-23: the top on the new RTL, through detailed routing", with
+  the scan enable's budget, the pin edges, the SRAM channel, the supply via
+  stacks and the isolation clamps.

@@ -278,8 +278,10 @@ proc is_buffer {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
 }
 
-# What a net feeds, through buffers: scan data pins, group pins, ports.
-proc sinks {net} {
+# What a net feeds, through buffers and inverters: scan data pins, group
+# pins, ports. Setup repair may buffer a flop's output with a pair of
+# inverters, so each sink comes with the number of inverters on its way.
+proc sinks {net {inverters 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -287,16 +289,18 @@ proc sinks {net} {
     }
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      lappend found {*}[sinks [[$inst findITerm X] getNet]]
+      lappend found {*}[sinks [[$inst findITerm X] getNet] $inverters]
+    } elseif {[string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      lappend found {*}[sinks [[$inst findITerm Y] getNet] [expr {$inverters + 1}]]
     } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found $iterm
+      lappend found [list $iterm $inverters]
     } elseif {[[$inst getMaster] isBlock] && [info exists ::scan_group_in_pin]
               && [string match "${::scan_group_in_pin}\\\[*" [[$iterm getMTerm] getName]]} {
-      lappend found $iterm
+      lappend found [list $iterm $inverters]
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend found $bterm
+    lappend found [list $bterm $inverters]
   }
   return $found
 }
@@ -312,7 +316,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end ""
   while {$net ne "NULL" && $length < 100000} {
     set next {}
-    foreach sink [sinks $net] {
+    foreach found [sinks $net] {
+      lassign $found sink inverters
+      if {$inverters % 2} {
+        continue
+      }
       if {[string match *dbBTerm* $sink]} {
         if {[$sink getName] eq "${scan_out_port}\[$chain\]"} {
           set end [$sink getName]

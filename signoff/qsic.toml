@@ -113,6 +113,6 @@ reason = "the scan ports stand in the RTL with their outputs tied low, and the c
 # whenever the floorplan moves.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 324.800, 631.610], ["TopMetal1", 984.800, 631.610], ["TopMetal1", 1584.800, 631.610], ["TopMetal1", 2244.800, 958.435], ["TopMetal1", 2904.800, 481.020], ["TopMetal1", 3504.800, 481.020]]
-sources.VSS = [["TopMetal1", 234.800, 1581.480], ["TopMetal1", 714.800, 1581.480], ["TopMetal1", 1184.800, 631.405], ["TopMetal1", 1568.000, 143.640], ["TopMetal1", 2444.800, 481.020], ["TopMetal1", 3344.800, 481.020]]
-sources.VDD_SW = [["TopMetal1", 219.800, 1600.380], ["TopMetal1", 639.800, 1600.380], ["TopMetal1", 1059.800, 1600.380], ["TopMetal1", 1479.800, 1600.380]]
+sources.VDD = [["TopMetal1", 324.800, 656.180], ["TopMetal1", 984.800, 656.180], ["TopMetal1", 1644.800, 656.180], ["TopMetal1", 2244.800, 982.800], ["TopMetal1", 2904.800, 492.510], ["TopMetal1", 3564.800, 492.510]]
+sources.VSS = [["TopMetal1", 234.800, 1630.620], ["TopMetal1", 714.800, 1630.620], ["TopMetal1", 1184.800, 655.975], ["TopMetal1", 1614.800, 1630.620], ["TopMetal1", 2564.800, 492.510], ["TopMetal1", 3464.800, 492.510]]
+sources.VDD_SW = [["TopMetal1", 219.800, 1649.520], ["TopMetal1", 639.800, 1649.520], ["TopMetal1", 1059.800, 1649.520], ["TopMetal1", 1479.800, 1649.520]]
