@@ -483,9 +483,21 @@ module qsic
   logic signed [GROUP_SUM_BITS-1:0] sum_aon_q;
   logic [7:0]                       scan_aon_out;
 
+  // The always-on group has its own reset synchronizer, placed at its pins,
+  // because the core's lies a die's width away. Both release on the same
+  // edge, as both take rst_n through two flops.
+  logic group_rst_n;
+
+  qsic_reset_sync u_group_rst_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (group_rst_n)
+  );
+
   qsic_lane_group u_lanes_aon (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (group_rst_n),
     .hold         (core_hold),
     .bist_run     (bist_run),
     .bist_done    (aon_done),

@@ -63,14 +63,12 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 # crossings
-# u_region_rst_sync has no entry. In the functional modes it takes the
-# synchronized core reset and iso_en, both on clk, so its clear is timed for
-# recovery and removal like any other path.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "func_off"]
-reason = "core reset pin, asserted at once and released through u_core_rst_sync"
+gated_by = ["iso_en_q"]
+reason = "core reset pin, asserted at once and released through u_core_rst_sync, u_group_rst_sync for the always-on group, and u_region_rst_sync for the switched region, where the registered iso_en also holds it"
 
 [[crossing]]
 scheme = "reset"
