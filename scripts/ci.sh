@@ -46,13 +46,17 @@ step unit_correlator python3 tests/unit/correlator/run.py
 step unit_control bash scripts/unit_control.sh
 step unit_infra bash scripts/unit_infra.sh
 
-# flow at full size, both levels, and the floorplan and scan check
-step flow make THREADS=$THREADS groute
+# flow at full size, both levels to GDS, and the floorplan and scan check
+step flow make THREADS=$THREADS final
 step floorplan_check make THREADS=$THREADS check
 
 # constraints and taps on the placed databases
-step top_early signoff_step top_early signoff/qsic.toml --early build/qsic/place.def -D group_views=build/qsic_lane_group/views
 step group_early signoff_step group_early signoff/qsic_lane_group.toml --early build/qsic_lane_group/place.def
+step top_early signoff_step top_early signoff/qsic.toml --early build/qsic/place.def
+
+# router DRC and slack of the routed levels, against the open items
+step group_routed signoff_step group_routed signoff/qsic_lane_group.toml --only slack,routing
+step top_routed signoff_step top_routed signoff/qsic.toml --only slack,routing
 
 # The group's synthesized netlist against its RTL. The top's proof gave no
 # answer within its budget and is listed as an open item.
