@@ -30,8 +30,9 @@ as planned. The bench runs named here pass on the RTL.
      - high
      - The top logic fills the west of the lower strip and the band under
        ``u_lanes_sw``, so it meets the region's pin edge along 1.44 mm.
-     - first top placement with global routing and its congestion map
-       (planned)
+     - top placement with global routing and its congestion map (run
+       top-23): no overflow behind the clock tree, 6 tracks before it, none
+       at the groups' pin edges
    * - R3
      - An AXI write to a slot in flight took effect in mid-burst, and a load
        between the two plan words mixed old and new fields.
@@ -75,22 +76,24 @@ as planned. The bench runs named here pass on the RTL.
      - high
      - Metal4 straps over the cell area joined to the rails, crossed by
        Metal5 straps that also take the memories' supply pins.
-     - group grid check and static IR drop (planned)
+     - the sign-off command's grid check, which passes on the routed group
+       (run group-04); static IR drop (planned)
    * - R8
      - An ``s_axi_*`` output launched by a ``clk`` register had 1 ps of
        budget, and ready outputs gated by a ``clk`` reset missed by 0.6 ns.
      - medium
      - Every ``s_axi_*`` port is registered on ``axi_clk``, and the core
        reset is retimed onto ``axi_clk`` before it gates the ready outputs.
-     - placed timing in ``func`` with the AXI budgets (planned)
+     - routed timing in ``func`` with the AXI budgets (run top-23, no
+       AXI path among the misses)
    * - R9
      - The outline was sized for 100,000 cells against an estimate of
        114,000, and the hold buffers at the SRAM inputs were left out.
      - medium
      - The first outline is sized from the estimate with the hold buffers,
        and the outline is fixed from measured area at RTL freeze.
-     - cell count at first synthesis; floorplan check of the L's
-       utilization (planned)
+     - cell count at first synthesis (run records, lane count); the
+       floorplan check of the L's utilization, which passes
    * - R10
      - The gain from the sum of the two half-word correlations falls as
        cos(step/2), to 0.64 at 24 samples per symbol and 100 kHz.
