@@ -4,7 +4,10 @@ ci:
 	bash scripts/ci.sh
 
 # the synthesized netlist of a level against its RTL
-%-equiv: %-synth
-	bash tools/equiv.sh $* $(BUILD)/$*/synth.v
+qsic_lane_group-equiv: qsic_lane_group-synth
+	bash tools/equiv.sh qsic_lane_group $(BUILD)/qsic_lane_group/synth.v
+
+qsic-equiv: qsic-synth
+	bash tools/equiv.sh qsic $(BUILD)/qsic/synth.v
 
 .PHONY: ci qsic-equiv qsic_lane_group-equiv

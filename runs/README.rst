@@ -378,3 +378,31 @@ Records of the runs that decided something:
 - "top-06 to top-23: the top on the new RTL, through detailed routing", with
   the scan enable's budget, the pin edges, the SRAM channel, the supply via
   stacks and the isolation clamps.
+
+Sign-off figures
+----------------
+
+The sign-off command's slack and routing checks on the layouts that CI built
+from an empty build folder at commit ``5d0de31`` (run ``ci-5d0de31``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Router DRC
+     - Note
+   * - ``qsic_lane_group``
+     - +0.111
+     - +0.028
+     - 0
+     - passes
+   * - ``qsic``
+     - -0.264
+     - passes
+     - 0
+     - 5 endpoints, listed open
+
+The record "ci-5d0de31: the top from an empty build" gives the failing path.
