@@ -32,7 +32,7 @@ def datapath():
     return lane.Lane, correlator.acquire, list(correlator.UNIQUE_WORD)
 
 
-# helpers shared by the runs
+# functions used by several runs
 
 def start_run(name, lines, seed):
     lane_factory, acquire, unique_word = datapath()
