@@ -8,7 +8,7 @@
 # A stage runs again when the content of one of its inputs changes. The
 # build folder outlives the checkout, so dates would not tell.
 
-include tools/tools.mk
+include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -169,4 +169,4 @@ check: $(addsuffix -check,$(LEVELS))
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check))
 
 # checks and simulation: the README's test command is 'make ci'
-include mk/checks.mk
+include $(sort $(wildcard mk/*.mk))

@@ -371,11 +371,11 @@ module qsic
   );
 
   // symbol router
-  logic [1:0]                 sym_wr_valid;
-  logic [GROUP_LANE_BITS-1:0] sym_wr_lane;
-  logic                       sym_wr_bank;
-  logic [7:0]                 sym_wr_addr;
-  logic [31:0]                sym_wr_data;
+  logic [1:0]                      sym_wr_valid;
+  logic [1:0][GROUP_LANE_BITS-1:0] sym_wr_lane;
+  logic [1:0]                      sym_wr_bank;
+  logic [1:0][7:0]                 sym_wr_addr;
+  logic [1:0][31:0]                sym_wr_data;
 
   qsic_sym_router u_sym_router (
     .clk          (clk),
@@ -507,10 +507,10 @@ module qsic
     .ctx_data     (ctx_data),
     .lane_start   (lane_start[LANES-1:0]),
     .sym_wr_valid (sym_wr_valid[0]),
-    .sym_wr_lane  (sym_wr_lane),
-    .sym_wr_bank  (sym_wr_bank),
-    .sym_wr_addr  (sym_wr_addr),
-    .sym_wr_data  (sym_wr_data),
+    .sym_wr_lane  (sym_wr_lane[0]),
+    .sym_wr_bank  (sym_wr_bank[0]),
+    .sym_wr_addr  (sym_wr_addr[0]),
+    .sym_wr_data  (sym_wr_data[0]),
     .fb_i         (fb_i),
     .fb_q         (fb_q),
     .sum_i        (sum_aon_i),
@@ -546,10 +546,10 @@ module qsic
     .ctx_data     (ctx_data),
     .lane_start   (lane_start[NUM_LANES-1:LANES]),
     .sym_wr_valid (sym_wr_valid[1]),
-    .sym_wr_lane  (sym_wr_lane),
-    .sym_wr_bank  (sym_wr_bank),
-    .sym_wr_addr  (sym_wr_addr),
-    .sym_wr_data  (sym_wr_data),
+    .sym_wr_lane  (sym_wr_lane[1]),
+    .sym_wr_bank  (sym_wr_bank[1]),
+    .sym_wr_addr  (sym_wr_addr[1]),
+    .sym_wr_data  (sym_wr_data[1]),
     .fb_i         (fb_i),
     .fb_q         (fb_q),
     .sum_i        (region_sum_i),

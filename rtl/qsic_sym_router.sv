@@ -6,6 +6,8 @@
 // reports a burst complete when the word with sym_last comes exactly at the
 // word count ceil(N / 10), or failed when it comes early or not at all. Words
 // that fit no record are counted and dropped, and the stream never stalls.
+// Each group has its own copy of the write bus, loaded only when that group
+// is written, so each copy can sit at its group's pins.
 module qsic_sym_router
   import qsic_pkg::*;
 (
@@ -29,11 +31,11 @@ module qsic_sym_router
   output logic [2*NUM_LANES-1:0]      sym_failed,
 
   // symbol bank writes
-  output logic [1:0]                  sym_wr_valid,
-  output logic [GROUP_LANE_BITS-1:0]  sym_wr_lane,
-  output logic                        sym_wr_bank,
-  output logic [7:0]                  sym_wr_addr,
-  output logic [31:0]                 sym_wr_data,
+  output logic [1:0]                       sym_wr_valid,
+  output logic [1:0][GROUP_LANE_BITS-1:0]  sym_wr_lane,
+  output logic [1:0]                       sym_wr_bank,
+  output logic [1:0][7:0]                  sym_wr_addr,
+  output logic [1:0][31:0]                 sym_wr_data,
 
   output logic                        event_symbol
 );
@@ -163,25 +165,32 @@ module qsic_sym_router
   end
 
   // bank write and drop count
+  logic                       target_upper;
+  logic [GROUP_LANE_BITS-1:0] target_group_lane;
+
+  assign target_upper = {1'b0, target[REC_BITS-1:1]} >= (LANE_BITS+1)'(LANES_PER_GROUP);
+  assign target_group_lane = GROUP_LANE_BITS'(target_upper
+                                              ? target[REC_BITS-1:1] - LANE_BITS'(LANES_PER_GROUP)
+                                              : target[REC_BITS-1:1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_wr_valid <= '0;
       sym_wr_lane <= '0;
-      sym_wr_bank <= 1'b0;
+      sym_wr_bank <= '0;
       sym_wr_addr <= '0;
       sym_wr_data <= '0;
       event_symbol <= 1'b0;
     end else begin
-      sym_wr_valid <= '0;
-      if (write) begin
-        sym_wr_valid[{1'b0, target[REC_BITS-1:1]} >= (LANE_BITS+1)'(LANES_PER_GROUP)] <= 1'b1;
+      for (int group = 0; group < 2; group++) begin
+        sym_wr_valid[group] <= write && (target_upper == group[0]);
+        if (write && (target_upper == group[0])) begin
+          sym_wr_lane[group] <= target_group_lane;
+          sym_wr_bank[group] <= target[0];
+          sym_wr_addr[group] <= target_count[7:0];
+          sym_wr_data[group] <= match_data;
+        end
       end
-      sym_wr_lane <= GROUP_LANE_BITS'(({1'b0, target[REC_BITS-1:1]} >= (LANE_BITS+1)'(LANES_PER_GROUP))
-                                      ? target[REC_BITS-1:1] - LANE_BITS'(LANES_PER_GROUP)
-                                      : target[REC_BITS-1:1]);
-      sym_wr_bank <= target[0];
-      sym_wr_addr <= target_count[7:0];
-      sym_wr_data <= match_data;
       event_symbol <= match_valid && !core_hold && (match_sel == '0 || !target_live);
     end
   end

@@ -33,3 +33,9 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan ports stand in the RTL with their outputs tied low, and the chains are stitched after placement"
+
+# context fields that the lanes have no use for
+[[allow]]
+what = "unread_input"
+names = ["ctx_data[59]", "ctx_data[60]", "ctx_data[61]", "ctx_data[63]", "ctx_data[126]"]
+reason = "the lane bus carries the whole 128-bit context, but the lane field (bits 61:59) and the enable (bit 63) are used by the context manager when it assigns the slot, and the valid flag (bit 126) when it loads the context, so no lane reads them"

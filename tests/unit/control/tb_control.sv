@@ -106,11 +106,11 @@ module tb_control;
   logic [RECORDS-1:0] sym_done;
   logic [RECORDS-1:0] sym_failed;
 
-  logic [1:0]                 sym_wr_valid;
-  logic [GROUP_LANE_BITS-1:0] sym_wr_lane;
-  logic                       sym_wr_bank;
-  logic [7:0]                 sym_wr_addr;
-  logic [31:0]                sym_wr_data;
+  logic [1:0]                      sym_wr_valid;
+  logic [1:0][GROUP_LANE_BITS-1:0] sym_wr_lane;
+  logic [1:0]                      sym_wr_bank;
+  logic [1:0][7:0]                 sym_wr_addr;
+  logic [1:0][31:0]                sym_wr_data;
 
   logic        bank_req;
   logic        bank_write;
