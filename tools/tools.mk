@@ -26,3 +26,6 @@ EQUIV_CMD = $(EQUIV_EXE) --config
 # are dropped before content hashes are taken, so that only real changes
 # start the next stage again.
 VERSION_LINE = generated-by:
+
+# unit tests: the simulator's front end that takes Verilator's options
+VERILATE_CMD = $(SIM_EXE) verilate
