@@ -41,10 +41,10 @@ step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lo
 step top_mutants signoff_step top_mutants signoff/qsic.toml --only coverage,mutants
 
 # unit tests
-step unit_lane python3 tests/unit/lane/run_lane.py --seed 1 --runs 4
-step unit_correlator python3 tests/unit/correlator/run.py
-step unit_control bash scripts/unit_control.sh
-step unit_infra bash scripts/unit_infra.sh
+step unit_lane make unit-lane
+step unit_correlator make unit-correlator
+step unit_control make unit-control
+step unit_infra make unit-infra
 
 # flow at full size, both levels to GDS, and the floorplan and scan check
 step flow make THREADS=$THREADS final

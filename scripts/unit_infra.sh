@@ -1,10 +1,11 @@
 #!/bin/bash
 # Unit tests of the delay line and combiner, TAP, BIST engine and flow, and clamps
 set -euo pipefail
+: "${VERILATE:?run the test through make}"
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MACRO="-DFUNCTIONAL $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-VL="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2"
+VL="$VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2"
 T=tests/unit/infra
 mkdir -p build/unit
 

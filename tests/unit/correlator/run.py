@@ -140,10 +140,16 @@ def write_stim(s, i8, q8, path, base):
             handle.write(" ".join(f"{v:x}" for v in fields) + "\n")
 
 
+def verilate_command():
+    if not os.environ.get("VERILATE"):
+        sys.exit("VERILATE is not set: run the test through make")
+    return os.environ["VERILATE"].split()
+
+
 def simulate(build, stim_dir):
     binary = os.path.join(build, "obj", "Vtb_qsic_correlator")
     sources = [os.path.join(ROOT, "rtl", name) for name in RTL] + [os.path.join(HERE, "tb_qsic_correlator.sv")]
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "--top-module", "tb_qsic_correlator",
+    command = verilate_command() + ["--binary", "--timing", "-j", "2", "-Wno-fatal", "--top-module", "tb_qsic_correlator",
                "-Mdir", os.path.join(build, "obj")] + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     subprocess.run([binary], check=True, cwd=stim_dir, stdout=subprocess.DEVNULL)

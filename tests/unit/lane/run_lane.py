@@ -4,7 +4,6 @@
 import argparse
 import os
 import random
-import shutil
 import subprocess
 import sys
 
@@ -211,9 +210,9 @@ def build(work):
     for source in sources:
         if not os.path.exists(source):
             sys.exit(f"missing source {source}")
-    if shutil.which("verilator") is None:
-        sys.exit("verilator not found")
-    command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    if not os.environ.get("VERILATE"):
+        sys.exit("VERILATE is not set: run the test through make")
+    command = os.environ["VERILATE"].split() + ["--binary", "--timing", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-TIMESCALEMOD", "--top-module", "tb_lane", "-j", "2", "--Mdir", os.path.join(work, "obj"),
                "-o", "tb_lane"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
