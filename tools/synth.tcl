@@ -32,6 +32,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+if {$::env(SYNTH_KEEP) ne ""} {
+  set_dont_touch $::env(SYNTH_KEEP)
+}
+
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC)
