@@ -68,6 +68,11 @@ MACRO_LIBS_qsic_lane_group := $(SRAM_LIB_SLOW)
 MACRO_LIBS_qsic := $(SRAM_LIB_SLOW) $(GROUP_VIEWS)/qsic_lane_group_slow.lib
 BLACKBOXES_qsic_lane_group :=
 BLACKBOXES_qsic := qsic_lane_group
+
+# Instances that synthesis keeps as written. Every clamp stays, also on a
+# region output that the top does not read.
+KEEP_qsic_lane_group :=
+KEEP_qsic := u_iso_clamp
 PLACE_INPUTS_qsic := $(BUILD)/qsic_lane_group/reports/scan_chains.rpt
 GDS_qsic_lane_group := $(CELL_GDS) $(SRAM_GDS)
 GDS_qsic := $(GROUP_VIEWS)/qsic_lane_group.gds $(CELL_GDS) $(SRAM_GDS)
@@ -117,6 +122,7 @@ $(1)-%: export SYNTH_OUT := $(BUILD)/$(1)/synth.v
 $(1)-%: export SYNTH_REPORTS := $(BUILD)/$(1)/reports/synth
 $(1)-%: export SYNTH_RTL := $(RTL_$(1))
 $(1)-%: export SYNTH_BLACKBOXES := $(BLACKBOXES_$(1))
+$(1)-%: export SYNTH_KEEP := $(KEEP_$(1))
 $(1)-%: export MACRO_LEFS := $(MACRO_LEFS_$(1))
 $(1)-%: export MACRO_LIBS_SLOW := $(MACRO_LIBS_$(1))
 endef

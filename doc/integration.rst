@@ -97,21 +97,26 @@ The chip turns ``VDD_SW`` off when the carrier plan needs at most
    after that through ``u_region_rst_sync``, and switched lanes take slots
    announced from then on.
 
-``iso_en`` must stay high for at least 8 ``clk`` cycles. The reset input of
-``u_region_rst_sync`` is ``rst_n & ~iso_en_q``, with ``iso_en_q`` forced low in
-test mode so that the scan chains can shift through it. Only the register
-at the pin sees the port's budget of 3.2 ns, and the clamps and the reset get
-a whole cycle from it.
+``iso_en`` must stay high for at least 8 ``clk`` cycles. It is registered
+twice at its pin. ``iso_en_q`` is cleared by the core reset and feeds the
+reset input of ``u_region_rst_sync``, which is ``rst_n & ~iso_en_q``.
+``clamp_q`` is set by the core reset and drives the clamps, so they stay
+closed through a core reset even when the region is off. Both are forced
+inactive in test mode so that the scan chains can shift through the clamps.
+Only the registers at the pin see the port's budget of 3.2 ns, and the
+clamps and the reset get a whole cycle from them.
 
 Clamps
 ------
 
 ``u_iso_clamp`` holds one kit gate (``sg13g2_nor2b_1``, output
-``data & ~iso_en_q``) for each output bit of ``u_lanes_sw``. Every output of
+``data & ~clamp_q``) for each output bit of ``u_lanes_sw``. Every output of
 the region is data, a strobe or a status and is inactive at 0, so every
 clamp holds 0. The region has no active-low output. The gates must be kept
 through synthesis, also on save bits that the context manager does not
-read, and placed in the always-on channel next to the region's pin edge.
+read. The placement stage puts each one just outside the region's pin that
+it reads and marks that net untouchable, so no always-on buffer is ever
+placed on a net that floats while the region is off.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +132,7 @@ read, and placed in the always-on channel next to the region's pin edge.
      - 1
      - 0, no save
    * - ``save_lane``, ``save_data``
-     - 2 + 64
+     - 1 + 64
      - 0
    * - ``bist_done``, ``bist_fail``
      - 2
@@ -137,7 +142,7 @@ read, and placed in the always-on channel next to the region's pin edge.
      - 8
      - 0, driven on ``scan_sw_out``
    * - total
-     - 109
+     - 108
      -
 
 Memory BIST

@@ -265,6 +265,11 @@ is ``region_ready``. The chip's power sequence is:
 #. Lower ``iso_en`` no earlier than the rail is stable. The clamps open one
    cycle later, and ``region_ready`` rises three cycles later.
 
+The clamps are also closed while the core is in reset and in the first
+cycle after it, whatever ``iso_en`` holds, so a region that is off when the
+chip leaves reset never drives always-on logic. The region reset itself is
+released with the core's when ``iso_en`` is low.
+
 ``iso_en`` must stay high for at least 8 cycles. When ``region_ready`` falls,
 the context manager cancels every in-flight record of a switched lane, with
 its pending load and save. A symbol word of such a slot that transfers in

@@ -22,11 +22,55 @@ if {[info exists keep_instances]} {
   puts "place: $kept instances kept as they are"
 }
 
+# Each clamp reads one region output over a net that gets no buffer, since
+# a buffer there would be an always-on cell on a net that floats while the
+# region is off. The nets are marked before global placement, whose timing
+# repair buffers too.
+set clamp_pins {}
+if {[info exists clamp_region]} {
+  set region [$block findInst $clamp_region]
+  foreach inst [$block getInsts] {
+    if {![string match $clamp_pattern [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $clamp_data_pin] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $region} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "place: [$inst getName] does not read $clamp_region"
+    }
+    $net setDoNotTouch 1
+    lappend clamp_pins [list $inst $pin]
+  }
+  puts "place: [llength $clamp_pins] clamps read $clamp_region"
+}
+
 # global placement
 set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability \
   -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global
 report_worst_slack -max > $reports/place_global_wns.rpt
+
+# each clamp right outside the region's pin that it reads
+if {[llength $clamp_pins] > 0} {
+  set region_box [$region getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach clamp $clamp_pins {
+    lassign $clamp inst pin
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$region_box yMin] < [$region_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$region_box yMin] - 3 * $row_height}]
+    } else {
+      set y [expr {[$region_box yMax] + 2 * $row_height}]
+    }
+    $inst setLocation $x $y
+  }
+}
 
 # scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl

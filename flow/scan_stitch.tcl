@@ -81,6 +81,37 @@ proc driving_port {net} {
   return ""
 }
 
+proc can_end_chain {inst} {
+  set name [$inst getName]
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  # the reset's driver, through the buffers and inverter pairs that
+  # placement put in
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match *tie* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {![is_buffer $driver] && ![string match {sg13g2_inv_*} [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc drive_port {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
@@ -165,21 +196,16 @@ puts $report "chain scan_in scan_out group_flops own_flops first last"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chain_members $chain]
 
-  # no chain may end on a synchronizer's first stage
+  # A chain must not end on a synchronizer's first stage, nor on a flop
+  # without a reset: its scan output would be unknown in functional mode
+  # until that flop is first loaded (a memory's read register, say).
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $members $index] getName]
-    set is_first_stage 0
-    foreach pattern $sync_first_stage {
-      if {[string match $pattern $name]} {
-        set is_first_stage 1
-      }
-    }
-    if {!$is_first_stage} {
+    if {[can_end_chain [lindex $members $index]]} {
       break
     }
   }
   if {$index < 0 && [llength $members] > 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
+    error "scan: chain $chain has no flop that may end it"
   }
   if {$index >= 0 && $index != [llength $members] - 1} {
     set keep [lindex $members $index]

@@ -143,6 +143,9 @@ set place_pad_global 0
 set place_pad_detail 0
 set place_setup_margin 0.0
 set keep_instances {u_iso_clamp.*}
+set clamp_region u_lanes_sw
+set clamp_pattern {u_iso_clamp.*}
+set clamp_data_pin B_N
 set port_buffer sg13g2_buf_4
 
 # groute

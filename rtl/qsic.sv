@@ -102,6 +102,23 @@ module qsic
   assign iso_active = iso_en_q & ~test_mode;
   assign region_rst_in_n = rst_n & ~iso_active;
 
+  // The clamps take their own copy of iso_en, which is set in reset, so
+  // they stay closed while the core is in reset and a region that is off
+  // then never drives always-on logic. The copy for the region reset is
+  // clear in reset, so that the region leaves reset with the core.
+  logic clamp_q;
+  logic clamp_en;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clamp_q <= 1'b1;
+    end else begin
+      clamp_q <= iso_en;
+    end
+  end
+
+  assign clamp_en = clamp_q & ~test_mode;
+
   qsic_reset_sync u_region_rst_sync (
     .clk        (clk),
     .rst_n      (region_rst_in_n),
@@ -570,7 +587,7 @@ module qsic
   qsic_iso_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_iso_clamp (
-    .iso_en     (iso_active),
+    .iso_en     (clamp_en),
     .region_out ({region_scan_out, region_bist_fail, region_bist_done, region_save_data,
                   region_save_lane, region_save_valid, region_sum_q, region_sum_i}),
     .clamped    ({scan_sw_out, sw_fail, sw_done, region_save_data_clamped,
