@@ -698,8 +698,32 @@ def run_reset_min(seed):
     return run, result
 
 
+def run_isolation(seed):
+    run = start_run("isolation", MAX_LINES, seed)
+    run.iso(0, MAX_LINES)
+    plans = {140: plan_word(0, 200, sps=4, freq_hz=4e6, mu=3), 141: plan_word(1, 200, sps=4, freq_hz=-6e6, mu=3),
+             142: plan_word(switched(0), 200, sps=4, freq_hz=9e6, mu=3),
+             143: plan_word(switched(1), 200, sps=4, freq_hz=-11e6, mu=3)}
+    first = load_plans(run, plans) + 960
+
+    # the region stays off from power-up, so every burst of a switched lane
+    # is dropped at its announcement and its words find no record
+    traffic(run, plans, {0: [140], 1: [141], switched(0): [142], switched(1): [143]}, first, 3)
+    run.read(STATUS, at=run.line(first + 1500), mask=0xFC03, note="region off")
+    reads = read_counters(run, at=run.line(first + 3 * 1100 + 2000), note="isolation")
+    block, result = simulate(run)
+    expect_counters(reads, {"DROP_REGION": 6, "DROP_SYMBOL": 6 * 20})
+    if any(record.plan.lane >= LANES_PER_GROUP for record in result.plays):
+        raise AssertionError("isolation: a switched lane played")
+    run.info.append(("iso_lines", f"0 {run.lines - 1}"))
+    for record in result.plays:
+        run.info.append((f"play_slot{record.slot}", f"lane {record.plan.lane} lines {record.first_line} "
+                                                    f"{record.last_line}"))
+    return run, result
+
+
 RUNS = ("workload", "turnaround", "resets", "reset_min", "slots", "plan", "overbook", "region", "doppler",
-        "axi", "bist", "window")
+        "axi", "bist", "window", "isolation")
 
 
 def generate(name, seed, directory):
