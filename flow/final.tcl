@@ -2,7 +2,7 @@
 
 set analysis_corners {slow fast}
 source $::env(FLOW_DIR)/load.tcl
-load_stage detail propagated
+load_stage eco propagated
 
 # written ahead of extraction, which drops the router's patches
 save_stage final

@@ -17,7 +17,10 @@ set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
 proc add_diode {net x y} {
   set inst [odb::dbInst_create $::block $::diode_master "edge_diode_$::diodes"]
+  set untouchable [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $untouchable
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr ::diodes

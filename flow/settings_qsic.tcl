@@ -153,8 +153,11 @@ set port_buffer sg13g2_buf_4
 # at 0.5 and 0.4, in under six. Its last overflow was a few tracks short of
 # Metal2 at SRAM pins and of Metal3 and Metal5 at the mouth of the pocket
 # east of u_lanes_aon, in places that moved with each placement, so the top
-# keeps less of these in hand.
-set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+# keeps less of these in hand. TopMetal1 is the only vertical layer over the
+# SRAMs, and with 15% kept in hand a column beside a supply strap over a
+# context bank had one track, too few for two crossing nets, so all of it
+# is given to the router.
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.0}
 
 # cts
 # Leaves of at most 8 sinks, by the kit's fanout limit. Hold is repaired at
@@ -183,3 +186,9 @@ set view_corners {
   fast {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C bm_bist_slow_1p08V_125C bm_bist_fast_1p32V_m55C
     lane_group_slow lane_group_fast}
 }
+
+# eco
+# Setup is repaired once more on the extracted routes, with 0.3 ns in hand.
+# Sign-off found weak gates on long wires that the estimates before routing
+# had missed (an or3_1 on 235 fF into a context bank, -0.20 ns).
+set eco_setup_margin 0.3

@@ -99,7 +99,16 @@ set hold_margin 0.1
 set diode_cell sg13g2_antennanp
 set edge_diodes ports
 set antenna_margin 10
-set global_setup_margin 0.0
+# On the global routes setup is repaired with 0.2 ns in hand. Sign-off read
+# a weak gate on a long wire in the BIST compare 0.39 ns slower than the
+# flow's own extraction did.
+set global_setup_margin 0.2
 set bottom_routing_layer Metal2
 set top_routing_layer Metal5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+# Setup is repaired once more on the extracted routes. Sign-off timed a path
+# of the group's BIST compare 0.33 ns slower than the flow's own extraction
+# did, so the repair keeps that much in hand.
+set eco_setup_margin 0.35
