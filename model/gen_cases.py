@@ -347,6 +347,10 @@ def run_overbook(seed):
     expected["DROP_SYMBOL"] += 1
     expected["DROP_LATE"] += 1
 
+    # both late bursts are counted at the load deadline, well before their launch
+    late_reads = [run.read(COUNTER_ADDRESS["DROP_LATE"], at=run.line(start + 1000), note="DROP_LATE at S + 1000")
+                  for start in (late, edge + 400)]
+
     # length 2,561 is refused, and its words find no record
     long_start = first + 6000
     run.announce(long_start - 500, 24, long_start)
@@ -361,6 +365,8 @@ def run_overbook(seed):
     reads = read_counters(run, at=run.line(long_start + 1800), note="overbook")
     block, result = simulate(run)
     expect_counters(reads, expected)
+    if [access.rdata for access in late_reads] != [1, 2]:
+        raise AssertionError(f"overbook: DROP_LATE reads {[access.rdata for access in late_reads]} at S + 1000")
     for outcome in result.announcements:
         run.info.append((f"announce_{outcome['line']}", f"slot {outcome['slot']} {outcome['result']}"))
     return run, result
@@ -556,8 +562,12 @@ def run_window(seed):
         plans[slot] = plan_word(1, 256, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
     for number in range(4):
         plans[63 + number] = plan_word(2, 248, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
-    for number in range(4):
-        plans[90 + number] = plan_word(NUM_LANES - 1, 120, sps=4, freq_hz=-20e6, mu=0)
+    starts = ((3, 3000, -4.3), (0, 3550, -4.3), (3, 4100, -1.2), (1, 4400, -4.3),
+              (0, 4650, -1.2), (2, 4950, -4.3), (1, 5500, -1.2), (2, 6050, -1.2))
+    for number, (lane, _, _) in enumerate(starts):
+        plans[90 + number] = plan_word(lane, 120, sps=4, freq_hz=-20e6, mu=0)
+    plans[98] = plan_word(3, 120, sps=4, freq_hz=7e6, mu=3, modulation=0)
+    plans[99] = plan_word(1, 600, sps=4, freq_hz=-9e6, mu=3, modulation=0)
     first = load_plans(run, plans) + 960
 
     # slot 7 repeated 1,100 samples later, the first burst's words sent after
@@ -579,15 +589,37 @@ def run_window(seed):
     # 1,024-sample bursts back to back
     stream(run, [63, 64, 65, 66], first + 400, 4, plans)
 
-    # bursts whose first word is not the unique word, at delays that start the
-    # pulse window at different symbols; the lane plays what it was given
-    for number, delay in enumerate((-3.6, -1.2, 0.7, 3.4)):
+    # Bursts whose first word is not the unique word, two on each lane. The
+    # rest of the unique word is kept, so the acquired delay follows the
+    # burst's. At -1.2 samples symbol 0 of the first word starts in the pulse
+    # window, and at -4.3 samples, which the correlator gives as its limit of
+    # -4, symbols 0 and 1 do. The lane plays what it was given.
+    for number, (lane, offset, delay) in enumerate(starts):
         slot = 90 + number
         symbols = [int(value) for value in run.rng.integers(0, 8, 120)]
-        run.burst(slot, plans[slot], first + 3000 + 1100 * number, lead=700, delay=delay, symbols=symbols)
+        symbols[10:32] = run.unique_word[10:]
+        run.burst(slot, plans[slot], first + offset, lead=700, delay=delay, symbols=symbols)
+
+    # QPSK bursts above full scale, whose tracked gain I runs into its upper
+    # and lower limit, the second long enough to count symbols past 512
+    run.burst(98, plans[98], first + 6600, lead=700, amplitude=2600.0, phase=0.0, delay=0.3)
+    run.burst(99, plans[99], first + 7200, lead=700, amplitude=2600.0, phase=math.pi, delay=-0.4)
     reads = read_counters(run, at=run.line(first + 5 * 1024 + LATENCY + 600), note="window")
     block, result = simulate(run)
     expect_counters(reads, {"DROP_OVERBOOK": 2, "DROP_SYMBOL": 26})
+
+    # first symbol to enter the pulse window after the start, from the acquired delay
+    from qsic_model.lane import Context
+    acquired = {a["slot"]: a["tracked"] for a in result.acquisitions}
+    reached = set()
+    for number, (lane, _, _) in enumerate(starts):
+        context = Context(plans[90 + number] | (acquired[90 + number] << 64))
+        symbol = (context.timing_start >> 24) + 5
+        reached.add((lane, symbol))
+        run.info.append((f"start_symbol_slot{90 + number}", f"lane {lane} symbol {symbol} delay {context.delay}"))
+    missing = {(lane, symbol) for lane in range(NUM_LANES) for symbol in (1, 2)} - reached
+    if missing:
+        raise AssertionError(f"window: no burst for these lanes and start symbols: {sorted(missing)}")
     for save in result.saves:
         run.info.append((f"save_line{save['line']}", f"slot {save['slot']} written {int(save['written'])}"))
     for record in result.plays:

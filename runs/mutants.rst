@@ -2,10 +2,12 @@ Mutants of the top-level testbench
 ==================================
 
 Mutants are drawn and judged by the sign-off command (check ``mutants``) on
-the RTL of ``qsic``, with the twelve bench runs. Two runs were made on the
-four-lane build of the RTL.
+the RTL of ``qsic``, with the twelve bench runs. The lane group is judged the
+same way at its own level: the mutants are drawn in ``qsic_lane_group``, and
+both copies of the mutated group run in the top-level testbench. All runs
+were made on the four-lane build of the RTL.
 
-.. list-table::
+.. list-table:: Top level
    :header-rows: 1
    :widths: 24 38 38
 
@@ -18,14 +20,77 @@ four-lane build of the RTL.
    * - ``mutants-02``, after the AXI row walk
      - 25 of 30 caught, 1 proved equivalent (83%)
      - passed
+   * - ``mutants-03``, the bench of ``mutants-02`` on the RTL with the
+       clamps closed through core reset
+     - 25 of 30 caught, 1 proved equivalent (83%)
+     - 17 of 20 caught, 1 proved equivalent (85%)
+   * - ``mutants-04``, same RTL, with the SRAM enable guard and the new window
+       and overbook stimulus
+     - 26 of 30 caught, 1 proved equivalent (87%)
+     - 19 of 20 caught, 1 proved equivalent (95%)
+
+.. list-table:: Group level
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - ``group-mutants-01``, bench of ``mutants-03``
+     - 17 of 30 caught, 1 proved equivalent (57%)
+     - 14 of 20 caught, 1 proved equivalent (70%)
+   * - ``group-mutants-02``, bench of ``mutants-04``
+     - 20 of 30 caught, 1 proved equivalent (67%)
+     - 16 of 20 caught, 1 proved equivalent (80%)
 
 ``mutants-01`` left a context bank address bit stuck at 0 alive, because no
 run wrote two slots that differ in one address bit. The ``axi`` run now writes
 and reads back the plan of slots 0 and 1, 2, 4 to 128, and ``mutants-02``
 catches that mutant.
 
-The survivors of ``mutants-02`` over all modules, and what we found when we
-read them:
+The draw moved between ``mutants-02`` and ``mutants-03`` with the clamp
+change of the top, so ``mutants-03`` was run again with the old bench as the
+baseline for ``mutants-04``. The save bit 38 mutant of ``qsic_iso_clamp`` left
+the draw, and ``clamp_q`` stuck at 0 came in.
+
+Changes for ``mutants-04``
+--------------------------
+
+The drain state mutant of ``qsic_mbist`` drops ``A_BIST_EN`` in the cycle
+after the last read of the march. The kit's model of the macro accepts that,
+and nothing at the ports changes. The benches now simulate the macro with a
+model of our own (``tb/models``, named under ``[[macro]]`` in both sign-off
+configurations), which wraps the kit's behavioral core and checks the rule
+of the Memory BIST section of the specification: ``A_MEN`` and
+``A_BIST_MEN`` must be low at the two rising edges before a change of
+``A_BIST_EN`` and at the two after it. A change in the same time step as a
+rising edge comes from a register and is checked; one at any other time
+comes from an asynchronous reset and is not. The check catches the drain
+state mutant, a write strobe left on outside the march (``state == MARCH``
+stuck at 1, at both levels) and a wait count that reads as 0 in the group's
+engine. On a copy of the RTL with the drain state taken out of the enable,
+the ``bist`` run stops with::
+
+  %Error: RM_IHPSG13_1P_256x32_c2_bm_bist.v:71: Assertion failed in
+  qsic_tb.dut.u_delay_line.g_bank[0].u_sram.u_macro: A_BIST_EN changed to 0
+  with a memory enable high at the edges before (11)
+
+The first version of this check was bound into the macro from the bench,
+which the sign-off command's design check refuses as a bench that reaches
+inside the design, and the figures of ``mutants-04`` and
+``group-mutants-02`` come from that version.
+
+The ``overbook`` run now reads ``DROP_LATE`` at index ``S + 1000`` of both
+late bursts. A burst that is still incomplete at ``S + 970`` must be counted
+by then, and a record that waits for its launch age (``S + 1016``) to be
+dropped reads one less. This catches ``rec_age == LATE_AGE`` stuck at 0 in the
+context manager.
+
+The ``window`` run has two new burst sets, described with the symbol fetch
+mutant below and with the group's survivors.
+
+Survivors of ``mutants-04``
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -37,22 +102,141 @@ read them:
        quiet state
      - The count is loaded again before it is next read, so no output can
        change. Not proved by the tool, so it stays a survivor.
-   * - ``qsic_symbol_fetch``, bit 3 of the start symbol's shift stuck at 1
-     - Open. A ``window`` burst set whose first word is not the unique word,
-       at four delays, did not catch it. The start window may never hold
-       symbol 0 to 2 with a nonzero tap at the delays that the correlator
-       gives, which we have not shown.
+   * - ``qsic_symbol_fetch``, bit 3 of the start symbol's shift stuck at 1,
+       tap 3 of lane 0
+     - Tap 3 of the start window holds symbol ``start_symbol - 5``, and it is
+       used only when that symbol is 0 to 2. The start symbol is ``T(0) >> 24``
+       plus 5, and with a step of at most 4,194,304 and any 10-bit delay
+       ``T(0) >> 24`` lies between -5 and -2 (-5 and -3 for the correlator's
+       -4 to +4 samples). So only taps 6 and 7 ever hold a symbol of the first
+       word, and taps 0 to 5 of the start window are dead logic. No input
+       reaches this mutant.
+   * - ``qsic``, ``clamp_q`` stuck at 0
+     - The clamps never close. The region is held in reset while ``iso_en`` is
+       high, and every output of the region is 0 in reset, so the open clamp
+       passes the same 0. Only a bench that drives the region's outputs while
+       it is off could see it, and the RTL does not model that.
    * - ``qsic_ctx_announce``, bit 0 of the lane stuck at 1 in the region test
      - Lanes 0 and 1 still compare below 2, and lanes 2 and 3 above, and
        lanes 4 to 7 are dropped as a bad plan first, so no output can change.
-   * - ``qsic_mbist``, the drain state's code in the enable
-     - Drops ``A_BIST_EN`` early at the end of the last element. The macro's
-       model reads it without complaint, so only a check of the one-cycle
-       guard would see it, and the bench has none at the ports.
-   * - ``qsic_iso_clamp``, save bit 38 stuck at 0
-     - Doppler bits of a lane save are not written to the banks, since a save
-       writes only gain and phase, so no output can change.
+   * - ``qsic_lane`` (control), ``save_valid`` set instead of cleared by
+       ``hold``, lane 2
+     - The context manager ignores saves while ``core_hold`` is high, and
+       after BIST a core reset clears the flag. Only a request withdrawn
+       before the engines start, in traffic and with no reset after it, lets
+       the stale save through, where it would take the started record of the
+       burst that the hold stopped. The bench withdraws requests only inside
+       the hold window of the ``bist`` run, which ends in a core reset, and
+       the model does not cover traffic across a withdrawn hold.
 
-The bar over all modules is missed by one mutant, and ``qsic:mutants`` stands
-in the open items. The symbol fetch mutant is the one that a better test
-should catch.
+The symbol fetch mutant cannot be caught, but its reachable neighbours could
+not be caught either. Only lane 3 ever started with a first word other than
+the unique word, and symbols 0 to 3 of the unique word (3, 3, 5, 5) read the
+same through a shift with bit 3 stuck at 1. The ``window`` run now sends eight
+bursts whose first word is random and whose symbols 10 to 31 are the unique
+word, so the acquired delay follows the burst's. Each lane gets one at -1.2
+samples (start symbol 1) and one at -4.3 samples, which the correlator gives
+as -4 (start symbol 2, symbols 0 and 1 in taps 6 and 7). The case generator
+stops if a lane misses either start symbol. The tap 3 mutant, moved by hand
+into tap 6 and into tap 7 of lane 0 in the mutated netlist of ``mutants-03``,
+passes all twelve runs with the old vectors and fails the new ``window`` run
+at line 7160.
+
+The bar over all modules is met at the top, with one mutant to spare, and the
+row ``qsic:mutants`` of the open items has nothing left to fail under it.
+
+Survivors at the group level
+----------------------------
+
+The group's ``mutants`` check still misses its bar by six mutants. Two burst
+sets in the ``window`` run catch the two survivors that a sound test could
+reach: two QPSK bursts at an amplitude of 2,600, above full scale, whose
+tracked gain I sits at +2,047 and -2,048 for 351 and 1,239 samples, and the
+second of them 600 symbols long, so that symbol counts past 512 matter. They
+catch the limit value of the LMS gain and bit 9 of the length stuck at 0,
+both in lane 1 of the group. The new ``window`` stimulus also catches a
+``burst_start`` condition stuck at 1 in lane 1's symbol fetch (first failing
+line 7554, while lane 1 plays slot 67), and the enable guard catches the two
+``qsic_mbist`` mutants. The rest read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reading
+   * - ``qsic_lane_context``, ``pending_bank`` stuck at 0 in the prefetch bank
+     - Used only when the load's read of word 0 is retried, which needs a
+       symbol write or a fetch on that bank in the load cycle. The router
+       fills a bank by ``S + 960``, the load comes at ``S + 970``, the burst
+       in play fetches from the other bank, and the next words for this bank
+       come no earlier than ``S + 2,080``.
+   * - ``qsic_lane``, ``~bank_write`` stuck at 1 in the prefetch (and, in
+       control logic, ``hold`` stuck at 0 there)
+     - The same collision never happens. A load issued in the cycle before
+       ``core_hold`` rises reaches the lane together with the hold, so
+       without ``~hold`` one read of word 0 goes out in the first hold cycle.
+       The pending copy is cleared by the hold, and the read is more than two
+       cycles from any change of ``A_BIST_EN``, so neither an output nor the
+       guard sees it.
+   * - ``qsic_carrier_nco``, bit 0 of the phase stuck at 1 in the sum
+     - The increment is the frequency shifted by 12 plus the Doppler shifted
+       by 8, and the start phase is shifted by 20, so bits 7:0 of the phase
+       are always 0. The mutant adds 1 once, which never carries into the top
+       ten bits or into the saved bits 31:20.
+   * - ``qsic_clk_gate``, test enable stuck at 1
+     - The datapath clock of the lane never stops. The stages then compute
+       zeros from zeros, which is what they hold while stopped. Power only.
+   * - ``qsic_lane_group``, ``hold_q`` stuck at 0 in the save arbiter
+     - A save can be granted in the first hold cycle. The context manager
+       drops it under ``core_hold``, and the lane has dropped it too, so only
+       the round-robin pointer moves.
+   * - ``qsic_carrier_rotate``, ``reference_q`` not reset; ``qsic_lms``,
+       ``tracked_i`` not reset
+     - The first keeps a stale value only until the first enabled clock of
+       the datapath after a reset, where the gain stage multiplies it by a
+       gain sum that is still 0, because the tracked gain is reset. The
+       second reaches only the gain stage, whose references are 0 outside a
+       burst, until the first update of the burst restarts it from the
+       context. The first 14 samples use the context's gain.
+   * - ``qsic_symbol_fetch``, ``fetch_issued_2`` stuck at 1
+     - The word register reloads the active bank's read register in every
+       cycle. That register holds the last word read from the bank, which is
+       the word already in place (word 0 from the load's read at the start).
+   * - ``qsic_symbol_fetch``, the modulation in tap 0 of the start window, and
+       bit 1 of ``start_symbol - 8`` in tap 2
+     - Dead taps of the start window, as for the top's symbol fetch mutant.
+       Tap 2's index with bit 1 inverted still lies between -6 and -3.
+   * - ``qsic_symbol_fetch`` (control), ``active_bank == bank`` stuck at 1 in
+       the fetch
+     - The other bank is read at the same address. A write still wins that
+       port, the word register takes the active bank's data, and a prefetch
+       that loses the cycle is retried in the next one, long before the
+       start needs the word.
+   * - ``qsic_lane_context`` (control), ``prefetch_issued_2`` inverted
+     - The first word register follows the pending bank's read register in
+       every cycle but the one in which the load's read arrives. From the
+       next cycle that register holds word 0, three cycles after the load,
+       and the start comes at least four cycles after it.
+   * - ``qsic_lane`` (control), ``first_update`` stuck at 0 for the saved
+       Doppler and delay
+     - A save writes only gain, phase and the valid bit into the banks
+       (write masks ``00FF_FFFF`` and ``400F_FF00``), so the Doppler and delay
+       of a save are never stored.
+
+These readings are our own. Apart from the symbol fetch taps, whose range
+is derived above, none is proved by the tool, and the group's
+``qsic_lane_group:mutants`` stays in the open items. The bar can only be met
+with another draw or with proofs that close these mutants.
+
+Netlists
+--------
+
+The ``bist`` run was also made on the snapshot's routed netlists of the top
+and the group, with the kit's cell models, in the simulator. From one random
+start of the top it passes, with 32 changes of ``A_BIST_EN`` over 16 macros
+and no guard failure, in 18 minutes. From unknown flip-flops the guard again
+sees 32 changes and no failure in 5 s, but the run fails on 6,039 lines of
+unknown ``scan_sw_out``, where a chain of the region ends at a flip-flop
+without reset. That rule is not the guard's. The other starts of the
+sign-off's gate-level check were not run.

@@ -27,6 +27,8 @@ sdc = ["constraints/qsic_shift.sdc"]
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the kit's behavioral core, with a check of the BIST mode switch
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # the hardened partition, as its own flow writes it
 [[macro]]

@@ -18,6 +18,8 @@ sdc = ["constraints/qsic_lane_group_shift.sdc"]
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the kit's behavioral core, with a check of the BIST mode switch
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # boundary budgets, derived in qsic_lane_group_budgets.sdc
 [[timing.port]]
