@@ -359,6 +359,38 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,399,869
+   * - ``top-24``
+     - not recorded
+     - not recorded
+     - -0.03 / -0.07
+     - +0.06
+     - 0
+     - 0
+     - not recorded
+   * - ``group-05``
+     - +0.31
+     - +0.10
+     - +0.16 / 0
+     - +0.06
+     - 0
+     - 0
+     - 487,214
+   * - ``group-06``
+     - +0.31
+     - +0.10
+     - +0.34 / 0
+     - +0.06
+     - 0
+     - 0
+     - 487,214
+   * - ``top-28``
+     - 0.00
+     - +0.10
+     - +0.34 / 0
+     - +0.05
+     - 0
+     - 0
+     - 1,411,576
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -378,6 +410,9 @@ Records of the runs that decided something:
 - "top-06 to top-23: the top on the new RTL, through detailed routing", with
   the scan enable's budget, the pin edges, the SRAM channel, the supply via
   stacks and the isolation clamps.
+- "top-24 to top-28: symbol write bus, clamps and the ECO stage", with the
+  faults that the gate-level runs found at the region's boundary and the
+  setup misses that only sign-off's extraction showed.
 
 Sign-off figures
 ----------------
