@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second pass over the plan added the
 cases D1 to D6. Each row gives the failing case, its severity, the fix and the
-test or run that covers it. A covering test that has not run yet is marked
-as planned. The bench runs named here pass on the RTL.
+test or run that covers it. The bench runs named here pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +57,9 @@ as planned. The bench runs named here pass on the RTL.
      - The switched lanes follow ``LANES_PER_GROUP``. Whether a switched
        lane takes a slot is decided at the announcement, and every record of
        a switched lane is cancelled when ``region_ready`` falls (D3).
-     - bench run ``region``; four-state netlist simulation
-       with the region unknown (planned)
+     - bench run ``region``; ``make iso-sim``, the four-state run of the
+       routed netlists on the vector set ``isolation`` with the region's
+       outputs unknown, which passes on run top-28
    * - R6
      - BIST started from the TAP in mid-traffic switched ``A_BIST_EN`` while
        the delay line accessed every bank, which the macro forbids, and
@@ -68,16 +68,18 @@ as planned. The bench runs named here pass on the RTL.
      - A BIST start holds the core first, memory enables stay low for two
        cycles either side of the switch, and a core reset and plan reload
        follow.
-     - bench run ``bist``; BIST simulation on the final netlist
-       (planned)
+     - bench run ``bist``, with the SRAM model's check of the mode switch;
+       ``make bist-sim`` on the routed netlists, which passes on all 16
+       memories of run top-28 and fails with a stuck cell in a top, an
+       always-on and a switched memory
    * - R7
      - A group grid of Metal5 straps alone joins a Metal1 rail only where a
        strap lies over it, so most rails were cut off.
      - high
      - Metal4 straps over the cell area joined to the rails, crossed by
        Metal5 straps that also take the memories' supply pins.
-     - the sign-off command's grid check, which passes on the routed group
-       (run group-04); static IR drop (planned)
+     - the sign-off command's grid and IR checks, which pass on the routed
+       group (run group-06, drop 0.084% on VDD against 0.8%)
    * - R8
      - An ``s_axi_*`` output launched by a ``clk`` register had 1 ps of
        budget, and ready outputs gated by a ``clk`` reset missed by 0.6 ns.

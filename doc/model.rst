@@ -130,7 +130,8 @@ model's counters differ from the drops that the run sets out to cause.
    * - ``overbook``
      - An overbooked lane, a late stream, symbols at and one cycle outside
        both ends of the window, a word right after its announcement, lengths
-       2,560 and 2,561, and announcements just outside their window.
+       2,560 and 2,561, announcements just outside their window, and
+       ``DROP_LATE`` read at ``S + 1000`` of both late bursts.
    * - ``region``
      - ``iso_en`` raised while a switched lane plays, while another takes
        words and while a third waits for playback, an announcement and a
@@ -149,8 +150,15 @@ model's counters differ from the drops that the run sets out to cause.
    * - ``window``
      - One slot repeated 1,100 samples later, with words of the first burst
        after the second's announcement and the first burst's save
-       suppressed, 1,056-sample bursts at 1,024 spacing, and 1,024-sample
-       bursts back to back.
+       suppressed, 1,056-sample bursts at 1,024 spacing, 1,024-sample
+       bursts back to back, bursts whose first word is not the unique word
+       at start symbols 1 and 2 on every lane, and two strong QPSK bursts
+       that drive the LMS gain to its limits.
+   * - ``isolation``
+     - ``iso_en`` high from the start, three bursts on each always-on lane
+       and three planned on each switched lane, which are dropped. Not a
+       bench run of the sign-off command: ``make iso-sim`` plays it on the
+       routed netlists with the region's outputs unknown.
 
 What the model leaves out
 -------------------------
