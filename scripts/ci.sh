@@ -81,9 +81,9 @@ step bist_sim own_step bist_sim make bist-sim
 step iso_check own_step iso_check make THREADS=$THREADS iso-check
 step flat_timing own_step flat_timing make THREADS=$THREADS flat-timing
 
-# The group's synthesized netlist against its RTL. The top's proof gave no
-# answer within its budget and is listed as an open item.
+# the synthesized and routed netlists of both levels against their RTL
 step group_equiv make THREADS=$THREADS qsic_lane_group-equiv
+step top_equiv make THREADS=$THREADS qsic-equiv
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
