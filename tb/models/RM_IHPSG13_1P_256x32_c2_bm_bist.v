@@ -6,7 +6,9 @@
 // the two rising edges on either side of the switch. A switch that follows a
 // rising edge in the same time step comes from a register, and is checked.
 // One at any other time comes from an asynchronous reset, which stops every
-// engine at once, and is not.
+// engine at once, and is not. The check starts once the macro has been
+// quiet (A_BIST_EN and every enable low) at two edges in a row, so that a
+// run from a random start state is judged only after reset has acted.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -52,11 +54,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 
   // enables at the last two rising edges, newest in bit 0
   reg [1:0] busy = 2'b00;
+  reg [1:0] quiet = 2'b00;
+  reg armed = 1'b0;
   reg [1:0] checks_after = 2'd0;
   time edge_time = 0;
 
   always @(posedge A_CLK) begin
-    busy = {busy[0], (A_MEN === 1'b1) || (A_BIST_MEN === 1'b1)};
+    busy = {busy[0], (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0)};
+    quiet = {quiet[0], !busy[0] && A_BIST_EN === 1'b0};
+    armed = armed || quiet == 2'b11;
     edge_time = $time;
     if (checks_after != 2'd0) begin
       if (busy[0])
@@ -66,7 +72,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   end
 
   always @(A_BIST_EN) begin
-    if ($time != 0 && $time == edge_time && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
+    if (armed && $time == edge_time && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
       if (busy != 2'b00)
         $error("%m: A_BIST_EN changed to %b with a memory enable high at the edges before (%b)", A_BIST_EN, busy);
       checks_after = 2'd2;
