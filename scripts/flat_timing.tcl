@@ -88,7 +88,9 @@ set ::sta_gated_clock_checks_enabled 1
 read_parasitics
 
 # Every driver with a load must have its wires. A cell whose output is left
-# open (such as a rebuffer that repair orphaned) has no net and is only counted.
+# open (such as a rebuffer that repair orphaned) or drives a net with no load
+# (a clamp on a region output that the top does not read) has none, and is
+# only counted.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -102,13 +104,15 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin ne "" && ($net eq "" || ([llength [get_pins -quiet -of_objects $net]] == 1
+                                    && [llength [get_ports -quiet -of_objects $net]] == 0))} {
     incr open_outputs
   } else {
     lappend bare $name
   }
 }
-puts "flat_timing: parasitics on every driver but $open_outputs open outputs, [llength $bare] bare and $partial partial"
+puts "flat_timing: parasitics on every driver but $open_outputs open or unloaded outputs, [llength $bare] bare and $partial partial"
 if {[llength $bare] > 0 || $partial > 0} {
   stop "drivers without parasitics: [lrange $bare 0 9]"
 }
