@@ -43,12 +43,19 @@ if {![info exists group_switched]} {
   # top cells: rails joined straight to upright TopMetal1 straps
   # Each join is a stack through Metal2 to Metal5. Across the whole strap it
   # closed a column of Metal2 and Metal4 under every strap, where the global
-  # route overflowed, so the stacks keep to a few cuts across.
+  # route overflowed, so the stacks keep to six cuts across. Two cuts gave
+  # most of the top's IR drop.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
     -offset $strap_tm1_offset -nets {VDD VSS}
   add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+  # Metal5 straps across the TopMetal1 straps, so that current from a tap
+  # spreads over every strap, not only the one it sits on. Each lies between
+  # two rails, so that no rail loses its stacks up to TopMetal1.
+  add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_core_width -pitch $strap_m5_core_pitch \
+    -offset $strap_m5_core_offset -spacing $strap_m5_core_spacing -nets {VDD VSS}
+  add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
   # top SRAMs: Metal5 straps across their Metal4 pins, under TopMetal1
   define_pdn_grid -macro -name banks -cells $bank_master -voltage_domains CORE -halo $bank_grid_halo

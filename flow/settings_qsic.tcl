@@ -74,15 +74,21 @@ set clock_layers Metal2-Metal5
 # pdn
 # Upright TopMetal1 straps: VDD and VSS over the always-on area, VDD_SW and
 # VSS over u_lanes_sw only, joined to the groups' Metal5 supply pins. Metal5
-# straps cross the top SRAMs' Metal4 pins.
+# straps cross the top SRAMs' Metal4 pins. Over the top cells, narrow Metal5
+# straps tie the TopMetal1 straps together, each centred between two rails
+# (row pitch 3.78 um), so that no rail loses its stacks.
 set rail_width 0.44
 set strap_tm1_width 5.0
-set strap_tm1_pitch 60.0
+set strap_tm1_pitch 40.0
 set strap_tm1_offset 20.0
-set rail_via_columns 2
+set rail_via_columns 6
 set strap_m5_width 2.6
 set strap_m5_pitch 37.8
 set strap_m5_offset 9.0
+set strap_m5_core_width 1.0
+set strap_m5_core_pitch 60.48
+set strap_m5_core_offset 16.51
+set strap_m5_core_spacing 29.24
 set bank_grid_halo 5.0
 set group_sw_join 5.0
 set group_sw_join_reach 20.0

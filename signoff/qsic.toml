@@ -118,6 +118,6 @@ reason = "the scan ports stand in the RTL with their outputs tied low, and the c
 # whenever the floorplan moves.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 324.800, 656.180], ["TopMetal1", 984.800, 656.180], ["TopMetal1", 1644.800, 656.180], ["TopMetal1", 2244.800, 982.800], ["TopMetal1", 2904.800, 492.510], ["TopMetal1", 3564.800, 492.510]]
-sources.VSS = [["TopMetal1", 234.800, 1630.620], ["TopMetal1", 714.800, 1630.620], ["TopMetal1", 1184.800, 655.975], ["TopMetal1", 1614.800, 1630.620], ["TopMetal1", 2564.800, 492.510], ["TopMetal1", 3464.800, 492.510]]
-sources.VDD_SW = [["TopMetal1", 219.800, 1649.520], ["TopMetal1", 639.800, 1649.520], ["TopMetal1", 1059.800, 1649.520], ["TopMetal1", 1479.800, 1649.520]]
+sources.VDD = [["TopMetal1", 344.800, 656.180], ["TopMetal1", 984.800, 656.180], ["TopMetal1", 1624.800, 656.180], ["TopMetal1", 2304.800, 982.800], ["TopMetal1", 2944.800, 492.510], ["TopMetal1", 3584.800, 492.510]]
+sources.VSS = [["TopMetal1", 244.800, 1630.620], ["TopMetal1", 718.130, 655.975], ["TopMetal1", 1164.800, 1630.620], ["TopMetal1", 1638.130, 655.975], ["TopMetal1", 2518.130, 492.510], ["TopMetal1", 3438.130, 492.510]]
+sources.VDD_SW = [["TopMetal1", 234.800, 1649.520], ["TopMetal1", 634.800, 1649.520], ["TopMetal1", 1034.800, 1649.520], ["TopMetal1", 1434.800, 1649.520]]
