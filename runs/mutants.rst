@@ -28,6 +28,10 @@ were made on the four-lane build of the RTL.
        and overbook stimulus
      - 26 of 30 caught, 1 proved equivalent (87%)
      - 19 of 20 caught, 1 proved equivalent (95%)
+   * - ``mutants-05``, bench of ``mutants-04`` with the guard inside the
+       macro model
+     - 26 of 30 caught, 1 proved equivalent (87%)
+     - 19 of 20 caught, 1 proved equivalent (95%)
 
 .. list-table:: Group level
    :header-rows: 1
@@ -40,6 +44,9 @@ were made on the four-lane build of the RTL.
      - 17 of 30 caught, 1 proved equivalent (57%)
      - 14 of 20 caught, 1 proved equivalent (70%)
    * - ``group-mutants-02``, bench of ``mutants-04``
+     - 20 of 30 caught, 1 proved equivalent (67%)
+     - 16 of 20 caught, 1 proved equivalent (80%)
+   * - ``group-mutants-03``, bench of ``mutants-05``
      - 20 of 30 caught, 1 proved equivalent (67%)
      - 16 of 20 caught, 1 proved equivalent (80%)
 
@@ -228,6 +235,67 @@ These readings are our own. Apart from the symbol fetch taps, whose range
 is derived above, none is proved by the tool, and the group's
 ``qsic_lane_group:mutants`` stays in the open items. The bar can only be met
 with another draw or with proofs that close these mutants.
+
+Second look at the group's survivors
+------------------------------------
+
+``mutants-05`` and ``group-mutants-03`` were run with the guard as it now
+stands in the macro model, on the same bench and vectors. The survivors of
+both are exactly those read in the two tables above. We looked for stimulus
+that a correct design allows and that would reach the group's survivors, and
+found none, so no vectors were changed.
+
+The start value mutant looks as if a QPSK burst whose first word is not the
+unique word would catch it, because it forces the QPSK bit into the start
+window. But Yosys builds one inverter of ``pending_modulation`` for each tap
+of the start window, and the drawn one feeds tap 0, whose start index is
+``start_symbol - 8`` and never above -5. The bursts of the ``window`` run with
+a random first word are all 8PSK, and they already put even symbols into the
+live taps: slot 90 on lane 3 starts with symbols 6 and 1 in taps 6 and 7, and
+slot 91 on lane 0 with 1 and 0. We made copies of the RTL with the QPSK bit
+forced in one tap of every lane and ran them with the present vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - Result
+   * - Tap 0 forced (the drawn mutant)
+     - All twelve runs pass
+   * - Tap 6 forced
+     - ``window`` fails at line 6770, the first line of slot 90
+   * - Tap 7 forced
+     - ``window`` fails at line 7320, the first line of slot 91
+
+The prefetch survivors (``pending_bank`` in the prefetch bank,
+``~bank_write`` and ``active_bank == bank`` in the bank enables, and
+``prefetch_issued_2`` and ``fetch_issued_2`` in the word registers) all need
+a read of word 0 that meets a write or a fetch on the same bank. The router
+sets ``sym_done`` on the edge that registers the last word's write, and the
+load then takes two cycles more than the write to reach the lane. We tried
+two bursts on lane 0 whose words start at ``S + 925``, so that the load
+comes straight after the last word, and logged the lane's bank enables in a
+copy of the RTL::
+
+  write=01 addr=11 at 69936 ns
+  prefetch bank=0 write=00 fetch=0 at 69949 ns
+
+The load reaches the lane two cycles after the last write, and the 14
+survivors of the group's draw all pass the ``window`` run with these bursts
+added, so the bursts were not kept. A fetch never meets the prefetch either,
+because a burst takes the bank that the lane's previous accepted burst did
+not take, and the burst last played from that bank has ended by index
+``S - 1024``.
+
+The two hold survivors (``hold_q`` in the save arbiter and ``~hold`` in the
+prefetch) change an output only if ``core_hold`` falls again without a core
+reset, within a cycle or two of a save or a load. The bench places the BIST
+start only to within 8 to 40 lines of the model's hold, stops comparing
+residuals after a hold until the next core reset, and the model does not
+cover traffic across a withdrawn hold. A test for them needs a request
+withdrawn in the quiet state, timed to the cycle, and both the bench and the
+model extended to follow the traffic after it.
 
 Netlists
 --------
