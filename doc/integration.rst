@@ -38,7 +38,10 @@ Clocks
 IEEE 1149.1 asks, so the tester samples it on the next rising edge. Its
 output delay is therefore taken against half a ``tck`` period. The
 instruction register and the BIST request are update registers and also
-change on the falling edge. The TAP registers are not on the scan chains.
+change on the falling edge. The TAP registers are not on the scan chains,
+because the tester reaches memory BIST through the TAP in its own ``tck``
+domain, and several of them work on the falling edge, which a chain of
+rising-edge flops would need lockup latches to take.
 
 In scan shift the tester drives ``clk``, ``axi_clk`` and ``tck`` at 25 MHz
 with the same waveform, holds ``scan_en`` and ``test_mode`` high and

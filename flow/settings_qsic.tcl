@@ -111,6 +111,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_enable_fanout 8
+# The TAP's flops stay off the chains: the tester drives BIST through the
+# TAP in its own tck domain, and several of them work on the falling edge.
 set scan_exclude {u_tap.*}
 set sync_first_stage {*.meta*}
 set scan_group_instance u_lanes_aon

@@ -391,6 +391,14 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,411,576
+   * - ``top-29``
+     - 0.00
+     - +0.10
+     - +0.30 / 0
+     - +0.07
+     - 0
+     - 0
+     - 1,411,576
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -413,6 +421,8 @@ Records of the runs that decided something:
 - "top-24 to top-28: symbol write bus, clamps and the ECO stage", with the
   faults that the gate-level runs found at the region's boundary and the
   setup misses that only sign-off's extraction showed.
+- "top-29: IR drop of the top's grid", with the trials of the rail stacks
+  and the Metal5 straps.
 
 Sign-off figures
 ----------------
