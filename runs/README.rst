@@ -427,27 +427,56 @@ Records of the runs that decided something:
 Sign-off figures
 ----------------
 
-The sign-off command's slack and routing checks on the layouts that CI built
-from an empty build folder at commit ``5d0de31`` (run ``ci-5d0de31``):
+Whole runs of the sign-off command. The group's run was made on group-06;
+its design check then failed on a first form of the SRAM guard that the
+bench bound into the macro, and a later run of design, bench, coverage and
+mutants with the guard in the macro model passed all but mutants. The top's
+run on top-29 was stopped in its DRC deck, whose first part of the extra
+rules had not finished after 80 minutes, so it gave no verdict and recorded
+no figures; the lines below are from its log and reports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 18 24
+   :widths: 22 39 39
 
-   * - Level
-     - Setup (ns)
-     - Hold (ns)
-     - Router DRC
-     - Note
-   * - ``qsic_lane_group``
-     - +0.111
-     - +0.028
-     - 0
+   * - Check
+     - ``qsic_lane_group`` (group-06)
+     - ``qsic`` (top-29)
+   * - Setup / hold, worst over modes and corners
+     - +0.120 / +0.029 ns
+     - +0.010 / +0.046 ns
+   * - IR drop (limit 0.8%)
+     - VDD 0.084%, VSS 0.054%
+     - VSS 1.55%, VDD 1.05%, VDD_SW 0.90%, open
+   * - Power at the workload
+     - 41.8 mW
+     - 211.2 mW with both groups
+   * - DRC / LVS
+     - clean / clean
+     - 10 markers, one deck unfinished / clean
+   * - Mutants, all modules (bar 26 of 30)
+     - 20 of 30, open
+     - 26 of 30
+   * - Coverage, lines and branches
+     - 98.4%, 98.2%
      - passes
-   * - ``qsic``
-     - -0.264
-     - passes
-     - 0
-     - 5 endpoints, listed open
+   * - Other checks
+     - all pass
+     - all pass
 
-The record "ci-5d0de31: the top from an empty build" gives the failing path.
+Lines from the top's run::
+
+   PASS  slack        66 of 66 items passed, 506 s
+   PASS  gatesim      24 of 24 items passed, 956 s
+   PASS  mutants      2 of 2 items passed, 1163 s
+   OPEN  ir           0 of 3 items passed, 1320 s
+     fail drop/VSS: 1.5478 % (at most 0.8), 18.6 mV at u_lanes_aon (3081.84, 334.98)
+   PASS  lvs          11 of 11 items passed, 1760 s
+   PASS  rtl          7 of 7 items passed, 2071 s
+
+DRC markers found before the run was stopped (two of M2.a, two of M2.b, six
+of M5.d)::
+
+   'M2.a' edge-pair: (322.665,1320.205;322.66,1320.205)|(322.66,1320.335;322.665,1320.335)
+   'M2.a' edge-pair: (2564.745,645.265;2564.74,645.265)|(2564.74,645.395;2564.745,645.395)
+   'M5.d' polygon: (439.535,1778.18;439.535,1778.38;439.825,1778.38;439.825,1778.18)
