@@ -431,9 +431,10 @@ Whole runs of the sign-off command. The group's run was made on group-06;
 its design check then failed on a first form of the SRAM guard that the
 bench bound into the macro, and a later run of design, bench, coverage and
 mutants with the guard in the macro model passed all but mutants. The top's
-run on top-29 was stopped in its DRC deck, whose first part of the extra
-rules had not finished after 80 minutes, so it gave no verdict and recorded
-no figures; the lines below are from its log and reports.
+run on top-29 took 105 minutes, most of it in the DRC deck's extra rules,
+and ended SIGNOFF FAIL only on its open items and on rows of
+signoff/pending that it showed to pass (removed since); its figures stand
+in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +454,7 @@ no figures; the lines below are from its log and reports.
      - 211.2 mW with both groups
    * - DRC / LVS
      - clean / clean
-     - 10 markers, one deck unfinished / clean
+     - clean / clean
    * - Mutants, all modules (bar 26 of 30)
      - 20 of 30, open
      - 26 of 30
@@ -462,7 +463,7 @@ no figures; the lines below are from its log and reports.
      - passes
    * - Other checks
      - all pass
-     - all pass
+     - all pass but levels, open on the group
 
 Lines from the top's run::
 
@@ -473,10 +474,9 @@ Lines from the top's run::
      fail drop/VSS: 1.5478 % (at most 0.8), 18.6 mV at u_lanes_aon (3081.84, 334.98)
    PASS  lvs          11 of 11 items passed, 1760 s
    PASS  rtl          7 of 7 items passed, 2071 s
+   FAIL  drc          3 of 4 items passed, 6313 s
+     fail pending/*: nothing fails under the pending row qsic:drc: remove the row
 
-DRC markers found before the run was stopped (two of M2.a, two of M2.b, six
-of M5.d)::
-
-   'M2.a' edge-pair: (322.665,1320.205;322.66,1320.205)|(322.66,1320.335;322.665,1320.335)
-   'M2.a' edge-pair: (2564.745,645.265;2564.74,645.265)|(2564.74,645.395;2564.745,645.395)
-   'M5.d' polygon: (439.535,1778.18;439.535,1778.38;439.825,1778.38;439.825,1778.18)
+The deck's own reports hold ten markers (M2.a, M2.b and M5.d), all inside
+the outlines of the two groups, which the top's check takes as black boxes
+and the group's own run checks clean.

@@ -1,4 +1,20 @@
 name,figure,value
+qsic,bench_latency_cycles,1032
+qsic,bench_residual_per_kcycle,1000
+qsic,bench_turnaround_cycles,1
+qsic,cell_area_um2,1.41581e+06
+qsic,core_area_um2,7.65985e+06
+qsic,die_area_um2,7.7083e+06
+qsic,excepted_endpoints,298
+qsic,exceptions,15
+qsic,hold_slack_ns,0.045541
+qsic,max_delays_ns,6.451
+qsic,period_ns,6.451
+qsic,power_mw,211.206
+qsic,setup_slack_ns,0.010042
+qsic,synth_cells,61525
+qsic,timed_endpoints,101019
+qsic,wire_length_um,5.43209e+06
 qsic_lane_group,bench_latency_cycles,1032
 qsic_lane_group,bench_residual_per_kcycle,1000
 qsic_lane_group,bench_turnaround_cycles,1
