@@ -7,8 +7,9 @@ cells = 60000
 
 [limits]
 # 2% per rail at 1.25 times the peak workload, which is 1.6% at the workload's
-# own power; the top takes 0.8% and qsic_lane_group the other 0.8%
-ir_drop_pct = 0.8
+# own power. The levels' drops add: qsic_lane_group takes 0.25% (its routed
+# grid reads 0.084%) and the top the remaining 1.35%.
+ir_drop_pct = 1.35
 
 [routing]
 top_layer = "TopMetal1"
@@ -95,3 +96,9 @@ max = 1040
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 22
+
+# outline at RTL freeze: an L of 6,120,303 um2 holds the frozen netlist's
+# cells and macros at 62% utilization; its box is 3,921.6 x 1,965.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 7710000
