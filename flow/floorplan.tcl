@@ -45,10 +45,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "outline: cells %.0f um2 (%d flops as scan flops), macros %.0f um2, core %.0f um2 at %.0f%%" \
-  $cell_area $flop_count $macro_area $core_area [expr {100 * $utilization}]]
-
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -59,33 +55,29 @@ set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
 
 # outline
-switch $outline_shape {
-  box {
-    set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-    set core_height [expr {$core_width * $aspect_ratio}]
-  }
-  L {
-    # The L covers the box less the notch, and the box is twice as wide as
-    # tall. It must also hold the two groups and the channel between them.
-    set covered [expr {1.0 - $notch_width_share * $notch_height_share}]
-    set core_height [expr {sqrt($core_area / $covered * $aspect_ratio)}]
-    set core_width [expr {$core_height / $aspect_ratio}]
-    set group [$db findMaster $group_master]
-    set group_width [microns [$group getWidth]]
-    set group_height [microns [$group getHeight]]
-    set fit_width [expr {$group_width / (1.0 - $notch_width_share)}]
-    set fit_height [expr {2 * $group_height + $group_channel}]
-    puts [format "outline: box %.0f x %.0f um from area, at least %.0f x %.0f um for the groups" \
-      $core_width $core_height $fit_width $fit_height]
-    set core_height [expr {max($core_height, $fit_height, $fit_width * $aspect_ratio)}]
-    set core_width [expr {$core_height / $aspect_ratio}]
+# The die is fixed in the settings since RTL freeze. A netlist that fills
+# the core well above the planned utilization is reported as a finding, and
+# the outline stays.
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_area [expr {$core_width * $core_height}]
+if {$outline_shape eq "L"} {
+  set core_area [expr {$core_area - ($die_width * $notch_width_share) * ($die_height * $notch_height_share)}]
+  set group [$db findMaster $group_master]
+  set fit_width [expr {[microns [$group getWidth]] / (1.0 - $notch_width_share)}]
+  set fit_height [expr {2 * [microns [$group getHeight]] + $group_channel}]
+  if {$fit_width > $core_width || $fit_height > $core_height} {
+    puts [format "outline: error: the groups need %.0f x %.0f um" $fit_width $fit_height]
+    exit 1
   }
 }
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set filled [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "outline: die %.2f x %.2f um, cells %.0f um2 (%d flops as scan flops), macros %.0f um2, %.1f%% of the core" \
+  $die_width $die_height $cell_area $flop_count $macro_area [expr {100 * $filled}]]
+if {$filled > $utilization + 0.03} {
+  puts [format "outline: finding: the netlist fills %.1f%% of the fixed core, planned %.0f%%" \
+    [expr {100 * $filled}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

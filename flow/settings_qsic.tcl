@@ -2,14 +2,15 @@
 
 # floorplan
 # The outline is an L: a box twice as wide as tall, less a notch in the
-# north-east of 40% of the width and half the height. The box is sized from
-# the netlist (cells with their scan flops, SRAMs and both groups) at 62% of
-# the L, and grown where the groups would not fit. The die stays the whole
-# box, and the notch is blocked for cells, wires and supply on every layer.
+# north-east of 40% of the width and half the height, blocked for cells,
+# wires and supply on every layer. The box was sized at RTL freeze from the
+# frozen netlist at 62% of the L and is now a fixed number, because the chip
+# plans around the block's abstract (runs/outline.rst, runs/rtl-freeze.rst).
 set site CoreSite
 set outline_shape L
+set die_width 3921.6
+set die_height 1965.6
 set utilization 0.62
-set aspect_ratio 0.5
 set notch_width_share 0.4
 set notch_height_share 0.5
 set core_margin_x 4.8

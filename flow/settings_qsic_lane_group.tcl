@@ -1,13 +1,15 @@
 # Layout settings of qsic_lane_group, by stage
 
 # floorplan
-# The outline is sized from the netlist: cells with their scan flops, and the
-# banks, at 62% of the core. Its height over width keeps the plan's first
-# estimate (2.17 x 0.83 mm), so that the group fills the top's north-west strip.
+# The die was sized at RTL freeze from the frozen netlist (cells with their
+# scan flops, and the banks) at 62% of the core, with the height over width
+# of the plan's first estimate (2.17 x 0.83 mm). It is now a fixed number,
+# since the top plans around the group's abstract (runs/rtl-freeze.rst).
 set site CoreSite
 set outline_shape box
+set die_width 1669.92
+set die_height 646.38
 set utilization 0.62
-set aspect_ratio [expr {830.0 / 2170.0}]
 set core_margin_x 4.8
 set core_margin_y 3.78
 
