@@ -21,54 +21,29 @@
   "clocks": [{"port": "clk", "period_ns": 6.451, "target_ns": 6.451}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "qsic_tb",
-    "instance": "dut.u_lanes_aon",
-    "files": [
-      "rtl/qsic_corr_tables_pkg.sv",
-      "rtl/qsic_reset_sync.sv",
-      "rtl/qsic_axi_slave.sv",
-      "rtl/qsic_sync2.sv",
-      "rtl/qsic_bist_ctrl.sv",
-      "rtl/qsic_cmp_in.sv",
-      "rtl/qsic_combiner.sv",
-      "rtl/qsic_corr_mixer.sv",
-      "rtl/qsic_corr_channel.sv",
-      "rtl/qsic_corr_divider.sv",
-      "rtl/qsic_corr_rotate.sv",
-      "rtl/qsic_corr_vector.sv",
-      "rtl/qsic_corr_estimator.sv",
-      "rtl/qsic_correlator.sv",
-      "rtl/qsic_ctx_announce.sv",
-      "rtl/qsic_ctx_banks.sv",
-      "rtl/qsic_save_queue.sv",
-      "rtl/qsic_span_divider.sv",
-      "rtl/qsic_ctx_mgr.sv",
-      "rtl/qsic_delay_line.sv",
-      "rtl/qsic_iso_clamp.sv",
-      "rtl/qsic_regs.sv",
-      "rtl/qsic_sym_router.sv",
-      "rtl/qsic_tap.sv",
-      "rtl/qsic.sv",
-      "tb/qsic_tb_pkg.sv",
-      "tb/qsic_tb_tap.sv",
-      "tb/qsic_tb.sv"
-    ],
+    "top": "qsic_lane_group_tb",
+    "files": ["tb/qsic_lane_group_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/group_workload",
+      "tests/cases/group_prefetch",
+      "tests/cases/group_hold",
+      "tests/cases/group_bist",
+      "tests/cases/group_banks",
+      "tests/cases/group_gain",
+      "tests/cases/group_reset",
+      "tests/cases/group_rates"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=turnaround",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=slots",
-      "+test=plan",
-      "+test=overbook",
-      "+test=region",
-      "+test=doppler",
-      "+test=axi",
+      "+test=prefetch",
+      "+test=hold",
       "+test=bist",
-      "+test=window"
+      "+test=banks",
+      "+test=gain",
+      "+test=reset",
+      "+test=rates"
     ]
   },
   "spec": "doc/specification.rst",

@@ -360,24 +360,24 @@ register inside it, so paths across the boundary are register to register.
      - Runs the group's memory BIST engine.
    * - ``bist_done``, ``bist_fail``
      - out
-     - BIST result of the group's eight symbol banks, held while
+     - BIST result of the group's four symbol banks, held while
        ``bist_run`` is high.
    * - ``ctx_valid``
      - in
      - Context load strobe for the lane named by ``ctx_lane``.
-   * - ``ctx_lane[1:0]``
+   * - ``ctx_lane[0:0]``
      - in
      - Lane of the group that takes the context.
    * - ``ctx_data[127:0]``
      - in
      - Burst context, in the layout of the context table.
-   * - ``lane_start[3:0]``
+   * - ``lane_start[1:0]``
      - in
      - Start of the loaded burst, one bit a lane.
    * - ``sym_wr_valid``
      - in
      - Symbol bank write strobe.
-   * - ``sym_wr_lane[1:0]``, ``sym_wr_bank``, ``sym_wr_addr[7:0]``
+   * - ``sym_wr_lane[0:0]``, ``sym_wr_bank``, ``sym_wr_addr[7:0]``
      - in
      - Lane, bank of the lane's pair and row of the write.
    * - ``sym_wr_data[31:0]``
@@ -392,7 +392,7 @@ register inside it, so paths across the boundary are register to register.
    * - ``save_valid``
      - out
      - Lane save strobe, at most one a cycle.
-   * - ``save_lane[1:0]``
+   * - ``save_lane[0:0]``
      - out
      - Lane that the save comes from.
    * - ``save_data[63:0]``
@@ -405,3 +405,46 @@ register inside it, so paths across the boundary are register to register.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - The group's eight scan chains.
+
+The rules below hold at the group's ports. An input is counted in the cycle
+in which it is on the port, so it takes effect at the rising edge that ends
+that cycle, and an output is counted in the cycle after the edge that
+changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Rule at the ports
+   * - Load and start
+     - ``ctx_valid`` comes at least four cycles before the lane's bit of
+       ``lane_start``, also when its read of word 0 is retried.
+   * - Lane samples
+     - Sample ``j`` of a burst started in cycle ``c`` is in ``sum_i`` and
+       ``sum_q`` in cycle ``c + 12 + j``.
+   * - Residual
+     - The residual of the sum of cycle ``t`` is on ``fb_i`` and ``fb_q`` in
+       cycle ``t + 5``.
+   * - Save
+     - A burst whose last sample is in the sum in cycle ``t`` puts its save
+       on ``save_valid`` in cycle ``t + 11``. Saves of both lanes that are due
+       in the same cycle leave in that cycle and the next, in either order.
+   * - ``hold`` high from cycle ``h`` to ``f``
+     - The sum carries no sample of a burst in play from cycle ``h + 12`` on,
+       and such a burst makes no save. ``save_valid`` is low from ``h + 2``
+       to ``f + 2``, and a save that was due but had not left by ``h + 1`` is
+       lost. Symbol writes and loads in cycles ``h`` to ``f`` are not made,
+       and the pending copy is cleared, so a start after the hold needs a new
+       load.
+   * - Symbol banks
+     - They keep their contents through ``rst_n``. BIST overwrites them.
+   * - ``bist_run`` high from cycle ``r``
+     - ``hold`` is high from cycle ``r - 9`` at the latest and as long as
+       ``bist_run``. ``bist_done`` is low from cycle ``r + 4`` to ``r + 2560``
+       and high from ``r + 2601`` while ``bist_run`` stays high, and
+       ``bist_fail`` is valid while ``bist_done`` is high. Both are low from
+       reset until the first run and from the third cycle after ``bist_run``
+       falls. When ``bist_run`` falls before ``bist_done`` has risen, the
+       engine needs some cycles to leave BIST mode, so ``hold`` stays high
+       for nine cycles more.

@@ -308,3 +308,117 @@ sees 32 changes and no failure in 5 s, but the run fails on 6,039 lines of
 unknown ``scan_sw_out``, where a chain of the region ends at a flip-flop
 without reset. That rule is not the guard's. The other starts of the
 sign-off's gate-level check were not run.
+
+The group's own testbench
+-------------------------
+
+The group now has a bench of its own (``qsic_lane_group_tb``, eight runs
+from ``tests/cases/group_*``), and it is the main bench in the group's design
+file. It drives the partition at its ports, so it can make the cases that
+the top never produces: loads whose read of word 0 meets a write or a fetch,
+loads of the bank in play, holds next to loads and saves and withdrawn
+without a reset, and saves compared in all 64 bits. The figures come from
+the sign-off command on the same draw as ``group-mutants-03``, with ``-j 4``
+(about 150 s a run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - ``group-mutants-04``, first version of the group bench, with bursts
+       of one length in ``workload``
+     - 24 of 30 caught, 1 proved equivalent (80%)
+     - 17 of 20 caught, 1 proved equivalent (85%)
+   * - ``group-mutants-05``, the bench as it stands, with lengths of 248 to
+       300 symbols in ``workload``
+     - 24 of 30 caught, 1 proved equivalent (80%)
+     - 18 of 20 caught, 1 proved equivalent (90%)
+
+Of the survivors read above, these are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Caught by
+   * - ``qsic_lane_context``, ``pending_bank`` stuck at 0 in the prefetch
+       bank
+     - ``prefetch``: loads of bank 1 at each line from two before to two
+       after a fetch of the burst in play on bank 1.
+   * - ``qsic_lane``, ``~bank_write`` stuck at 1 in the prefetch
+     - ``prefetch``: a write to the named bank on the load's line.
+   * - ``qsic_lane_group``, ``hold_q`` stuck at 0 in the save arbiter
+     - ``hold``: both lanes save together, and the hold reaches the arbiter
+       between the two saves, so only one may leave.
+   * - ``qsic_symbol_fetch``, ``fetch_issued_2`` stuck at 1, and
+       ``qsic_lane_context`` (control), ``prefetch_issued_2`` inverted
+     - ``prefetch``: a load of the bank in play leaves word 0 in that bank's
+       read register, and the fetches between the load and the start leave
+       other words in it.
+   * - ``qsic_lane`` (control), ``first_update`` stuck at 0 for the saved
+       Doppler and delay
+     - Every run with saves, since the bench compares all of ``save_data``.
+   * - ``qsic_symbol_fetch`` (control), ``burst_start`` stuck at 1 in
+       ``end_count``
+     - ``workload``: each burst is loaded while the one before plays, with
+       another length, and the burst in play then ends in the wrong place.
+       It survived ``group-mutants-04``, whose bursts all had one length.
+
+The remaining survivors read as before. Their places in the RTL were
+checked in the mutated netlist of the draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reading
+   * - ``qsic_carrier_nco``, bit 0 of the phase stuck at 1 in the sum
+     - Bits 7:0 of the phase are always 0, as read above.
+   * - ``qsic_clk_gate``, test enable stuck at 1
+     - The same as ``test_mode`` high, which the group's ports allow and
+       which changes only power.
+   * - ``qsic_carrier_rotate``, ``reference_q`` not reset; ``qsic_lms``,
+       ``tracked_i`` not reset
+     - As read above. The ``reset`` run resets both lanes in mid-burst and
+       starts new bursts at once, and the mutant runs start every flop at a
+       random value, with no change at the ports.
+   * - ``qsic_symbol_fetch``, the modulation in tap 0 of the start window,
+       and bit 1 of ``start_symbol - 8`` in tap 2
+     - Dead taps, as read above. The ``rates`` run plays 8PSK bursts with
+       even first symbols at every start symbol that a 10-bit delay gives at
+       4 samples per symbol (delays -512, -510, -300, -100, 100 and 400 give
+       3, 3, 2, 1, 0 and -1). At a delay of -510 or less the start symbol is
+       3 and tap 5 holds symbol 0, so taps 5 to 7 are live, and taps 0 to 4
+       stay dead.
+   * - ``qsic_lane`` (control), ``~hold`` stuck at 0 in the prefetch
+     - Only the memory guard could see the read in the first hold cycle.
+       The engine changes ``A_BIST_EN`` five cycles after ``bist_run`` is on
+       its port, so the guard sees that read only when ``bist_run`` rises two
+       to five cycles before ``hold``. The interface page asks for ``hold``
+       at least nine cycles ahead, as the BIST controller gives it.
+   * - ``qsic_lane`` (control), ``active_bank == bank`` stuck at 1 in the
+       fetch
+     - The fetch also reads the other bank. A prefetch on that bank in the
+       same cycle is retried, and the word it reads lands two cycles after
+       it, before any later fetch can change that bank's read register. The
+       retry costs one cycle, and a start four cycles after a load can only
+       meet it if the load comes at a fetch of the burst in play, which ends
+       at least ten symbols after its last fetch.
+
+We also ran the bench on copies of the RTL with a change of our own. With
+``save_valid`` set instead of cleared by ``hold`` in the lane (the survivor
+of the top's ``mutants-04``), ``hold`` fails at line 805 and ``bist`` at
+line 3611 (``save_valid expected 0 got 1``). With one bit of one
+coefficient of the interpolator table changed (phase 9, tap 7, 8 to 9),
+seven runs fail, ``workload`` first at line 5672 (``sum_q expected 0066 got
+0067``), and only ``reset`` passes.
+
+Six of the 30 drawn mutants cannot be reached from the ports, so the bar of
+26 cannot be met on this draw. Three of them (the NCO's bit 0 and both start
+window taps) sit in logic that is being taken out of the lane, and the draw
+may move with it.
