@@ -6,33 +6,559 @@ AXI4-Lite slave on the half-rate clock and a test access port on its own
 clock. It contains two copies of the hardened partition ``qsic_lane_group``.
 The upper one (``u_lanes_sw``) sits on the switched rail ``VDD_SW``, and every
 one of its outputs passes a clamp in always-on logic before it reaches the
-rest of the block. This page gives what the chip needs to clock, reset,
-power, test and connect the block. The ports are listed in the interface
-page, and the behaviour in the specification.
+rest of the block. The ports and their functions are specified in the
+interface page and the behaviour in the specification. Figures below that
+come from a layout are marked with its run (``top-29`` for the top and
+``group-06`` for the group), since they will change with the next layout.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff``. The
+top's GDS holds the group's layout, and the top's netlist instantiates the
+group by name, so the group's netlist and SPEF are needed for simulation
+and flat timing, and its abstract and models for a hierarchical flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``qsic/qsic.lef``
+     - Abstract of the top: outline, pins, supply straps, obstructions
+   * - ``qsic/qsic.gds``
+     - Layout of the top with the group's layout inside
+   * - ``qsic/qsic_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
+   * - ``qsic/qsic.v``
+     - Routed, scan-inserted netlist of the top, with ``qsic_lane_group``
+       as a module of its own
+   * - ``qsic/qsic_slow.spef``, ``_fast.spef``
+     - Parasitics of the top's wires
+   * - ``qsic/qsic.upf``
+     - Power intent: domains, supplies, power states, isolation
+   * - ``qsic/qsic_flow.sdc``
+     - The layout's own constraints, written out flat
+   * - ``qsic_lane_group/*``
+     - The same views of the group (no UPF)
+   * - ``constraints/qsic_func.sdc``, ``qsic_func_off.sdc``,
+       ``qsic_shift.sdc``
+     - Constraints of the three modes. They source the other files of the
+       folder by the path ``constraints/``, so they are read from the
+       hand-off folder. The port budgets call ``at_mean_arrival``, which
+       the sign-off command's SDC procedures define, so the chip's timer
+       must source those as well.
+
+The SPEF of a group is read once for each copy (``read_spef -path
+u_lanes_aon`` and ``-path u_lanes_sw``) after the two netlists are linked.
+
+``make handoff-check`` reads the set back as chip integration gets it and
+fails on a view that is missing or disagrees. It runs at the end of
+``make signoff`` and takes the folder as ``HANDOFF=`` (default
+``build/handoff``), the sign-off output of the top as ``SIGNOFF_DIR=`` and
+the routed top as ``LAYOUT_DIR=``. Its rules are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Rule
+   * - Abstract
+     - The size is the fixed die, the notch is obstructed on Metal1 to
+       TopMetal1, TopMetal2 holds no shape, every port of the netlist is a
+       pin on its edge (``cmp_*`` west, ``res_*`` on the notch's south edge,
+       the rest south), and ``VDD``, ``VSS`` and ``VDD_SW`` are pins that
+       reach every feed point of the sign-off configuration within one strap
+       width.
+   * - Timing models
+     - Every port has its arcs at every corner, on the right clock. At the
+       slow corner each input's setup and each output's delay, plus the
+       port's budget, fit the period of its clock (see the port budgets
+       below). Ports without arcs or budgets are listed with their reason
+       in the check itself.
+   * - Power intent
+     - Both domains on their supplies, ``VDD_SW`` switchable, one isolation
+       strategy that clamps every region output to 0 on ``iso_en`` high
+       with ``sg13g2_nor2b_1`` on ``VDD``. The clamp check of the routed
+       layout, run with this UPF, must pass and find as many clamps as the
+       group has outputs.
+   * - Timing
+     - Both netlists, both SPEF and the mode constraints from the hand-off
+       folder, timed flat at the slow and fast corner in each mode. Worst
+       setup and hold slack must come within 0.05 ns of the sign-off
+       command's figures.
+
+The check does not pass on ``top-29``. Four rules fail, each a real
+disagreement between the views and the sign-off, and each is an open item
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Rule
+     - Result
+     - Figure on ``top-29``
+   * - Outline and notch
+     - pass
+     - 3921.6 x 1965.6 um, notch from (2352.96, 982.80) obstructed on six
+       layers
+   * - TopMetal2 free
+     - fail
+     - one obstruction over the whole box
+   * - Pins on their edges
+     - pass
+     - 24 west, 236 south, 25 on the notch's south edge, 285 in all
+   * - ``VDD``, ``VDD_SW`` feed points
+     - pass
+     - 6 of 6 and 4 of 4 on a strap of the pin
+   * - ``VSS`` feed points
+     - fail
+     - 4 of 6, the two over ``u_lanes_sw`` lie 322 um from the pin
+   * - Arcs, three corners
+     - pass
+     - 285 pins, same arcs at every corner
+   * - Budgets, slow corner
+     - pass
+     - 38 port buses, smallest margin 0.558 ns (``scan_sw_in``)
+   * - Power intent
+     - pass
+     - 108 clamps on 108 region outputs, all hold 0
+   * - Timing, func and func_off, slow
+     - fail
+     - setup +0.305 ns against +0.010 ns signed off
+   * - Timing, the other four cases
+     - pass
+     - within 0.027 ns
+
+Outline and pins
+----------------
+
+The block is an L in a box of 3921.6 x 1965.6 um. The notch in the
+north-east, 40% of the width and half the height, starts at x = 2352.96 um
+and y = 982.80 um and is kept free of cells, wires and supply. The block
+routes on Metal1 to TopMetal1, and TopMetal2 belongs to the chip. Supply
+comes in on upright TopMetal1 straps, 5 um wide at a pitch of 40 um.
+
+Every signal pin is a 0.2 x 1 um shape on one of Metal2 to Metal5, at
+least 4.6 um from the next. The composite enters on the west edge, the residual leaves on the
+south edge of the notch next to its inner corner, and every other port is
+on the south edge, with ``iso_en`` at its east end nearest the clamps. The
+table is generated from the abstract by ``scripts/pin_table.py``
+(``python3 scripts/pin_table.py build/handoff/qsic/qsic.lef``), from
+``top-29``, and is generated again whenever the pins move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 20 18 28
+
+   * - Port
+     - Dir
+     - Edge
+     - Layers
+     - Centre (um), bit 0 first
+   * - ``cmp_i[11:0]``
+     - input
+     - west
+     - Metal3, Metal5
+     - y 165.06 to 217.56
+   * - ``cmp_q[11:0]``
+     - input
+     - west
+     - Metal3, Metal5
+     - y 222.60 to 275.52
+   * - ``axi_clk``
+     - input
+     - south
+     - Metal2
+     - x 44.64
+   * - ``axi_rst_n``
+     - input
+     - south
+     - Metal4
+     - x 53.76
+   * - ``clk``
+     - input
+     - south
+     - Metal2
+     - x 62.88
+   * - ``rst_n``
+     - input
+     - south
+     - Metal4
+     - x 72.48
+   * - ``s_axi_araddr[15:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 81.60 to 219.84
+   * - ``s_axi_arready``
+     - output
+     - south
+     - Metal2
+     - x 228.96
+   * - ``s_axi_arvalid``
+     - input
+     - south
+     - Metal4
+     - x 238.08
+   * - ``s_axi_awaddr[15:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 247.68 to 385.92
+   * - ``s_axi_awready``
+     - output
+     - south
+     - Metal2
+     - x 395.04
+   * - ``s_axi_awvalid``
+     - input
+     - south
+     - Metal4
+     - x 404.16
+   * - ``s_axi_bready``
+     - input
+     - south
+     - Metal2
+     - x 413.28
+   * - ``s_axi_bresp[1:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - x 422.88 to 432.00
+   * - ``s_axi_bvalid``
+     - output
+     - south
+     - Metal4
+     - x 441.12
+   * - ``s_axi_rdata[31:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - x 450.24 to 736.32
+   * - ``s_axi_rready``
+     - input
+     - south
+     - Metal2
+     - x 745.44
+   * - ``s_axi_rresp[1:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - x 754.56 to 763.68
+   * - ``s_axi_rvalid``
+     - output
+     - south
+     - Metal4
+     - x 773.28
+   * - ``s_axi_wdata[31:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 782.40 to 1068.00
+   * - ``s_axi_wready``
+     - output
+     - south
+     - Metal2
+     - x 1077.12
+   * - ``s_axi_wstrb[3:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1086.72 to 1114.08
+   * - ``s_axi_wvalid``
+     - input
+     - south
+     - Metal4
+     - x 1123.68
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - x 1132.80
+   * - ``scan_in[15:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1141.92 to 1280.16
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - x 1289.28 to 1427.52
+   * - ``scan_sw_in[7:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1437.12 to 1501.44
+   * - ``scan_sw_out[7:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - x 1510.56 to 1575.36
+   * - ``slot_id[7:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1584.48 to 1648.80
+   * - ``slot_start``
+     - input
+     - south
+     - Metal4
+     - x 1658.40
+   * - ``slot_time[9:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1667.52 to 1750.56
+   * - ``sym_data[31:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 1759.68 to 2045.28
+   * - ``sym_last``
+     - input
+     - south
+     - Metal2
+     - x 2054.88
+   * - ``sym_ready``
+     - output
+     - south
+     - Metal4
+     - x 2064.00
+   * - ``sym_slot[7:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - x 2073.12 to 2137.92
+   * - ``sym_valid``
+     - input
+     - south
+     - Metal2
+     - x 2147.04
+   * - ``tck``
+     - input
+     - south
+     - Metal4
+     - x 2156.16
+   * - ``tdi``
+     - input
+     - south
+     - Metal2
+     - x 2165.28
+   * - ``tdo``
+     - output
+     - south
+     - Metal4
+     - x 2174.40
+   * - ``test_mode``
+     - input
+     - south
+     - Metal2
+     - x 2184.00
+   * - ``tms``
+     - input
+     - south
+     - Metal4
+     - x 2193.12
+   * - ``trst_n``
+     - input
+     - south
+     - Metal2
+     - x 2202.24
+   * - ``iso_en``
+     - input
+     - south
+     - Metal2
+     - x 2221.92
+   * - ``res_i[11:0]``
+     - output
+     - notch, y = 982.80
+     - Metal2, Metal4
+     - x 2375.52 to 2428.32
+   * - ``res_q[11:0]``
+     - output
+     - notch, y = 982.80
+     - Metal2, Metal4
+     - x 2433.12 to 2485.92
+   * - ``res_valid``
+     - output
+     - notch, y = 982.80
+     - Metal2
+     - x 2490.72
+
+Supplies and feed points
+------------------------
+
+``VDD`` feeds the top logic and ``u_lanes_aon``, ``VDD_SW`` feeds
+``u_lanes_sw`` alone, and ``VSS`` is common to both. All three are 1.2 V
+nominal. Each is a pin on its TopMetal1 straps (``VDD`` 98, ``VSS`` 97,
+``VDD_SW`` 41 over the region). The chip must connect every strap, and at
+least the feed points below, which the sign-off command's static drop
+analysis takes as ideal supplies. ``VDD_SW`` is switched outside the block,
+which holds no power switch.
+
+The currents come from that analysis at the workload's power of 211 mW
+(corner typ, mode func), in run ``top-29``, and the third column scales
+them to 1.25 times the workload. The analysis is linear, so the currents
+scale with the power. The table is generated by ``scripts/feed_points.py``
+(``python3 scripts/feed_points.py build/signoff/qsic``), which reads the
+feed points of the sign-off configuration and the branch currents of a
+sign-off run. The grid is being redesigned, because the drop misses its
+limit (see the open items), so the table and its points will change with
+the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 18 18
+
+   * - Net
+     - Feed point (um)
+     - Workload (mA)
+     - 1.25 x workload (mA)
+     - Share of the net
+   * - ``VDD``
+     - TopMetal1 (344.80, 656.18)
+     - 25.9
+     - 32.4
+     - 18%
+   * - ``VDD``
+     - TopMetal1 (984.80, 656.18)
+     - 25.5
+     - 31.9
+     - 18%
+   * - ``VDD``
+     - TopMetal1 (1624.80, 656.18)
+     - 26.3
+     - 32.9
+     - 19%
+   * - ``VDD``
+     - TopMetal1 (2304.80, 982.80)
+     - 22.2
+     - 27.8
+     - 16%
+   * - ``VDD``
+     - TopMetal1 (2944.80, 492.51)
+     - 29.1
+     - 36.4
+     - 21%
+   * - ``VDD``
+     - TopMetal1 (3584.80, 492.51)
+     - 12.1
+     - 15.1
+     - 9%
+   * - ``VDD`` total
+     - 6 points, 169.0 mW at 1.2 V
+     - 141.2
+     - 176.5
+     - 100%
+   * - ``VSS``
+     - TopMetal1 (244.80, 1630.62)
+     - 24.7
+     - 30.9
+     - 14%
+   * - ``VSS``
+     - TopMetal1 (718.13, 655.98)
+     - 35.0
+     - 43.7
+     - 20%
+   * - ``VSS``
+     - TopMetal1 (1164.80, 1630.62)
+     - 29.4
+     - 36.8
+     - 17%
+   * - ``VSS``
+     - TopMetal1 (1638.13, 655.98)
+     - 32.8
+     - 41.1
+     - 19%
+   * - ``VSS``
+     - TopMetal1 (2518.13, 492.51)
+     - 29.4
+     - 36.7
+     - 17%
+   * - ``VSS``
+     - TopMetal1 (3438.13, 492.51)
+     - 24.6
+     - 30.8
+     - 14%
+   * - ``VSS`` total
+     - 6 points, 211.0 mW at 1.2 V
+     - 176.0
+     - 220.0
+     - 100%
+   * - ``VDD_SW``
+     - TopMetal1 (234.80, 1649.52)
+     - 2.4
+     - 3.0
+     - 7%
+   * - ``VDD_SW``
+     - TopMetal1 (634.80, 1649.52)
+     - 14.7
+     - 18.3
+     - 42%
+   * - ``VDD_SW``
+     - TopMetal1 (1034.80, 1649.52)
+     - 15.3
+     - 19.1
+     - 44%
+   * - ``VDD_SW``
+     - TopMetal1 (1434.80, 1649.52)
+     - 2.5
+     - 3.1
+     - 7%
+   * - ``VDD_SW`` total
+     - 4 points, 41.8 mW at 1.2 V
+     - 34.8
+     - 43.5
+     - 100%
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 14 16 18 52
 
    * - Clock
      - Frequency
+     - Insertion delay, slow / fast (``top-29``)
      - Notes
    * - ``clk``
      - 155 MHz
+     - 2.21 / 0.96 ns
      - Core clock. Every core port is registered on it.
    * - ``axi_clk``
      - 77.5 MHz
-     - ``clk`` divided by two, with rising edges aligned at the block's
-       boundary. Paths between the two are timed as synchronous.
+     - 0.71 / 0.32 ns
+     - ``clk`` divided by two. Paths between the two are timed as
+       synchronous.
    * - ``tck``
      - up to 25 MHz
+     - 0.42 / 0.18 ns
      - Asynchronous to both. The test access port is the only logic on
        it, and its two crossings into and out of the core are two-flop
        synchronizers (``u_bist_ctrl.u_sync_bist_req`` and
        ``u_tap.u_sync_bist_done``).
+
+The chip's clock controller divides ``clk`` by two and must deliver the
+rising edges of ``clk`` and ``axi_clk`` together at the block's two pins.
+The constraints define ``axi_clk`` as a generated clock at its own pin with
+no source latency, so any skew between the two pins comes out of the clock
+uncertainty (0.195 ns for setup and 0.05 ns for hold on every clock). The
+two trees inside the block differ by 1.5 ns at the slow corner. The
+block's own timing covers that difference, so the chip must not balance
+the two pins against each other.
+
+The insertion delay is the mean clock arrival at the block's registers.
+The port budgets below count from it, so the chip's registers on a clock
+should be clocked that much after the block's pin of the same clock, which
+is what a tree does that balances the pin with the model's clock tree path
+arcs. The timing models give every arc from the clock pin, with the
+insertion delay included.
 
 ``tdo`` is launched by a register on the falling edge of ``tck``, as
 IEEE 1149.1 asks, so the tester samples it on the next rising edge. Its
@@ -53,7 +579,9 @@ Resets
 Every reset is asserted asynchronously. ``rst_n`` is released through
 ``u_core_rst_sync``, so the core leaves reset two ``clk`` edges after
 ``rst_n`` rises. The cycle after that release is cycle 0 of the core time
-base, and the first valid residual leaves in cycle 1032.
+base, and the first valid residual leaves in cycle 1032. The resets are
+constrained to reach their flops within one core period (6.451 ns) of the
+pin, with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +602,132 @@ base, and the first valid residual leaves in cycle 1032.
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles
-     - The test access port. A BIST request falls, and the hold ends at
-       the third rising edge of ``clk`` after it (two in the synchronizer,
-       one in the BIST controller). If the engines are still running, the
-       hold lasts until they have left BIST mode, about 12 ``clk`` cycles
-       in all.
+     - The test access port. A BIST request falls, and the hold ends two
+       ``clk`` cycles later. If the engines are still running, the hold
+       lasts until they have left BIST mode, about 12 ``clk`` cycles in
+       all. The host holds ``tms`` high while it releases ``trst_n``.
+   * - region
+     - ``clk``
+     - 8 ``clk`` cycles of ``iso_en``
+     - ``u_lanes_sw``, see the power sequence below.
 
 The switched region has a reset of its own, made in always-on logic from
-``rst_n`` and the registered copy of ``iso_en``. It goes through ``u_region_rst_sync``,
-whose output is both the reset of ``u_lanes_sw`` and the status
-``region_ready``. In test mode both synchronizers pass their input straight
-through, so ``rst_n`` controls every flop during scan.
+``rst_n`` and the registered copy of ``iso_en``. It goes through
+``u_region_rst_sync``, whose output is both the reset of ``u_lanes_sw`` and
+the status ``region_ready``. In test mode every reset synchronizer passes
+its input straight through, so the reset pins control every flop during
+scan.
+
+Port budgets
+------------
+
+The chip takes the budget below outside the block, counted from the mean
+clock arrival at the block's registers. The block keeps the rest of the
+period less 0.195 ns of uncertainty. The margin is what the slow timing
+model of ``top-29`` leaves after its own setup or delay and the budget,
+with 0.1 ns slews and a 10 fF load, for the worst bit of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 14 14 14
+
+   * - Ports
+     - Clock
+     - func and func_off (ns)
+     - shift (ns)
+     - Margin, slow (ns)
+     - Edge
+   * - ``cmp_i``, ``cmp_q``
+     - ``clk``
+     - 2.6 in
+     - 16 in
+     - 2.205
+     - west
+   * - ``res_i``, ``res_q``, ``res_valid``
+     - ``clk``
+     - 2.3 out
+     - 16 out
+     - 0.924
+     - notch
+   * - ``sym_data``, ``sym_slot``, ``sym_last``, ``sym_valid``,
+       ``slot_start``, ``slot_id``, ``slot_time``
+     - ``clk``
+     - 3.5 in
+     - 16 in
+     - 1.047
+     - south
+   * - ``sym_ready``
+     - ``clk``
+     - 3.5 out
+     - 16 out
+     - 0.559
+     - south
+   * - ``iso_en``
+     - ``clk``
+     - 3.2 in (func), held at 1 (func_off)
+     - held at 0
+     - 1.419
+     - south
+   * - ``scan_in``, ``scan_sw_in``
+     - ``clk`` or ``axi_clk``
+     - 2.58 in
+     - 16 in
+     - 0.558
+     - south
+   * - ``scan_out``, ``scan_sw_out``
+     - ``clk`` or ``axi_clk``
+     - 2.58 out
+     - 16 out
+     - 0.660
+     - south
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - 6.45 in
+     - 16 in
+     - 4.322
+     - south
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - 6.45 out
+     - 16 out
+     - 5.359
+     - south
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 8 in after the falling edge
+     - same
+     - 10.822
+     - south
+   * - ``tdo``
+     - ``tck``
+     - 8 out before the rising edge
+     - same
+     - 11.368
+     - south
+   * - ``rst_n``, ``axi_rst_n``, ``trst_n``
+     - none
+     - 6.451 to the flops
+     - held at 1
+     -
+     - south
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+     -
+     - south
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+     -
+     - south
+
+The scan chains start and end on whichever clock their first and last flop
+has, and a chain that ends in the AXI slave is timed against one ``clk``
+period. ``scan_en`` is held in every sign-off mode, so its switch between
+shift and capture is timed only in the layout's own constraints, with two
+core periods of setup.
 
 Power sequence of the switched region
 -------------------------------------
@@ -104,10 +747,47 @@ The chip turns ``VDD_SW`` off when the carrier plan needs at most
 twice at its pin. ``iso_en_q`` is cleared by the core reset and feeds the
 reset input of ``u_region_rst_sync``, which is ``rst_n & ~iso_en_q``.
 ``clamp_q`` is set by the core reset and drives the clamps, so they stay
-closed through a core reset even when the region is off. Both are forced
-inactive in test mode so that the scan chains can shift through the clamps.
-Only the registers at the pin see the port's budget of 3.2 ns, and the
-clamps and the reset get a whole cycle from them.
+closed through a core reset and in the first cycle after it, even when the
+region is off. A chip that leaves reset with ``VDD_SW`` off holds
+``iso_en`` high from before ``rst_n`` rises. Both registers are forced
+inactive in test mode so that the scan chains can shift through the
+clamps. Only the registers at the pin see the port's budget of 3.2 ns, and
+the clamps and the reset get a whole cycle from them.
+
+Traffic for the switched lanes (lanes 2 and 3) is handled as follows
+across a power-down. The block never stalls the ports for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Traffic
+     - What the block does
+   * - Announcement naming a switched lane while ``region_ready`` is low
+     - Dropped and counted in ``DROP_REGION``.
+   * - Burst accepted but not yet started when ``region_ready`` falls
+     - Its record, pending load and correlator channel are cancelled, and
+       it is counted in ``DROP_REGION``.
+   * - Symbol word of such a slot, transferred in the cycle in which
+       ``iso_en`` rises or later
+     - Dropped and counted in ``DROP_SYMBOL``.
+   * - Burst already playing
+     - Cut off. It was counted in ``CANCELLED`` at its start, and is not
+       counted again. Residual ``n`` takes no contribution from the
+       switched lanes when ``iso_en`` was high in the cycle before, since
+       the group's sum of index ``n`` reaches the clamps in cycle
+       ``n + 1028``.
+   * - Lane saves of the switched lanes
+     - Dropped, also those already queued, so the slots keep the tracked
+       state of their last save or acquisition.
+   * - ``STATUS`` bits of lanes 2 and 3
+     - Read 0 while ``region_ready`` is low.
+   * - Memory BIST
+     - The switched group counts as passed while its region is off.
+
+Bursts on the always-on lanes are not affected. After power-up the
+switched lanes start from their first symbol bank, and their slots' plans
+and tracked state are intact, since the context banks are always on.
 
 Clamps
 ------
@@ -194,42 +874,127 @@ A run goes as follows:
    its eight symbol banks). Each keeps the memory enables low for two
    cycles on either side of every change of ``A_BIST_EN``, runs March C-
    with solid backgrounds and returns its macros to functional mode before
-   it reports done. A run takes about 2,600 ``clk`` cycles (17 us).
+   it reports done. A run takes about 2,700 ``clk`` cycles (17.4 us in the
+   gate-level run of ``top-29``).
 #. Scan ``BIST_STATUS`` until ``done`` reads 1. The status is held in
    ``clk`` registers and sampled only after the done flag has passed
    ``u_tap.u_sync_bist_done``, so it is stable when it is read. The
    switched group reports pass while its region is off.
 #. Scan ``BIST_CTRL`` and write 0. The macros are already back in
-   functional mode, so the hold ends at the third rising edge of ``clk``
-   after the falling edge of ``tck`` in Update-DR. A request that falls
-   while the engines run (a new write of 0, Test-Logic-Reset or
-   ``trst_n``) stops them, and the hold falls once they have left BIST
-   mode with the same guards.
+   functional mode, so the hold ends about two ``clk`` cycles after the
+   falling edge of ``tck`` in Update-DR. A request that falls while the
+   engines run (a new write of 0, Test-Logic-Reset or ``trst_n``) stops
+   them, and the hold falls once they have left BIST mode with the same
+   guards.
 #. BIST overwrites every memory, the context banks and delay line
-   included. Assert ``rst_n`` for at least 8 cycles and reload the carrier
-   plan over AXI before traffic starts again.
+   included. Hold the traffic, assert ``rst_n`` for at least 8 cycles and
+   reload the carrier plan over AXI before traffic starts again. Plan and
+   tracked-state accesses wait while the core is held, and the core reset
+   ends them with SLVERR.
 
 Scan
 ----
 
-Every flop outside the test access port is a scan flop. In the RTL the scan
-outputs are tied to 0 and the chains are stitched after synthesis.
+Every flop outside the test access port is a scan flop (19,144 in
+``top-29``, and 54 TAP flops that are not). In the RTL the scan outputs are
+tied to 0 and the chains are stitched after placement. There are 24 chains,
+and the eight of ``u_lanes_sw`` have ports of their own so that they shift
+only while the region is on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 20 50
 
-   * - Ports
-     - Chains
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Sixteen chains of the top and ``u_lanes_aon``. Chains 0 to 7 run
-       through the always-on group's eight chains, and chains 8 to 15 hold
-       top flops only.
-   * - ``scan_sw_in[7:0]``, ``scan_sw_out[7:0]``
-     - The eight chains of ``u_lanes_sw``. The outputs pass the clamps, so
+   * - Chains
+     - Flops each (``top-29``)
+     - Contents
+   * - ``scan_in[6:0]`` to ``scan_out[6:0]``
+     - 981
+     - 433 flops of a chain of ``u_lanes_aon``, then 548 top flops
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 977
+     - 429 flops of ``u_lanes_aon`` and 548 top flops
+   * - ``scan_in[14:8]`` to ``scan_out[14:8]``
+     - 981
+     - top flops only
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - 973
+     - top flops only
+   * - ``scan_sw_in[6:0]`` to ``scan_sw_out[6:0]``
+     - 433
+     - a chain of ``u_lanes_sw``. The outputs pass the clamps, so
        ``iso_en`` must be low during shift.
-   * - ``scan_en``
-     - Shift enable, to every scan flop and to the clock gates.
-   * - ``test_mode``
-     - Static. Clock gates pass the clock and the reset synchronizers pass
-       ``rst_n`` straight through.
+   * - ``scan_sw_in[7]`` to ``scan_sw_out[7]``
+     - 429
+     - the last chain of ``u_lanes_sw``
+
+A full load takes 981 shift cycles, or 39.2 us at 25 MHz. ``scan_en`` goes
+to every scan flop and to the clock gates. ``test_mode`` is static. With
+it high the clock gates pass the clock, and the reset synchronizers and the
+registers of ``iso_en`` are bypassed.
+
+Open items and known weaknesses
+-------------------------------
+
+The design is not signed off. Neither level has given a sign-off pass, and
+the items below stand against the views of ``top-29`` and ``group-06``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Item
+     - Figure
+     - Source
+   * - Static drop at the top
+     - ``VSS`` 1.55%, ``VDD`` 1.05%, ``VDD_SW`` 0.90% against 0.8%, highest
+       at the groups' Metal5 supply pins. The grid is being redesigned.
+     - sign-off, ``top-29``
+   * - Mutants of the group
+     - 20 of 30 caught, 26 needed. The survivors look unreachable or
+       equivalent, and none is proved.
+     - sign-off, ``group-06``
+   * - Level check of the top
+     - Waits for a sign-off pass of the group.
+     - sign-off
+   * - Hand-off parasitics lighter than sign-off's at the slow corner
+     - The hand-off SPEF carries 759 pF of wire capacitance at both
+       corners, where the sign-off command extracts 818 pF at slow and
+       642 pF at fast. Timed from the hand-off, func and func_off show
+       +0.305 ns of setup slack at slow against the signed-off +0.010 ns
+       (the worst path, ``u_bist_ctrl.core_hold`` into a context bank,
+       reads +0.353 ns). Chip timing should use the slow figures of the
+       sign-off or margin them.
+     - ``make handoff-check``, ``top-29``
+   * - Abstract blocks TopMetal2 and the notch
+     - The abstract obstructs its whole box on every layer, TopMetal2 and
+       the notch included, so a chip tool sees neither the L nor the
+       chip's layer, and the residual pins can only be reached from
+       below their edge.
+     - ``make handoff-check``, ``top-29``
+   * - ``VSS`` straps over the region missing from the ``VSS`` pin
+     - The region's own ``VSS`` straps, which join the core's through
+       TopMetal1 bridges, are not pins of the abstract. Two of the six
+       ``VSS`` feed points of the drop analysis (x = 244.8 and 1164.8 um,
+       y = 1630.62 um) lie on them, 322 um from the nearest ``VSS`` pin.
+       The chip must connect those straps as the analysis assumed.
+     - ``make handoff-check``, ``top-29``
+   * - Equivalence of the top
+     - The rtl check rests on the equivalence proof for ``u_correlator``
+       and ``u_ctx_mgr``. The RTL reads past the end of a few arrays in the
+       context manager and the correlator's estimator, so the proof lets
+       the netlist take any value there.
+     - sign-off configuration
+   * - Cancellation depth with many carriers
+     - 4.6 dB in the workload run, whose four carriers overlap in frequency
+       at 4 samples a symbol. A burst alone cancels by 20 to 35 dB in the
+       model.
+     - bench, workload
+   * - Start window of a lane
+     - Taps 0 to 5 of the start window never hold a symbol of the first
+       word, so that logic serves no input.
+     - mutant survivors
+   * - Flat timing at the fast corner
+     - The platform's extraction rules hold one model, so the hand-off's
+       slow and fast SPEF carry the same wires.
+     - flow

@@ -3,7 +3,7 @@
 # netlists and databases. Every step runs before the verdict, and only a
 # SIGNOFF PASS of both levels and a pass of every own check signs off.
 
-OWN_CHECKS := scan-sim reset-sim iso-sim bist-sim iso-check flat-timing
+OWN_CHECKS := scan-sim reset-sim iso-sim bist-sim iso-check flat-timing handoff-check
 
 views: $(addsuffix -views,$(LEVELS))
 
