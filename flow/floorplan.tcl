@@ -94,7 +94,7 @@ foreach layer $coarse_track_layers {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# notch: no cells, no wires and no supply on any layer
+# notch: no cells, no wires and no supply on any layer of the block
 if {$outline_shape eq "L"} {
   set notch_x [snap_up [expr {$die_width * (1.0 - $notch_width_share)}] $site_width]
   set notch_y [snap_up [expr {$die_height * (1.0 - $notch_height_share)}] $row_height]
@@ -106,8 +106,9 @@ if {$outline_shape eq "L"} {
   # pin that touches an obstruction for a short. The obstructions start a
   # spacing above that edge, too little for a wire to pass.
   set obstruction_y [expr {$notch_y + $notch_pin_clearance}]
+  # TopMetal2 belongs to the chip, which may route over the notch too.
   foreach layer [[$db getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ne "TopMetal2"} {
       odb::dbObstruction_create $block $layer \
         [expr {round($notch_x * $dbu)}] [expr {round($obstruction_y * $dbu)}] \
         [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]

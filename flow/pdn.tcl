@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 load_stage scan
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # supply pins of cells and macros
 # The switched group takes VDD_SW on its supply pin. Its rule comes first,
@@ -128,7 +129,132 @@ if {[info exists group_switched]} {
     incr bridges
   }
   puts "pdn: $bridges VSS bridges into $group_switched"
+}
 
+# trunks
+# Each tap feeds a horizontal TopMetal1 trunk that joins every strap of its
+# net along the trunk, so that the tap's current spreads over many straps
+# at once instead of running along the one strap under it. Straps of the
+# other nets are cut a spacing short of the trunk. Their pieces stay joined
+# through the Metal5 straps and the rails below.
+if {[info exists supply_taps]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round($trunk_width * $dbu / 2)}]
+  set gap [expr {round($trunk_gap * $dbu)}]
+  # a tap is a 5 um square, which must lie on its trunk
+  set half_tap [expr {round(2.5 * $dbu)}]
+  set trunks {}
+  foreach {net_name taps} $supply_taps {
+    set net [$block findNet $net_name]
+    foreach tap $taps {
+      lassign $tap x y reach
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      set reach [expr {round($reach * $dbu)}]
+
+      # straps of the net that cross the whole band, next to the tap
+      set band_low [expr {$y - $half - $gap}]
+      set band_high [expr {$y + $half + $gap}]
+      set crossing {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
+              && [$box yMin] <= $band_low && [$box yMax] >= $band_high
+              && abs([$box xCenter] - $x) <= $reach} {
+            lappend crossing $box
+          }
+        }
+      }
+      if {[llength $crossing] == 0} {
+        error "pdn: no $net_name strap crosses the trunk at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+      }
+      set x0 [tcl::mathfunc::min {*}[lmap box $crossing {$box xMin}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $crossing {$box xMax}]]
+      if {$x < $x0 + $half_tap || $x > $x1 - $half_tap} {
+        error "pdn: the $net_name tap at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] lies off its trunk"
+      }
+      foreach other $trunks {
+        lassign $other other_net ox0 oy0 ox1 oy1
+        if {$other_net ne $net_name && $x0 < $ox1 + $gap && $ox0 < $x1 + $gap
+            && $y - $half < $oy1 + $gap && $oy0 < $y + $half + $gap} {
+          error "pdn: trunks of $net_name and $other_net meet near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+        }
+      }
+      odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer TopMetal1] \
+        $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+      lappend trunks [list $net_name $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+    }
+  }
+
+  # other nets' straps and vias cut short of each trunk
+  set cuts 0
+  foreach trunk $trunks {
+    lassign $trunk trunk_net x0 y0 x1 y1
+    foreach net_name [dict keys $supply_taps] {
+      if {$net_name eq $trunk_net} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      foreach swire [$net getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
+              && [$box xMax] > $x0 - $gap && [$box xMin] < $x1 + $gap
+              && [$box yMax] > $y0 - $gap && [$box yMin] < $y1 + $gap} {
+            lappend straps $box
+          }
+        }
+        foreach box $straps {
+          set layer [$box getTechLayer]
+          set bx0 [$box xMin]
+          set bx1 [$box xMax]
+          set by0 [$box yMin]
+          set by1 [$box yMax]
+          set shape [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          if {$by0 < $y0 - $gap} {
+            odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 [expr {$y0 - $gap}] $shape
+          }
+          if {$by1 > $y1 + $gap} {
+            odb::dbSBox_create $swire $layer $bx0 [expr {$y1 + $gap}] $bx1 $by1 $shape
+          }
+          incr cuts
+        }
+        set vias {}
+        foreach box [$swire getWires] {
+          if {[$box isVia] && [$box xMax] > $x0 - $gap && [$box xMin] < $x1 + $gap
+              && [$box yMax] > $y0 - $gap && [$box yMin] < $y1 + $gap} {
+            lappend vias $box
+          }
+        }
+        foreach box $vias {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  puts "pdn: [llength $trunks] trunks, $cuts straps cut"
+
+  # supply pins: the TopMetal1 shapes as they now stand
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+          odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}
+
+if {[info exists group_switched]} {
   # The straps of a macro grid make no pins, so VDD_SW gets its pins here,
   # on its TopMetal1 straps as the core's nets have them.
   set switched [$block findNet VDD_SW]
@@ -151,34 +277,18 @@ foreach net [list VDD VSS {*}[expr {[info exists group_switched] ? "VDD_SW" : ""
 }
 
 # supply taps
-# Feed points for the drop analysis, at the middle of TopMetal1 straps of
-# each net (bridges left out), spread evenly from west to east.
+# The taps are the chip's feed points, fixed in the settings at the load
+# centres of the areas they feed. The drop analysis takes them as its
+# sources, so they are written out for the sign-off configuration.
 if {[info exists supply_taps]} {
-  set dbu [$block getDbUnitsPerMicron]
   set sources [open $results/power_sources.toml w]
-  foreach {net_name count} $supply_taps {
-    set straps {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
-            && [$box yMax] - [$box yMin] > 100 * $dbu} {
-          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-        }
-      }
-    }
-    set straps [lsort -integer -index 0 $straps]
-    if {[llength $straps] < $count} {
-      error "pdn: $net_name has [llength $straps] TopMetal1 straps for $count taps"
-    }
+  foreach {net_name taps} $supply_taps {
     set points {}
-    for {set tap 0} {$tap < $count} {incr tap} {
-      set index [expr {int(($tap + 0.5) * [llength $straps] / $count)}]
-      lassign [lindex $straps $index] x y0 y1
-      set y [expr {($y0 + $y1) / 2}]
-      lappend points [format {["TopMetal1", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach tap $taps {
+      lassign $tap x y
+      lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
     }
     puts $sources "sources.$net_name = \[[join $points {, }]\]"
-    puts "pdn: $count taps on $net_name"
   }
   close $sources
 }

@@ -94,8 +94,29 @@ set bank_grid_halo 5.0
 set group_sw_join 5.0
 set group_sw_join_reach 20.0
 
-# supply taps on TopMetal1, as the sign-off's power.sources
-set supply_taps {VDD 6 VSS 6 VDD_SW 4}
+# supply taps: the chip's feed points on TopMetal1, {x y reach} in um
+# Each group has one tap of each of its nets at its centre, the two trunks
+# 40 um apart and reaching across the group, and the four VDD_SW taps share
+# one trunk. The top's taps stand at the load centres of four (VSS) and five
+# (VDD) areas of equal load of the placed top-29. In the band between
+# u_lanes_sw and the notch the VSS tap sits in the middle of the band and the
+# VDD tap near its top, so that neither trunk cuts the other net's straps
+# from their load (runs/top-30.rst).
+set supply_taps {
+  VDD {
+    {3081.84 346.97 850} {384.0 813.0 300} {1034.0 681.0 300}
+    {1810.0 562.0 300} {2014.0 1850.0 300} {2765.0 846.0 300}
+  }
+  VSS {
+    {3081.84 306.97 850} {839.76 1618.63 850} {467.0 753.0 300}
+    {1282.0 589.0 300} {1906.0 1600.0 300} {2536.0 759.0 250}
+  }
+  VDD_SW {
+    {234.8 1658.63 200} {634.8 1658.63 200} {1034.8 1658.63 200} {1434.8 1658.63 200}
+  }
+}
+set trunk_width 16.0
+set trunk_gap 2.0
 
 # scan
 # 16 chains on scan_in and scan_out, of which the first 8 run through the
