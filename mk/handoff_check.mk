@@ -3,11 +3,13 @@
 #   make handoff-check
 #   make handoff-check HANDOFF=build/snapshot29/handoff LAYOUT_DIR=build/snapshot29 HANDOFF_CHECK_DIR=build/handoff3/check
 #
-# HANDOFF is the gathered folder, SIGNOFF_DIR the sign-off command's output
-# of the top whose figures the timing must repeat, and LAYOUT_DIR holds the
+# HANDOFF is the gathered folder, SIGNOFF_DIR and GROUP_SIGNOFF_DIR the
+# sign-off command's outputs of the top and the group whose figures the
+# timing must repeat, and LAYOUT_DIR holds the
 # routed top whose clamps the power intent must describe.
 
 SIGNOFF_DIR ?= $(BUILD)/signoff/qsic
+GROUP_SIGNOFF_DIR ?= $(BUILD)/signoff/qsic_lane_group
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_POWER ?= signoff/qsic.toml
 HANDOFF_MODES ?= func func_off shift
@@ -32,6 +34,7 @@ handoff-check:
 	  $(PNR_CMD) scripts/check_isolation.tcl > $(HANDOFF_CHECK_DIR)/isolation.log 2>&1; \
 	  echo "exit $$?" >> $(HANDOFF_CHECK_DIR)/isolation.log
 	@$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
+	  --group-signoff $(GROUP_SIGNOFF_DIR) \
 	  --timing $(HANDOFF_CHECK_DIR)/timing --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
 	  --isolation $(HANDOFF_CHECK_DIR)/isolation.log --power $(HANDOFF_POWER) \
 	  --settings flow/settings_qsic.tcl --cell-lef $(CELL_LEF) | tee $(HANDOFF_CHECK_DIR)/report.txt

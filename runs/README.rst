@@ -399,6 +399,14 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,411,576
+   * - ``top-30``
+     - +0.03
+     - +0.10
+     - +0.31 / 0
+     - +0.05
+     - 0
+     - 0
+     - 1,409,291
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -423,6 +431,8 @@ Records of the runs that decided something:
   setup misses that only sign-off's extraction showed.
 - "top-29: IR drop of the top's grid", with the trials of the rail stacks
   and the Metal5 straps.
+- "top-30: a grid for point feeds", with the taps at the load centres on
+  TopMetal1 trunks.
 
 Sign-off figures
 ----------------

@@ -1,10 +1,11 @@
 Outlines from the first synthesis counts
 ========================================
 
-The floorplan stage sizes both outlines from the netlist it reads, so the
-numbers below follow the RTL and are worked again on every run. This record
-gives the rule and the figures of two pairs of runs, before and after the
-lane count was lowered.
+Until RTL freeze the floorplan stage sized both outlines from the netlist it
+read, so the numbers below followed the RTL and were worked again on every
+run. Since the freeze both dies are fixed numbers in the layout settings.
+This record gives the rule and the figures of two pairs of runs, before and
+after the lane count was lowered.
 
 Rule
 ----

@@ -16,8 +16,8 @@ def main():
     parser.add_argument("run", type=Path, nargs="?", default=Path("build/signoff/qsic"),
                         help="sign-off output folder of the top, holding ir/NET.current.csv")
     parser.add_argument("--config", type=Path, default=Path("signoff/qsic.toml"))
-    parser.add_argument("--window", type=float, default=5.0,
-                        help="half width in um of the TopMetal1 area around a feed point, one strap width")
+    parser.add_argument("--window", type=float, default=8.0,
+                        help="half width in um of the TopMetal1 area around a feed point, the trunk's half width")
     parser.add_argument("--scale", type=float, default=1.25)
     args = parser.parse_args()
     sources = tomllib.loads(args.config.read_text())["power"]["sources"]

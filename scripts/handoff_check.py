@@ -642,14 +642,31 @@ def check_upf(args, lef, group_outputs):
          f"clamp check {'passed' if passed else 'failed or missing, see ' + str(args.isolation)}")
 
 
-def check_timing(args):
-    report = json.loads((args.signoff / "report.json").read_text())
+def slack_figures(folder):
+    report = json.loads((folder / "report.json").read_text())
     figures = {}
     for key, value in report.get("figures", {}).items():
         match = re.fullmatch(r"(setup|hold)_slack_(\w+?)_(slow|typ|fast)_[0-9p]+V_m?\d+C_ns", key)
         if match:
             figures[match.groups()] = value
-    print(f"     worst slack in ns, hand-off views against {args.signoff / 'report.json'}, "
+    return figures
+
+
+# The hand-off views time the groups' paths too, which the top's sign-off
+# takes from the group's timing model, so each figure is held to the worse of
+# the top's and the group's. The group has no mode of its own with the region
+# off and is timed there as in func.
+GROUP_MODE = {"func": "func", "func_off": "func", "shift": "shift"}
+
+
+def check_timing(args):
+    figures = slack_figures(args.signoff)
+    group = slack_figures(args.group_signoff)
+    for (side, mode, corner), value in list(figures.items()):
+        inner = group.get((side, GROUP_MODE.get(mode, mode), corner))
+        figures[(side, mode, corner)] = None if inner is None else min(value, inner)
+    print(f"     worst slack in ns, hand-off views against {args.signoff / 'report.json'} "
+          f"and {args.group_signoff / 'report.json'}, "
           f"tolerance {SLACK_TOLERANCE_NS} ns")
     for mode in args.modes.split():
         for corner in args.corners.split():
@@ -675,6 +692,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", type=Path, default=Path("build/handoff"))
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff/qsic"))
+    parser.add_argument("--group-signoff", type=Path, default=Path("build/signoff/qsic_lane_group"))
     parser.add_argument("--timing", type=Path, default=Path("build/handoff_check/timing"))
     parser.add_argument("--modes", default="func func_off shift")
     parser.add_argument("--corners", default="slow fast")
