@@ -87,14 +87,22 @@ if {$outline_shape eq "L"} {
       lappend layers [[$box getTechLayer] getName]
     }
   }
-  set open {}
+  # TopMetal2 belongs to the chip and must stay open over the notch too.
+  set faults {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [lsearch -exact $layers [$layer getName]] < 0} {
-      lappend open [$layer getName]
+    set name [$layer getName]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set blocked [expr {[lsearch -exact $layers $name] >= 0}]
+    if {$name eq "TopMetal2" && $blocked} {
+      lappend faults "$name blocked"
+    } elseif {$name ne "TopMetal2" && !$blocked} {
+      lappend faults "$name open"
     }
   }
-  rule notch_routing_blockage [expr {[llength $open] == 0}] \
-    "[llength [lsort -unique $layers]] layers blocked[expr {[llength $open] ? ", open: $open" : ""}]"
+  rule notch_routing_blockage [expr {[llength $faults] == 0}] \
+    "[llength [lsort -unique $layers]] layers blocked, TopMetal2 left to the chip[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
 
   set wires 0
   foreach net [$block getNets] {
