@@ -1,7 +1,7 @@
 # Read-back of the hand-off views as chip integration gets them
 #
 #   make handoff-check
-#   make handoff-check HANDOFF=build/snapshot29/handoff LAYOUT_DIR=build/snapshot29 HANDOFF_CHECK_DIR=build/handoff3/check
+#   make handoff-check HANDOFF=build/copy/handoff LAYOUT_DIR=build/copy HANDOFF_CHECK_DIR=build/copy/check
 #
 # HANDOFF is the gathered folder, SIGNOFF_DIR and GROUP_SIGNOFF_DIR the
 # sign-off command's outputs of the top and the group whose figures the
