@@ -79,7 +79,7 @@ test or run that covers it. The bench runs named here pass on the RTL.
      - Metal4 straps over the cell area joined to the rails, crossed by
        Metal5 straps that also take the memories' supply pins.
      - the sign-off command's grid and IR checks, which pass on the routed
-       group (run group-06, drop 0.084% on VDD against 0.8%)
+       group (run group-06, drop 0.084% on VDD against its 0.25%)
    * - R8
      - An ``s_axi_*`` output launched by a ``clk`` register had 1 ps of
        budget, and ready outputs gated by a ``clk`` reset missed by 0.6 ns.
