@@ -131,5 +131,15 @@ The grid routed as before: one track of overflow at global route, none
 after the router, no router violation. The 16 trunks cut 284 straps, and
 every supply net stayed in one piece (check_power_grid).
 
-Not run on this layout: the whole sign-off run, and with it DRC and LVS of
-the GDS with the trunks, gate-level runs, equivalence and antennas.
+The antenna and electrical checks pass on this layout too. LVS ran with
+``--only lvs`` and passed 11 of its 12 items, the top's own comparison
+included, but stopped on the group, which it takes as clean only from the
+group's whole sign-off run on the same GDS::
+
+   ERROR lvs          11 of 12 items passed, 1143 s
+     error inside/qsic_lane_group: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Not run on this layout: the whole sign-off run, and with it DRC of the GDS
+with the trunks, gate-level runs and the sign-off command's equivalence
+check. The project's own equivalence proof of the top's synthesized and
+routed netlists passes.
