@@ -19,11 +19,17 @@ and read as a signed number. ``START`` below stands for
 In-flight records
 -----------------
 
-There are two records for each lane, 16 in all. Record ``2 * L + b`` belongs
-to lane ``L`` and symbol bank ``b``, so the record number gives the lane and
-the bank of its burst, and the correlator tag is the record number. A record
-holds the slot, its age (from which the start index ``S`` follows), the plan
-copy, the burst's end ``S + span`` and the progress flags.
+There are two records for each lane, eight with four lanes and 16 with
+eight. Record ``2 * L + b`` belongs to lane ``L`` and symbol bank ``b``, so
+the record number gives the lane and the bank of its burst, and the
+correlator tag is the record number. A record holds the slot, its age (from
+which the start index ``S`` follows), the plan copy, the burst's end
+``S + span`` and the progress flags.
+
+Inside the context manager, lane and record numbers have only the bits that
+the lane count needs (two and three with four lanes), so every array that
+they index has an entry for each value. The arm's lane and tag keep the
+widths of the plan's lane field (three and four bits), with the upper bits 0.
 
 A record lives from its announcement until its lane start or its drop. Under
 the spacing rules a lane never needs more than two records: the burst after
@@ -87,12 +93,18 @@ cycle, with ``b`` the lane's next bank, the announcement is dropped as
 * ``S - end(b)`` is below 1,024 (negative included), or
 * record ``2 * L + b`` is still in use.
 
+A lane field that names no lane is dropped as ``DROP_PLAN`` first, so these
+checks then look at the lane of the field's low bits and their result is not
+used.
+
 A stored index counts only while it is recent. A sweep looks at one stored
-index a cycle, 32 in all, and lets it go once the upper ten bits of ``now``
-are at least two ahead of its own, which is between 1,024 and about 2,100
-cycles after the index. By then the rules above can no longer fail for any
-legal announcement, and no stored index is old enough to wrap into a false
-drop. The lane's playing end is let go the same way.
+index a cycle, four for each lane over 32 cycles, and its steps past the last
+lane are idle when there are fewer than eight lanes. It lets an index go once
+the upper ten bits of ``now`` are at least two ahead of its own, which is
+between 1,024 and about 2,100 cycles after the index. By then the rules
+above can no longer fail for any legal announcement, and no stored index is
+old enough to wrap into a false drop. The lane's playing end is let go the
+same way.
 
 A switched lane is refused (``DROP_REGION``) when ``region_ready`` was low in
 the announcement cycle or is low in the decision cycle. Every dropped
@@ -135,8 +147,9 @@ Correlator results
 A result is taken (``res_ready`` high) when the tracked-state banks can take
 its write in the same cycle or its write buffer is free. It is kept only when
 the tagged record is in use, armed, still waiting for a result and on the
-result's lane. A lane holds one acquired state, because the newer record's
-result always comes after the older record's load. A result that would
+result's lane. A tag past the last record names no record in use, so its
+result is dropped. A lane holds one acquired state, because the newer
+record's result always comes after the older record's load. A result that would
 replace a state still waiting for its load is dropped, and its burst then
 ends as late. The result goes into the record and, through a one-entry
 buffer, into words 2 and 3 of the slot, with the carrier phase 0 and the

@@ -35,6 +35,10 @@ module qsic_corr_estimator
   input  logic                      res_ready
 );
 
+  // Lane numbers take only the bits that the lane count needs, so that with a
+  // lane count that is a power of two every read by lane stays in range.
+  // res_lane keeps the port width.
+  localparam int LANE_ID_BITS = $clog2(NUM_LANES);
   localparam int FIFO_DEPTH = 4;
   localparam int PIPE = 24;
   localparam logic [22:0] SPACING_ONE_STEP = 23'd2796203;
@@ -42,7 +46,7 @@ module qsic_corr_estimator
 
   // every stage register shifts in every cycle
   logic                 valid [PIPE + 1];
-  logic [LANE_BITS-1:0] lane [PIPE + 1];
+  logic [LANE_ID_BITS-1:0] lane [PIPE + 1];
 
   // grant, in odd cycles
   logic       slot;
@@ -51,7 +55,7 @@ module qsic_corr_estimator
   logic       push;
   logic       drop;
   logic       grant_valid;
-  logic [LANE_BITS-1:0] grant_lane;
+  logic [LANE_ID_BITS-1:0] grant_lane;
 
   always_comb begin
     grant_valid = 1'b0;
@@ -59,7 +63,7 @@ module qsic_corr_estimator
     for (int c = NUM_LANES - 1; c >= 0; c--) begin
       if (chan_done[c]) begin
         grant_valid = 1'b1;
-        grant_lane = LANE_BITS'(c);
+        grant_lane = LANE_ID_BITS'(c);
       end
     end
     grant_valid = grant_valid && slot && !hold && (outstanding < 3'(FIFO_DEPTH));
@@ -99,7 +103,7 @@ module qsic_corr_estimator
   end
 
   // channel read: the grant in even cycles, the peak read-back in odd ones
-  logic [LANE_BITS-1:0] read_lane;
+  logic [LANE_ID_BITS-1:0] read_lane;
   logic [8:0][13:0]     read_total_i;
   logic [8:0][13:0]     read_total_q;
   logic [8:0][12:0]     read_first_i;
@@ -137,7 +141,7 @@ module qsic_corr_estimator
   // stage 2: best of each group of three, lowest position on a tie
   logic [13:0] metric2 [9];
   logic [13:0] best2 [3];
-  logic [3:0]  where2 [3];
+  logic [1:0]  where2 [3];     // position within the group
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,13 +159,13 @@ module qsic_corr_estimator
       for (int g = 0; g < 3; g++) begin
         if (metric1[3 * g] >= metric1[3 * g + 1] && metric1[3 * g] >= metric1[3 * g + 2]) begin
           best2[g] <= metric1[3 * g];
-          where2[g] <= 4'(3 * g);
+          where2[g] <= 2'd0;
         end else if (metric1[3 * g + 1] >= metric1[3 * g + 2]) begin
           best2[g] <= metric1[3 * g + 1];
-          where2[g] <= 4'(3 * g + 1);
+          where2[g] <= 2'd1;
         end else begin
           best2[g] <= metric1[3 * g + 2];
-          where2[g] <= 4'(3 * g + 2);
+          where2[g] <= 2'd2;
         end
       end
     end
@@ -182,11 +186,11 @@ module qsic_corr_estimator
         metric3[p] <= metric2[p];
       end
       if (best2[0] >= best2[1] && best2[0] >= best2[2]) begin
-        peak3 <= where2[0];
+        peak3 <= 4'(where2[0]);
       end else if (best2[1] >= best2[2]) begin
-        peak3 <= where2[1];
+        peak3 <= 4'd3 + 4'(where2[1]);
       end else begin
-        peak3 <= where2[2];
+        peak3 <= 4'd6 + 4'(where2[2]);
       end
     end
   end
@@ -254,7 +258,7 @@ module qsic_corr_estimator
   logic [13:0]        middle4;
   logic [13:0]        right4;
   logic [2:0]         spacing4;
-  logic [3:0]         centre4;
+  logic [2:0]         centre4;          // 1 to 7, so bit 3 is not held
   logic [3:0]         peak4;
   logic signed [12:0] first4_i;
   logic signed [12:0] first4_q;
@@ -286,7 +290,7 @@ module qsic_corr_estimator
       middle4 <= pick_metric(metric3, centre3);
       right4 <= pick_metric(metric3, centre3 + 4'(spacing3));
       spacing4 <= spacing3;
-      centre4 <= centre3;
+      centre4 <= centre3[2:0];
       peak4 <= peak3;
       first4_i <= pick_first(read_first_i, peak3);
       first4_q <= pick_first(read_first_q, peak3);
@@ -316,9 +320,9 @@ module qsic_corr_estimator
   logic [13:0]        rise5;
   logic               rising5;
   logic [22:0]        offset_numerator5;
-  logic [15:0]        offset_denominator5;
+  logic [15:1]        offset_denominator5;
   logic [2:0]         spacing5;
-  logic [3:0]         centre5;
+  logic [2:0]         centre5;
   logic [3:0]         peak5;
   logic [22:0]        step5;
   logic signed [13:0] first5_i;
@@ -350,7 +354,7 @@ module qsic_corr_estimator
       rise5 <= (right4 >= left4) ? (right4 - left4) : (left4 - right4);
       rising5 <= (right4 >= left4);
       offset_numerator5 <= {residue4, 2'b00} + 23'(step4[22:8]);
-      offset_denominator5 <= {step4[22:8], 1'b0};
+      offset_denominator5 <= step4[22:8];
       spacing5 <= spacing4;
       centre5 <= centre4;
       peak5 <= peak4;
@@ -361,7 +365,7 @@ module qsic_corr_estimator
 
   // stage 6: parabola divider operands
   logic [22:0] fraction_numerator6;
-  logic [15:0] fraction_denominator6;
+  logic [15:1] fraction_denominator6;
   logic        fraction_zero6;
   logic        fraction_full6;
 
@@ -373,7 +377,7 @@ module qsic_corr_estimator
       fraction_full6 <= 1'b0;
     end else begin
       fraction_numerator6 <= {3'b000, rise5, 6'd0} + 23'(spread5);
-      fraction_denominator6 <= 16'({spread5, 1'b0});
+      fraction_denominator6 <= 15'(spread5);
       fraction_zero6 <= (rise5 == '0);
       fraction_full6 <= (spread5 <= 0) || ($signed({4'b0000, rise5}) >= $signed({spread5, 1'b0}));
     end
@@ -388,7 +392,8 @@ module qsic_corr_estimator
   logic [6:0]  quotient;
 
   assign divider_numerator = valid[5] ? offset_numerator5 : fraction_numerator6;
-  assign divider_denominator = valid[5] ? offset_denominator5 : fraction_denominator6;
+  // both denominators are even, so bit 0 is not held
+  assign divider_denominator = {valid[5] ? offset_denominator5 : fraction_denominator6, 1'b0};
 
   qsic_corr_divider #(
     .NUMERATOR_BITS   (23),
@@ -436,7 +441,7 @@ module qsic_corr_estimator
 
   // side fields waiting for the CORDIC and the dividers
   logic [2:0]  spacing [PIPE + 1];
-  logic [3:0]  centre [PIPE + 1];
+  logic [2:0]  centre [PIPE + 1];
   logic [3:0]  peak [PIPE + 1];
   logic        rising [PIPE + 1];
   logic        fraction_zero [PIPE + 1];
@@ -754,7 +759,7 @@ module qsic_corr_estimator
 
   // result FIFO
   logic [62:0]          fifo_data [FIFO_DEPTH];
-  logic [LANE_BITS-1:0] fifo_lane [FIFO_DEPTH];
+  logic [LANE_ID_BITS-1:0] fifo_lane [FIFO_DEPTH];
   logic [3:0]           fifo_tag [FIFO_DEPTH];
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
@@ -763,7 +768,7 @@ module qsic_corr_estimator
   assign res_valid = (fifo_count != '0) && !hold;
   assign pop = res_valid && res_ready;
   assign res_data = fifo_data[read_pointer];
-  assign res_lane = fifo_lane[read_pointer];
+  assign res_lane = LANE_BITS'(fifo_lane[read_pointer]);
   assign res_tag = fifo_tag[read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -90,8 +90,14 @@ module qsic_ctx_mgr
   output logic [31:0]                 bist_rdata3
 );
 
+  // Lane and record numbers inside the unit take only the bits that the
+  // lane count needs. With a lane count that is a power of two, every array
+  // read by them then stays in range. The ports keep the widths of the plan's
+  // lane field.
   localparam int RECORDS = 2 * NUM_LANES;
-  localparam int REC_BITS = LANE_BITS + 1;
+  localparam int LANE_ID_BITS = $clog2(NUM_LANES);
+  localparam int REC_BITS = LANE_ID_BITS + 1;
+  localparam int TAG_BITS = LANE_BITS + 1;
   localparam int AGE_BITS = 11;
   localparam int START_AGE = LATENCY - COMB_PIPE - LANE_PIPE;
   localparam logic [AGE_BITS-1:0] LATE_AGE = AGE_BITS'(LOAD_DEADLINE);
@@ -218,7 +224,8 @@ module qsic_ctx_mgr
 
   // lane, spacing and record checks
 
-  logic                  new_bank;
+  logic [LANE_ID_BITS-1:0] new_lane;
+  logic                    new_bank;
   logic [REC_BITS-1:0]   new_rec;
   logic                  new_switched;
   logic                  record_busy;
@@ -233,19 +240,22 @@ module qsic_ctx_mgr
   logic [RECORDS-1:0]    mark_record;
   logic [1:0]            mark_started [NUM_LANES];
 
-  assign new_bank = next_bank[checked_lane];
-  assign new_rec = {checked_lane, new_bank};
+  // A lane field past the last lane is dropped as DROP_PLAN, which comes
+  // first, so the checks below take the field's low bits alone.
+  assign new_lane = checked_lane[LANE_ID_BITS-1:0];
+  assign new_bank = next_bank[new_lane];
+  assign new_rec = {new_lane, new_bank};
   assign new_switched = {1'b0, checked_lane} >= (LANE_BITS+1)'(LANES_PER_GROUP);
   assign record_busy = rec_valid[new_rec];
 
   // Differences are taken modulo 2^20 and read as signed numbers. The flags
   // recent and bank_recent fall well before a stored index could wrap.
-  assign since_last = checked_start - last_start[checked_lane];
-  assign spacing_bad = recent[checked_lane] && (since_last[INDEX_BITS-1] || since_last < SPACING);
+  assign since_last = checked_start - last_start[new_lane];
+  assign spacing_bad = recent[new_lane] && (since_last[INDEX_BITS-1] || since_last < SPACING);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_check
-    assign since_bank_end[b] = checked_start - bank_end[{checked_lane, 1'(b)}];
-    assign bank_late[b] = bank_recent[{checked_lane, 1'(b)}]
+    assign since_bank_end[b] = checked_start - bank_end[{new_lane, 1'(b)}];
+    assign bank_late[b] = bank_recent[{new_lane, 1'(b)}]
                        && (since_bank_end[b][INDEX_BITS-1] || since_bank_end[b] < SPACING);
   end
 
@@ -307,7 +317,7 @@ module qsic_ctx_mgr
   logic [INDEX_BITS-1:0] read_start;
   logic [59:0]          read_plan;
   logic [49:0]          read_track;
-  logic [LANE_BITS-1:0] read_lane;
+  logic [LANE_ID_BITS-1:0] read_lane;
   logic [INDEX_BITS-1:0] read_play_end;
   logic [INDEX_BITS-1:0] read_overlap;
   logic                 read_overbook;
@@ -315,7 +325,7 @@ module qsic_ctx_mgr
 
   logic                 divider_busy;
   logic                 divider_done;
-  logic [REC_BITS-1:0]  divider_tag;
+  logic [TAG_BITS-1:0]  divider_tag;
   logic [INDEX_BITS-1:0] divider_end;
 
   // The lane holds one pending context, so the newer record of a lane waits
@@ -430,7 +440,7 @@ module qsic_ctx_mgr
     .length      (read_plan[PLAN_LENGTH_LSB +: PLAN_LENGTH_BITS]),
     .step        (read_plan[PLAN_STEP_LSB +: PLAN_STEP_BITS]),
     .burst_start (read_start),
-    .tag_in      (read_rec),
+    .tag_in      (TAG_BITS'(read_rec)),
     .busy        (divider_busy),
     .done        (divider_done),
     .tag         (divider_tag),
@@ -446,15 +456,21 @@ module qsic_ctx_mgr
   // after the older record has been loaded. A result that would overwrite a
   // state still waiting for its load is dropped, and its burst ends late.
   logic                 track_held;
+  logic                 res_known;
+  logic [REC_BITS-1:0]  res_rec;
   logic [REC_BITS-1:0]  other_rec;
 
-  assign other_rec = res_tag ^ REC_BITS'(1);
+  // a tag past the last record names no record in use
+  assign res_known = {1'b0, res_tag} < (TAG_BITS+1)'(RECORDS);
+  assign res_rec = res_tag[REC_BITS-1:0];
+  assign other_rec = res_rec ^ REC_BITS'(1);
   assign track_held = rec_valid[other_rec] && rec_acq_done[other_rec]
                    && !rec_loading[other_rec] && !rec_loaded[other_rec];
   assign res_ready = !core_hold && (!corr_valid || corr_grant);
   assign result_take = res_valid && res_ready;
-  assign result_ok = result_take && rec_valid[res_tag] && rec_armed[res_tag] && !rec_acq_done[res_tag]
-                  && res_tag[REC_BITS-1:1] == res_lane && !free[res_tag] && !track_held;
+  assign result_ok = result_take && res_known && rec_valid[res_rec] && rec_armed[res_rec]
+                  && !rec_acq_done[res_rec] && res_tag[TAG_BITS-1:1] == res_lane && !free[res_rec]
+                  && !track_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,7 +478,7 @@ module qsic_ctx_mgr
         lane_track[l] <= '0;
       end
     end else if (result_ok) begin
-      lane_track[res_lane] <= {res_data[TRK_DELAY_LSB +: TRK_DELAY_BITS], res_data[39:0]};
+      lane_track[res_rec[REC_BITS-1:1]] <= {res_data[TRK_DELAY_LSB +: TRK_DELAY_BITS], res_data[39:0]};
     end
   end
 
@@ -474,7 +490,7 @@ module qsic_ctx_mgr
     end else if (!core_hold) begin
       if (result_ok) begin
         corr_valid <= 1'b1;
-        corr_slot <= rec_slot[res_tag];
+        corr_slot <= rec_slot[res_rec];
         corr_word <= {1'b0, 1'b1, res_data[TRK_DELAY_LSB +: TRK_DELAY_BITS], 12'd0, res_data[39:0]};
       end else if (corr_grant) begin
         corr_valid <= 1'b0;
@@ -533,10 +549,10 @@ module qsic_ctx_mgr
           if (load_go && read_rec == REC_BITS'(r)) begin
             rec_loaded[r] <= 1'b1;
           end
-          if (result_ok && res_tag == REC_BITS'(r)) begin
+          if (result_ok && res_rec == REC_BITS'(r)) begin
             rec_acq_done[r] <= 1'b1;
           end
-          if (divider_done && divider_tag == REC_BITS'(r) && rec_span_started[r] && !rec_span_done[r]) begin
+          if (divider_done && divider_tag == TAG_BITS'(r) && rec_span_started[r] && !rec_span_done[r]) begin
             rec_span_done[r] <= 1'b1;
             rec_end[r] <= divider_end;
           end
@@ -552,7 +568,8 @@ module qsic_ctx_mgr
   // lane state
 
   logic [LANE_BITS+1:0]  sweep;
-  logic [LANE_BITS-1:0]  sweep_lane;
+  logic [LANE_ID_BITS-1:0] sweep_lane;
+  logic                  sweep_used;
   logic [9:0]            sweep_value;
   logic [9:0]            sweep_age;
   logic                  sweep_expired;
@@ -560,8 +577,10 @@ module qsic_ctx_mgr
   // One stored index is checked a cycle, on its upper ten bits, so a flag
   // falls between 1,024 and about 2,100 cycles after its index. No rule can
   // fail for a legal announcement by then, and no index is old enough to
-  // wrap.
-  assign sweep_lane = sweep[LANE_BITS+1:2];
+  // wrap. The sweep keeps the period of eight lanes, and with fewer lanes
+  // its later steps are idle.
+  assign sweep_lane = sweep[LANE_ID_BITS+1:2];
+  assign sweep_used = {1'b0, sweep[LANE_BITS+1:2]} < (LANE_BITS+1)'(NUM_LANES);
 
   always_comb begin
     case (sweep[1:0])
@@ -595,7 +614,7 @@ module qsic_ctx_mgr
     end else if (!core_hold) begin
       sweep <= sweep + (LANE_BITS+2)'(1);
 
-      if (sweep_expired && {1'b0, sweep_lane} < (LANE_BITS+1)'(NUM_LANES)) begin
+      if (sweep_expired && sweep_used) begin
         case (sweep[1:0])
           2'd0: recent[sweep_lane] <= 1'b0;
           2'd1: bank_recent[{sweep_lane, 1'b0}] <= 1'b0;
@@ -605,9 +624,9 @@ module qsic_ctx_mgr
       end
 
       if (accept) begin
-        last_start[checked_lane] <= checked_start;
-        recent[checked_lane] <= 1'b1;
-        next_bank[checked_lane] <= !new_bank;
+        last_start[new_lane] <= checked_start;
+        recent[new_lane] <= 1'b1;
+        next_bank[new_lane] <= !new_bank;
       end
 
       if (load_go) begin
@@ -641,7 +660,7 @@ module qsic_ctx_mgr
   // saves
 
   logic [1:0]                 save_in_valid;
-  logic [LANE_BITS-1:0]       save_in_lane [2];
+  logic [LANE_ID_BITS-1:0]    save_in_lane [2];
   logic [63:0]                save_in_data [2];
   logic [1:0]                 save_push;
   logic [7:0]                 save_push_slot [2];
@@ -655,8 +674,8 @@ module qsic_ctx_mgr
       save_in_data[1] <= '0;
     end else begin
       save_in_valid <= core_hold ? 2'b00 : save_valid;
-      save_in_lane[0] <= LANE_BITS'(save_lane_aon);
-      save_in_lane[1] <= LANE_BITS'(save_lane_sw) + LANE_BITS'(LANES_PER_GROUP);
+      save_in_lane[0] <= LANE_ID_BITS'(save_lane_aon);
+      save_in_lane[1] <= LANE_ID_BITS'(save_lane_sw) + LANE_ID_BITS'(LANES_PER_GROUP);
       save_in_data[0] <= save_data_aon;
       save_in_data[1] <= save_data_sw;
     end
@@ -775,7 +794,7 @@ module qsic_ctx_mgr
 
   assign read_bank = read_rec[0];
   assign load_context = {read_bank, 1'b1, read_track[49:40], 12'd0, read_track[39:0],
-                         1'b1, read_plan[59], read_lane, read_plan[58:0]};
+                         1'b1, read_plan[59], LANE_BITS'(read_lane), read_plan[58:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -798,16 +817,16 @@ module qsic_ctx_mgr
 
       if (!core_hold) begin
         if (load_go) begin
-          ctx_valid[{1'b0, read_lane} >= (LANE_BITS+1)'(LANES_PER_GROUP)] <= 1'b1;
-          ctx_lane <= GROUP_LANE_BITS'(({1'b0, read_lane} >= (LANE_BITS+1)'(LANES_PER_GROUP))
-                                      ? read_lane - LANE_BITS'(LANES_PER_GROUP) : read_lane);
+          ctx_valid[{1'b0, read_lane} >= (LANE_ID_BITS+1)'(LANES_PER_GROUP)] <= 1'b1;
+          ctx_lane <= GROUP_LANE_BITS'(({1'b0, read_lane} >= (LANE_ID_BITS+1)'(LANES_PER_GROUP))
+                                      ? read_lane - LANE_ID_BITS'(LANES_PER_GROUP) : read_lane);
           ctx_data <= load_context;
         end
 
         if (read_live && read_op == OP_ARM) begin
           arm_valid <= 1'b1;
-          arm_lane <= read_lane;
-          arm_tag <= read_rec;
+          arm_lane <= LANE_BITS'(read_lane);
+          arm_tag <= TAG_BITS'(read_rec);
           arm_start <= read_start;
           arm_step <= read_plan[PLAN_STEP_LSB +: PLAN_STEP_BITS];
           arm_freq <= read_plan[PLAN_FREQ_LSB +: PLAN_FREQ_BITS];
