@@ -93,6 +93,14 @@ The window holds the eight symbols ``k = m - 3 + t`` for taps ``t = 0`` to
 ``k div 10`` of the bank, for ``0 <= k < N``, with bit 0 forced to 1 for QPSK.
 Any other ``k`` has no symbol and adds nothing.
 
+At the start the window is loaded from the first word. With a step of
+699,051 to 4,194,304 and any delay, ``m(0)`` lies between -6 and -2, so taps
+0 to 4 hold no symbol then and are loaded with 0. Tap 5 holds symbol 0 only
+when ``m(0) = -2``, which takes ``d`` of -510 to -512 (about -8 samples) and
+a step of 4,177,920 or more.
+The correlator's delays of -4 to +4 samples give ``m(0)`` from -5 to -3, so
+in the block only taps 6 and 7 start with a symbol.
+
 The coefficient of tap ``t`` at phase ``p`` is
 
 .. math::
@@ -153,6 +161,7 @@ Carrier
 
 The carrier NCO adds ``inc = (f * 2^12 + dopp * 2^8) mod 2^32`` every sample,
 from ``phi(0) = ph * 2^20``, so ``phi(j) = (ph * 2^20 + j * inc) mod 2^32``.
+Bits 7:0 of ``inc`` and ``phi`` are always 0, so the RTL holds bits 31:8 only.
 Its top 10 bits pick one of 1024 bins of the turn, ``idx = phi >> 22``, with
 quadrant ``q = idx >> 8`` and ``u = idx mod 256``. The carrier is taken at the
 centre of the bin, from the table

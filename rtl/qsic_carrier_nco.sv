@@ -22,15 +22,18 @@ module qsic_carrier_nco (
   output logic signed [11:0] cosine_plus_sine
 );
 
-  logic [31:0]        increment;
-  logic [31:0]        carrier_phase;
-  logic [31:0]        phase_next;
+  // The frequency enters shifted by 12, the Doppler by 8 and the start
+  // phase by 20, so bits 7:0 of the increment and the phase are always 0 and
+  // only bits 31:8 are held.
+  logic [31:8]        increment;
+  logic [31:8]        carrier_phase;
+  logic [31:8]        phase_next;
 
   logic [9:0]         index_1;
   logic [9:0]         index_2;
   logic [1:0]         quadrant_3;
-  logic [10:0]        table_cosine_3;
-  logic [10:0]        table_sine_3;
+  logic [9:0]         table_cosine_3;
+  logic [9:0]         table_sine_3;
   logic [10:0]        table_cosine;
   logic [10:0]        table_sine;
   logic [6:0]         octant_index;
@@ -47,8 +50,8 @@ module qsic_carrier_nco (
       final_phase <= '0;
     end else begin
       if (burst_start) begin
-        increment <= (32'(pending_freq) <<< 12) + (32'(pending_doppler) <<< 8);
-        carrier_phase <= {pending_phase, 20'd0};
+        increment <= (24'(pending_freq) <<< 4) + 24'(pending_doppler);
+        carrier_phase <= {pending_phase, 12'd0};
       end else if (playing) begin
         carrier_phase <= phase_next;
       end
@@ -70,25 +73,26 @@ module qsic_carrier_nco (
   always_comb begin
     case (quadrant_3)
       2'd0: begin
-        cosine_next = signed'(table_cosine_3);
-        sine_next = signed'(table_sine_3);
+        cosine_next = signed'({1'b0, table_cosine_3});
+        sine_next = signed'({1'b0, table_sine_3});
       end
       2'd1: begin
-        cosine_next = -signed'(table_sine_3);
-        sine_next = signed'(table_cosine_3);
+        cosine_next = -signed'({1'b0, table_sine_3});
+        sine_next = signed'({1'b0, table_cosine_3});
       end
       2'd2: begin
-        cosine_next = -signed'(table_cosine_3);
-        sine_next = -signed'(table_sine_3);
+        cosine_next = -signed'({1'b0, table_cosine_3});
+        sine_next = -signed'({1'b0, table_sine_3});
       end
       default: begin
-        cosine_next = signed'(table_sine_3);
-        sine_next = -signed'(table_cosine_3);
+        cosine_next = signed'({1'b0, table_sine_3});
+        sine_next = -signed'({1'b0, table_cosine_3});
       end
     endcase
   end
 
   // index, table, then cosine with the sums for the rotation's three products
+  // The table's amplitude is 1023, so its bit 10 is always 0 and is not held.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_1 <= '0;
@@ -103,8 +107,8 @@ module qsic_carrier_nco (
       index_1 <= carrier_phase[31:22];
       index_2 <= index_1;
       quadrant_3 <= index_2[9:8];
-      table_cosine_3 <= index_2[7] ? table_sine : table_cosine;
-      table_sine_3 <= index_2[7] ? table_cosine : table_sine;
+      table_cosine_3 <= index_2[7] ? table_sine[9:0] : table_cosine[9:0];
+      table_sine_3 <= index_2[7] ? table_cosine[9:0] : table_sine[9:0];
       cosine <= cosine_next;
       sine_minus_cosine <= 12'(sine_next) - 12'(cosine_next);
       cosine_plus_sine <= 12'(cosine_next) + 12'(sine_next);

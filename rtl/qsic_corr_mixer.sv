@@ -41,8 +41,8 @@ module qsic_corr_mixer
 
   logic signed [8:0] b_i;
   logic signed [8:0] b_q;
-  logic signed [7:0] b_cos;
-  logic signed [7:0] b_sin;
+  logic [6:0]        b_cos;
+  logic [6:0]        b_sin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,17 +53,21 @@ module qsic_corr_mixer
     end else begin
       b_i <= turned_i;
       b_q <= turned_q;
-      b_cos <= {1'b0, MIX_COSINE[fine]};
-      b_sin <= {1'b0, MIX_COSINE[~fine]};
+      b_cos <= MIX_COSINE[fine];
+      b_sin <= MIX_COSINE[~fine];
     end
   end
 
-  // fine rotation, rounded to 9 bits
+  // fine rotation, rounded to 9 bits, with the table's unsigned entries
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
+  logic signed [7:0]  cos_value;
+  logic signed [7:0]  sin_value;
 
-  assign sum_i = b_i * b_cos + b_q * b_sin + 18'sd64;
-  assign sum_q = b_q * b_cos - b_i * b_sin + 18'sd64;
+  assign cos_value = {1'b0, b_cos};
+  assign sin_value = {1'b0, b_sin};
+  assign sum_i = b_i * cos_value + b_q * sin_value + 18'sd64;
+  assign sum_q = b_q * cos_value - b_i * sin_value + 18'sd64;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

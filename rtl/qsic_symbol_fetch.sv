@@ -31,6 +31,14 @@ module qsic_symbol_fetch (
   output logic [31:0]        window
 );
 
+  // With a step of 699,051 to 4,194,304 and any 10-bit delay, T(0) >> 24 lies
+  // between -6 and -2, so the start symbol is at most 3 and taps 0 to 4 of
+  // the start window never hold a symbol of the first word. They load 0.
+  // Tap 5 holds one only for a delay of -512 to -510 at a step of 4,177,920
+  // or more. The correlator never gives such a delay, but a context from the
+  // group's pins can, so tap 5 stays.
+  localparam int FIRST_TAP = 5;
+
   logic [22:0]        step;
   logic [11:0]        length;
   logic [11:0]        end_count;
@@ -58,8 +66,8 @@ module qsic_symbol_fetch (
   logic               word_done;
   logic signed [3:0]  start_position;
   logic signed [12:0] start_symbol;
-  logic signed [12:0] start_index [8];
-  logic [2:0]         start_value [8];
+  logic signed [12:0] start_index [FIRST_TAP:7];
+  logic [2:0]         start_value [FIRST_TAP:7];
   logic [31:0]        start_window;
   logic [7:0]         word_address;
 
@@ -81,7 +89,8 @@ module qsic_symbol_fetch (
   assign start_symbol = 13'(start_position) + 13'sd5;
 
   always_comb begin
-    for (int tap = 0; tap < 8; tap++) begin
+    start_window = '0;
+    for (int tap = FIRST_TAP; tap < 8; tap++) begin
       start_index[tap] = start_symbol - 13'sd8 + 13'(tap);
       start_value[tap] = first_word[3 * start_index[tap][1:0] +: 3] | {2'b00, ~pending_modulation};
       if (!start_index[tap][12] && start_index[tap] < 13'sd3 && start_index[tap][11:0] < pending_length) begin
