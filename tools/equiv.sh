@@ -72,17 +72,10 @@ for stage in "$work"/in/stages/*.v "$work"/in/stages/*.v.gz; do
   esac
 done
 
-# The top's RTL reads past the end of some arrays in u_ctx_mgr and
-# u_correlator.u_estimator (findings of kind x), where synthesis picks any
-# value. Under golden_x free the checker would have to show that no such
-# read is ever reached, and it found no such relation within 2,300 s. As the
-# synthesis manual prescribes for such findings, an x of the top's reference
-# may take any value instead. The group passes without that.
 clocks="['clk']"
 golden_x=free
 if [ "$level" = qsic ]; then
   clocks="['clk', 'axi_clk', 'tck']"
-  golden_x=dont_care
 fi
 echo "$level: $(grep -c '^x ' "$work/in/findings.txt" || true) findings of x in the reference, golden_x: $golden_x"
 
