@@ -422,3 +422,60 @@ Six of the 30 drawn mutants cannot be reached from the ports, so the bar of
 26 cannot be met on this draw. Three of them (the NCO's bit 0 and both start
 window taps) sit in logic that is being taken out of the lane, and the draw
 may move with it.
+
+After the RTL findings
+----------------------
+
+The NCO's bits 7:0, taps 0 to 4 of the start window, the mixer's sign bits
+and the estimator's constant bits were taken out of the RTL, and the lane
+and record numbers of the context manager and the estimator were sized to
+the lane count (commits ``30812dc`` and ``83d9d55``). The draw moved where
+the expressions changed. Both levels were run with the sign-off command's
+``mutants`` check on the new RTL, with ``-j 4``: the group in 116 s
+(``group-mutants-06``) and the top in 463 s (``mutants-06``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - ``group-mutants-05``, before
+     - 24 of 30 caught, 1 proved equivalent (80%)
+     - 18 of 20 caught, 1 proved equivalent (90%)
+   * - ``group-mutants-06``, after
+     - 27 of 30 caught, 1 proved equivalent (90%)
+     - 18 of 20 caught, 1 proved equivalent (90%)
+   * - ``mutants-05``, top, before
+     - 26 of 30 caught, 1 proved equivalent (87%)
+     - 19 of 20 caught, 1 proved equivalent (95%)
+   * - ``mutants-06``, top, after
+     - 27 of 30 caught, 1 proved equivalent (90%)
+     - 19 of 20 caught, 1 proved equivalent (95%)
+
+Both levels now meet both bars. The survivors are the ones read above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Survivors
+   * - Group, all modules
+     - ``qsic_clk_gate`` test enable stuck at 1 (lane 0), ``reference_q``
+       of ``qsic_carrier_rotate`` and ``tracked_i`` of ``qsic_lms`` never
+       reset (lane 1)
+   * - Group, control
+     - ``~hold`` stuck at 0 in the prefetch (lane 0), ``active_bank ==
+       bank`` stuck at 1 in the fetch (lane 1)
+   * - Top, all modules
+     - ``wait_count`` bit 3 of ``qsic_bist_ctrl``, ``clamp_q`` stuck at 0,
+       bit 0 of the lane stuck at 1 in the region test of
+       ``qsic_ctx_announce``
+   * - Top, control
+     - ``save_valid`` set instead of cleared by ``hold`` in lane 0 of
+       ``u_lanes_sw``
+
+None of them is proved by the tool. Their readings are those of the tables
+above, and no test was changed for this draw.
