@@ -485,7 +485,7 @@ about 16 degrees in both.
 At 4 samples per symbol the boxcar's sidelobes still pass the other carrier
 at about -11 dB before the two-sample sum, so the second carrier costs some
 Doppler accuracy there. Carriers whose bands overlap cannot be separated by
-any filter of the channel. Four bursts at 4 samples per symbol 40 MHz apart
+any filter of the channel. Four bursts at 4 samples per symbol 19 MHz apart
 overlap in this way and leave little cancellation with or without it.
 
 Size

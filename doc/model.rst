@@ -178,3 +178,60 @@ design. With many bursts on the air at once the acquisition is poor, because
 the correlator takes one composite sample a symbol, so the other bursts act
 as noise. The ``cancellation_db`` figure in ``info.txt`` is therefore small in
 the crowded runs, and it is not a check.
+
+Cancellation depth and the carrier plan
+---------------------------------------
+
+The workload run places its four carriers 19 MHz apart at 38.75 MBd, so every
+carrier's band of 48.4 MHz (roll-off 0.25) overlaps its neighbours, and the
+residual is only 4.6 dB below the composite. An ordinary MF-TDMA plan keeps its
+carriers apart, but at 4 samples per symbol only three of them fit the 155 MHz
+of the composite. We space those three by a third of the sample rate
+(51.67 MHz), which leaves a guard of 3.2 MHz between every pair of bands,
+including the pair across the band edge. Four carriers that do not overlap
+need 8 samples per symbol at a spacing of a quarter of the sample rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 20 26
+
+   * - Carriers
+     - Symbol rate
+     - Spacing
+     - Bands
+     - Depth
+   * - 4
+     - 38.75 MBd
+     - 19 MHz
+     - overlap
+     - 4.6 dB
+   * - 4
+     - 38.75 MBd
+     - 38.75 MHz
+     - roll-off overlaps
+     - 9.8 dB
+   * - 3
+     - 38.75 MBd
+     - 51.67 MHz
+     - apart
+     - 16.3 dB
+   * - 4
+     - 19.375 MBd
+     - 38.75 MHz
+     - apart
+     - 17.7 dB
+   * - 1
+     - 38.75 MBd
+     - none
+     - alone
+     - 22.8 dB
+
+The difference comes from the acquisition. The correlator's pre-filter cannot
+separate carriers whose bands overlap, so in the workload the other bursts
+pull the acquired phase off by 13 degrees and the Doppler by 60 kHz (medians
+over the bursts), against 2 degrees and 11 kHz with three separate carriers,
+and the lane's gain tracking takes up only part of that. Every run uses the
+workload's 248-symbol 8PSK bursts back to back on each lane. The figures come
+from ``model/cancellation_depth.py`` with the workload run's seed. Over four
+seeds they move by 0.5 dB in the workload and by up to 5 dB for the burst
+alone, so the last two rows are not firmly ordered.

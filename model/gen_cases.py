@@ -154,28 +154,34 @@ def cancellation_info(run, result, first, last):
 
 # runs
 
-def run_workload(seed):
-    run = start_run("workload", MAX_LINES, seed)
+def run_carriers(name, seed, carriers, sps=4, count=16):
+    run = start_run(name, MAX_LINES, seed)
     plans = {}
-    for lane in range(NUM_LANES):
+    for lane, freq_hz in enumerate(carriers):
         for slot in range(3 * lane, 3 * lane + 3):
-            plans[slot] = plan_word(lane, 248, sps=4, freq_hz=(lane - (NUM_LANES - 1) / 2) * 19e6, mu=3)
+            plans[slot] = plan_word(lane, 248, sps=sps, freq_hz=freq_hz, mu=3)
+    span = Plan(plans[0]).span
     first = load_plans(run, plans) + 960
-    for lane in range(NUM_LANES):
-        stream(run, list(range(3 * lane, 3 * lane + 3)), first + 128 * lane, 16, plans,
+    for lane in range(len(carriers)):
+        stream(run, list(range(3 * lane, 3 * lane + 3)), first + 128 * lane, count, plans,
                lead=int(run.rng.integers(100, 900)))
-    reads = read_counters(run, at=run.line(first + 16 * 1024 + LATENCY + 200), note="workload")
-    run.read(STATUS, at=run.line(first + 8 * 128 + 16 * 1024 + LATENCY + 200))
+    reads = read_counters(run, at=run.line(first + count * span + LATENCY + 200), note=name)
+    run.read(STATUS, at=run.line(first + 8 * 128 + count * span + LATENCY + 200))
     block, result = simulate(run)
     expect_counters(reads, {})
-    steady = run.line(first + 1024 + LATENCY + 896)
-    end = run.line(first + 16 * 1024 + LATENCY)
+    steady = run.line(first + span + LATENCY + 896)
+    end = run.line(first + count * span + LATENCY)
     run.info.append(("residual_per_kcycle", 1000))
     run.info.append(("steady_first_line", steady))
     run.info.append(("steady_last_line", end - 1))
-    run.info.append(("lanes_active", NUM_LANES))
+    run.info.append(("lanes_active", len(carriers)))
     cancellation_info(run, result, steady, end)
     return run, result
+
+
+def run_workload(seed):
+    carriers = [(lane - (NUM_LANES - 1) / 2) * 19e6 for lane in range(NUM_LANES)]
+    return run_carriers("workload", seed, carriers)
 
 
 def run_turnaround(seed):
