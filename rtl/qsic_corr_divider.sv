@@ -13,9 +13,9 @@ module qsic_corr_divider #(
 
   localparam int WIDTH = NUMERATOR_BITS + 1;
 
-  logic [NUMERATOR_BITS-1:0]   remainder [QUOTIENT_BITS + 1];
-  logic [DENOMINATOR_BITS-1:0] divisor [QUOTIENT_BITS + 1];
-  logic [QUOTIENT_BITS-1:0]    bits [QUOTIENT_BITS + 1];
+  logic [QUOTIENT_BITS:0][NUMERATOR_BITS-1:0]   remainder;
+  logic [QUOTIENT_BITS:0][DENOMINATOR_BITS-1:0] divisor;
+  logic [QUOTIENT_BITS:0][QUOTIENT_BITS-1:0]    bits;
 
   assign remainder[0] = numerator;
   assign divisor[0] = denominator;

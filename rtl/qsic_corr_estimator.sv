@@ -45,8 +45,11 @@ module qsic_corr_estimator
   localparam logic [22:0] SPACING_TWO_STEP = 23'd1677722;
 
   // every stage register shifts in every cycle
-  logic                 valid [PIPE + 1];
-  logic [LANE_ID_BITS-1:0] lane [PIPE + 1];
+  // One-bit flags, lanes and the FIFO rows are packed, because readers of
+  // the RTL number the elements of an unpacked array in opposite orders and
+  // then pair the wrong registers.
+  logic [PIPE:0]                   valid;
+  logic [PIPE:0][LANE_ID_BITS-1:0] lane;
 
   // grant, in odd cycles
   logic       slot;
@@ -443,9 +446,9 @@ module qsic_corr_estimator
   logic [2:0]  spacing [PIPE + 1];
   logic [2:0]  centre [PIPE + 1];
   logic [3:0]  peak [PIPE + 1];
-  logic        rising [PIPE + 1];
-  logic        fraction_zero [PIPE + 1];
-  logic        fraction_full [PIPE + 1];
+  logic [PIPE:0] rising;
+  logic [PIPE:0] fraction_zero;
+  logic [PIPE:0] fraction_full;
   logic [15:0] scaled_step [PIPE + 1];
   logic [5:0]  rate [PIPE + 1];
 
@@ -758,9 +761,9 @@ module qsic_corr_estimator
   end
 
   // result FIFO
-  logic [62:0]          fifo_data [FIFO_DEPTH];
-  logic [LANE_ID_BITS-1:0] fifo_lane [FIFO_DEPTH];
-  logic [3:0]           fifo_tag [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][62:0]             fifo_data;
+  logic [FIFO_DEPTH-1:0][LANE_ID_BITS-1:0] fifo_lane;
+  logic [FIFO_DEPTH-1:0][3:0]              fifo_tag;
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
   logic [2:0]           fifo_count;

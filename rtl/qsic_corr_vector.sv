@@ -12,9 +12,10 @@ module qsic_corr_vector
 
   localparam int STAGES = 5;
 
-  logic signed [15:0] x [STAGES + 1];
-  logic signed [15:0] y [STAGES + 1];
-  logic signed [15:0] z [STAGES + 1];
+  typedef logic signed [15:0] word_t;
+  word_t [STAGES:0] x;
+  word_t [STAGES:0] y;
+  word_t [STAGES:0] z;
 
   // pre-rotation into the right half plane
   logic signed [15:0] scaled_x;

@@ -135,7 +135,7 @@ module qsic_ctx_mgr
   logic [NUM_LANES-1:0]   last_bank;
   logic [NUM_LANES-1:0]   playing;
   logic [NUM_LANES-1:0]   lane_loaded;
-  logic [49:0]            lane_track [NUM_LANES];
+  logic [NUM_LANES-1:0][49:0] lane_track;
 
   // started bursts awaiting their save, oldest first
   logic [7:0]             started_slot [NUM_LANES][2];
