@@ -81,16 +81,15 @@ proc driving_port {net} {
   return ""
 }
 
-proc can_end_chain {inst} {
-  set name [$inst getName]
-  foreach pattern $::sync_first_stage {
-    if {[string match $pattern $name]} {
-      return 0
-    }
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
   }
+
   # the reset's driver, through the buffers and inverter pairs that
   # placement put in
-  set net [[$inst findITerm RESET_B] getNet]
+  set net [$pin getNet]
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
@@ -110,6 +109,66 @@ proc can_end_chain {inst} {
     set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+proc is_flop {inst} {
+  return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
+}
+
+# Flops and macros whose outputs reach a flop's data pin through logic.
+# Ports and tie cells are not listed.
+proc data_sources {inst} {
+  set sources {}
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock]} {
+        lappend sources macro
+      } elseif {[is_flop $driver]} {
+        lappend sources $driver
+      } else {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+# A chain's last flop drives its scan output in functional mode, so it must
+# hold a known value from the reset on. Only input registers are taken: a
+# flop with a reset whose data comes from ports and its own output alone. A
+# flop further down a datapath can carry an unknown from a memory row that
+# was never written, and a synchronizer's first stage is never taken.
+proc can_end_chain {inst} {
+  set name [$inst getName]
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  if {![has_reset $inst]} {
+    return 0
+  }
+  foreach source [data_sources $inst] {
+    if {$source ne $inst} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc drive_port {bterm net} {
@@ -190,28 +249,58 @@ foreach length $lengths {
   lappend chain_members $members
 }
 
+# Chain ends: the last input register among a chain's last
+# scan_end_search flops, or else the input register nearest its end that
+# no other chain ends on, moved over from its own chain.
+set scan_end_search 200
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chain_members $chain]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set end NULL
+  set stop [expr {max(0, [llength $members] - $scan_end_search)}]
+  for {set index [expr {[llength $members] - 1}]} {$index >= $stop} {incr index -1} {
+    if {[can_end_chain [lindex $members $index]]} {
+      set end [lindex $members $index]
+      break
+    }
+  }
+  if {$end eq "NULL"} {
+    lassign [[lindex $members end] getLocation] end_x end_y
+    set by_distance {}
+    foreach flop $flops {
+      lassign $flop inst x y
+      lappend by_distance [list $inst [expr {abs($x - $end_x) + abs($y - $end_y)}]]
+    }
+    foreach candidate [lsort -integer -index 1 $by_distance] {
+      set inst [lindex $candidate 0]
+      if {[lsearch -exact $ends $inst] < 0 && [can_end_chain $inst]} {
+        set end $inst
+        break
+      }
+    }
+  }
+  if {$end eq "NULL"} {
+    error "scan: chain $chain has no flop that may end it"
+  }
+  lappend ends $end
+  for {set other 0} {$other < $scan_chains} {incr other} {
+    set index [lsearch -exact [lindex $chain_members $other] $end]
+    if {$index >= 0} {
+      lset chain_members $other [lreplace [lindex $chain_members $other] $index $index]
+    }
+  }
+  set members [lindex $chain_members $chain]
+  lset chain_members $chain [linsert $members end $end]
+}
+
 # stitch
 set report [open $reports/scan_chains.rpt w]
 puts $report "chain scan_in scan_out group_flops own_flops first last"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chain_members $chain]
-
-  # A chain must not end on a synchronizer's first stage, nor on a flop
-  # without a reset: its scan output would be unknown in functional mode
-  # until that flop is first loaded (a memory's read register, say).
-  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    if {[can_end_chain [lindex $members $index]]} {
-      break
-    }
-  }
-  if {$index < 0 && [llength $members] > 0} {
-    error "scan: chain $chain has no flop that may end it"
-  }
-  if {$index >= 0 && $index != [llength $members] - 1} {
-    set keep [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $keep
-  }
 
   set net [port_net [port_bit $scan_in_port $chain]]
   set group_flops 0
