@@ -1,4 +1,4 @@
-# Setup repair on the routed database, with extracted wires
+# Setup and hold repair on the routed database, with extracted wires
 #
 # Repair before detailed routing times wires from the global route, and a few
 # weak gates on long wires came out slower once routed and extracted. Here
@@ -27,14 +27,23 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_DIR)/corner_spef.tcl
+write_corner_spef $results/eco_spef
 report_worst_slack -max > $reports/eco_before_wns.rpt
 report_tns > $reports/eco_before_tns.rpt
 
 # repair
+# Hold buffers on the SRAM pins lengthen their nets, and the slew repair
+# that follows them can speed up a path again (an inverter pair on a BIST
+# address left 2 ps of hold). So slew and load are repaired on both sides of
+# the hold repair, and hold once more at the end.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -96,6 +96,24 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Every input but the clocks gets one buffer of its own, which is kept from
+# here on. buffer_ports passes over inputs under case analysis, such as
+# trst_n, whose net repair then split over several buffers, and sign-off
+# wants one buffer between each port and its logic.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1 || ![is_buffer [[lindex $pins 0] getInst]]} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer \
+      -net_name port_net
+  }
+  $net setDoNotTouch 1
+}
 repair_design
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 puts "scan: $scan_enable_port drives [llength [$enable_net getITerms]] pins after repair"

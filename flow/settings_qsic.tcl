@@ -178,6 +178,9 @@ set clamp_pattern {u_iso_clamp.*}
 set clamp_data_pin B_N
 set port_buffer sg13g2_buf_4
 
+# clock inputs, which the tree builder buffers
+set clock_ports {clk axi_clk tck}
+
 # groute
 # The group routed clean in a few passes at 0.65 and 0.5, and so did the top
 # at 0.5 and 0.4, in under six. Its last overflow was a few tracks short of
@@ -222,3 +225,13 @@ set view_corners {
 # Sign-off found weak gates on long wires that the estimates before routing
 # had missed (an or3_1 on 235 fF into a context bank, -0.20 ns).
 set eco_setup_margin 0.3
+
+# Hold is repaired there too, on parasitics extracted and scaled per corner
+# as sign-off does.
+set eco_hold_margin 0.04
+
+# Slew and load are repaired after the hold buffers with 20% in hand, since
+# the changed nets are timed on estimated wires until sign-off extracts them.
+# Without it, hold buffers on context bank pins left 0.76 ns of slew against
+# 0.595 and 73 fF on a read data pin against 64.
+set eco_electrical_margin 20

@@ -77,6 +77,10 @@ set place_density 0.65
 set place_pad_global 0
 set place_pad_detail 0
 set place_setup_margin 0.0
+set port_buffer sg13g2_buf_4
+
+# clock inputs, which the tree builder buffers
+set clock_ports {clk}
 
 # views: library names of the other corners, from the slow ones
 set view_corners {
@@ -114,3 +118,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # of the group's BIST compare 0.33 ns slower than the flow's own extraction
 # did, so the repair keeps that much in hand.
 set eco_setup_margin 0.35
+
+# Hold is repaired there too, on parasitics extracted and scaled per corner
+# as sign-off does. The group's SRAM data pins came out of the earlier
+# repairs with 2 ps at sign-off and -5 ps in flat timing.
+set eco_hold_margin 0.04
+
+# Slew and load are repaired after the hold buffers with 20% in hand, since
+# the changed nets are timed on estimated wires until sign-off extracts them.
+# Without it, hold buffers on context bank pins left 0.76 ns of slew against
+# 0.595 and 73 fF on a read data pin against 64.
+set eco_electrical_margin 20

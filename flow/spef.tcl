@@ -8,32 +8,10 @@ set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$results
 file mkdir $spef_dir
 read_db $database
 
-# The kit's rules hold one model. The corners scale its capacitance by
-# 1.12 (slow, max RC) and 0.88 (fast, min RC) through the file's capacitance
-# unit, so that every reader of the hand-off set times the wires that
-# sign-off times. Each file is read back for its corner, which proves it
-# parses and gives the hand-off constraints below their clock arrivals.
-set capacitance_unit {slow 1.12 fast 0.88}
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $spef_dir/${level}_nominal.spef
-foreach corner $corners {
-  set nominal [open $spef_dir/${level}_nominal.spef]
-  set scaled [open $spef_dir/${level}_$corner.spef w]
-  set header 1
-  while {[gets $nominal line] >= 0} {
-    if {$header && [string match {\*C_UNIT *} $line]} {
-      set line "*C_UNIT [dict get $capacitance_unit $corner] PF"
-      set header 0
-    }
-    puts $scaled $line
-  }
-  close $nominal
-  close $scaled
-}
-file delete $spef_dir/${level}_nominal.spef
-foreach corner $corners {
-  read_spef -corner $corner $spef_dir/${level}_$corner.spef
-}
+# Every reader of the hand-off set then times the wires that sign-off times,
+# and reading each file back proves that it parses.
+source $::env(FLOW_DIR)/corner_spef.tcl
+write_corner_spef $spef_dir
 report_parasitic_annotation
 
 # constraints behind the tree, self-contained for hand-off
