@@ -32,21 +32,27 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out $CI/$out -j $THREADS
+  signoff run "$@" --out $CI/$out -j ${SIGNOFF_CORES:-$THREADS}
 }
 
-# sources: lock, design rules, bench, coverage and mutants
-step top_bench signoff_step top_bench signoff/qsic.toml --only lock,design,bench
-step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lock,design,bench
-step top_mutants signoff_step top_mutants signoff/qsic.toml --only coverage,mutants
-
-# unit tests
-step unit_lane make unit-lane
-step unit_correlator make unit-correlator
-step unit_control make unit-control
-step unit_infra make unit-infra
+# The checks of the sources run on 4 cores beside the flow and the layout
+# checks on 8, each side with its own count of results.
+sources() {
+  step top_bench signoff_step top_bench signoff/qsic.toml --only lock,design,bench
+  step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lock,design,bench
+  step top_mutants signoff_step top_mutants signoff/qsic.toml --only coverage,mutants
+  step group_mutants signoff_step group_mutants signoff/qsic_lane_group.toml --only coverage,mutants
+  step unit_lane make unit-lane
+  step unit_correlator make unit-correlator
+  step unit_control make unit-control
+  step unit_infra make unit-infra
+  echo "$passed $failed ${failures[*]:-}" > $CI/sources.result
+}
 
 # flow at full size, both levels to GDS, and the floorplan and scan check
+rm -f $CI/sources.result
+SIGNOFF_CORES=4 sources > $CI/sources.out 2>&1 &
+sources_job=$!
 step flow make THREADS=$THREADS final
 step floorplan_check make THREADS=$THREADS check
 
@@ -84,6 +90,19 @@ step flat_timing own_step flat_timing make THREADS=$THREADS flat-timing
 # the synthesized and routed netlists of both levels against their RTL
 step group_equiv make THREADS=$THREADS qsic_lane_group-equiv
 step top_equiv make THREADS=$THREADS qsic-equiv
+
+wait $sources_job
+cat $CI/sources.out
+if [ -e $CI/sources.result ]; then
+  read sources_passed sources_failed sources_failures < $CI/sources.result
+  passed=$((passed + sources_passed))
+  failed=$((failed + sources_failed))
+  failures+=($sources_failures)
+else
+  failed=$((failed + 1))
+  failures+=("sources")
+  echo "FAIL  sources: no result"
+fi
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
