@@ -99,11 +99,6 @@ scheme = "qualified"
 from = ["u_bist_ctrl.bist_fail*"]
 reason = "BIST fail bits, held stable from before done rises, are captured into the status register only together with the synchronized done flag"
 
-# registers that the register-by-register check cannot pair
-[[retimed]]
-registers = ["u_correlator.*", "u_ctx_mgr.*"]
-reason = "the rtl check finds next-state differences only in these two units; as we read them, synthesis simplified logic with states that are never reached from reset (a correlator channel's state register holds codes 0 to 4, and the RTL's default sends 5 to 7 to IDLE), which a comparison from arbitrary matching states cannot follow; eqcheck proves the top's synthesized and routed netlists equal to the RTL from reset (make qsic-equiv)"
-
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*", "scan_sw_in*", "scan_sw_out*"]
