@@ -407,6 +407,46 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,409,291
+   * - ``group-07``
+     - +0.37
+     - +0.10
+     - +0.39 / 0
+     - +0.02
+     - 0
+     - 0
+     - 484,280
+   * - ``top-31``
+     - +0.07
+     - +0.10
+     - +0.22 / 0
+     - +0.06
+     - 0
+     - 0
+     - 1,411,454
+   * - ``top-33``
+     - not recorded
+     - not recorded
+     - not routed
+     -
+     - 11
+     - not run
+     - not recorded
+   * - ``group-10``
+     - +0.38
+     - +0.10
+     - +0.38 / 0
+     - +0.10
+     - 0
+     - 0
+     - 482,309
+   * - ``top-35``
+     - +0.03
+     - +0.10
+     - +0.36 / 0
+     - +0.09
+     - 0
+     - 0
+     - 1,408,257
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -433,60 +473,51 @@ Records of the runs that decided something:
   and the Metal5 straps.
 - "top-30: a grid for point feeds", with the taps at the load centres on
   TopMetal1 trunks.
+- "top-31 to top-35: the new RTL, chain ends, hold on extracted wires", with
+  the scan chain ends, the ECO stage's hold repair and the port buffers.
+  Only the rows of top-31, top-33 and top-35 (and of their groups) are in
+  the table above, since the builds between them were overwritten.
+- "release-1.0", the whole sign-off run of the released commit.
 
 Sign-off figures
 ----------------
 
-Whole runs of the sign-off command. The group's run was made on group-06;
-its design check then failed on a first form of the SRAM guard that the
-bench bound into the macro, and a later run of design, bench, coverage and
-mutants with the guard in the macro model passed all but mutants. The top's
-run on top-29 took 105 minutes, most of it in the DRC deck's extra rules,
-and ended SIGNOFF FAIL only on its open items and on rows of
-signoff/pending that it showed to pass (removed since); its figures stand
-in runs/signoff.csv.
+Whole runs of the sign-off command. The release run ``release-1.0`` is
+the last, on the layouts ``group-10`` and ``top-35`` of commit
+``bb21f77``, and its record holds the verdict lines and the report excerpts.
+The figures are also in ``runs/signoff.csv``, which the command's
+``--record`` writes and its ``record`` check compares.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
    * - Check
-     - ``qsic_lane_group`` (group-06)
-     - ``qsic`` (top-29)
+     - ``qsic_lane_group`` (group-10)
+     - ``qsic`` (top-35)
+   * - Verdict
+     - SIGNOFF PASS
+     - none, the DRC did not end in the run
    * - Setup / hold, worst over modes and corners
-     - +0.120 / +0.029 ns
-     - +0.010 / +0.046 ns
-   * - IR drop (limit 0.8%)
-     - VDD 0.084%, VSS 0.054%
-     - VSS 1.55%, VDD 1.05%, VDD_SW 0.90%, open
+     - +0.380 / +0.085 ns
+     - +0.276 / +0.071 ns
+   * - IR drop (limit 0.25% group, 1.35% top)
+     - VDD 0.061%, VSS 0.051%
+     - VDD 0.85%, VSS 0.48%, VDD_SW 0.51%
    * - Power at the workload
-     - 41.8 mW
-     - 211.2 mW with both groups
+     - 44.9 mW
+     - 214.7 mW with both groups
    * - DRC / LVS
      - clean / clean
-     - clean / clean
+     - not ended / clean
    * - Mutants, all modules (bar 26 of 30)
-     - 20 of 30, open
-     - 26 of 30
+     - 27 of 30
+     - 27 of 30
    * - Coverage, lines and branches
-     - 98.4%, 98.2%
-     - passes
-   * - Other checks
-     - all pass
-     - all pass but levels, open on the group
+     - 100%, 100%
+     - 97.6%, 95.4%
 
-Lines from the top's run::
-
-   PASS  slack        66 of 66 items passed, 506 s
-   PASS  gatesim      24 of 24 items passed, 956 s
-   PASS  mutants      2 of 2 items passed, 1163 s
-   OPEN  ir           0 of 3 items passed, 1320 s
-     fail drop/VSS: 1.5478 % (at most 0.8), 18.6 mV at u_lanes_aon (3081.84, 334.98)
-   PASS  lvs          11 of 11 items passed, 1760 s
-   PASS  rtl          7 of 7 items passed, 2071 s
-   FAIL  drc          3 of 4 items passed, 6313 s
-     fail pending/*: nothing fails under the pending row qsic:drc: remove the row
-
-The deck's own reports hold ten markers (M2.a, M2.b and M5.d), all inside
-the outlines of the two groups, which the top's check takes as black boxes
-and the group's own run checks clean.
+Earlier whole runs were made on group-06 and top-29. The group's then
+passed all but mutants, and the top's all but IR drop and the level check,
+with setup +0.010 ns and a VSS drop of 1.55%. Their records are
+``runs/top-29.rst`` and ``runs/mutants.rst``.

@@ -113,7 +113,11 @@ group's hold at sign-off was back at +2 ps, on a BIST address pin of an
 SRAM, where the slew repair after the hold buffers had put in an inverter
 pair. ``top-35`` repairs slew and load on both sides of the hold repair and
 hold once more at the end, and also carries the packed pipeline arrays of
-the estimator (see the README's note on the rtl check).
+the estimator and the context manager, with which the rtl check passes
+without a register exception. The group was rebuilt with each of them
+(``group-09`` with top-34, ``group-10`` with top-35). The release run
+rebuilt top-35 and group-10 from a clean checkout, and its netlists are
+identical to these.
 
 .. list-table::
    :header-rows: 1
