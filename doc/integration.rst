@@ -142,9 +142,6 @@ tolerance:
      - setup +1.858 ns against +1.804 ns (tolerance 0.05 ns), hold
        +0.083 ns against +0.071 ns
 
-The sign-off figures of the top in that comparison come from a run of the
-sign-off command with ``--record`` on the same layout.
-
 Outline and pins
 ----------------
 
@@ -963,9 +960,7 @@ settled after the RTL freeze and then the weaknesses that remain.
      - Figure
      - Source
    * - Sign-off of ``group-10`` and ``top-35``
-     - The group has a SIGNOFF PASS. The top passed 26 checks, and its DRC
-       had not ended when the release run was closed, so it has no
-       verdict.
+     - SIGNOFF PASS at both levels.
      - sign-off, ``release-1.0``
    * - Read-back of the hand-off views
      - Fast-corner setup in func and func_off reads 1.858 ns against

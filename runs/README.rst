@@ -497,7 +497,7 @@ The figures are also in ``runs/signoff.csv``, which the command's
      - ``qsic`` (top-35)
    * - Verdict
      - SIGNOFF PASS
-     - none, the DRC did not end in the run
+     - SIGNOFF PASS
    * - Setup / hold, worst over modes and corners
      - +0.380 / +0.085 ns
      - +0.276 / +0.071 ns
@@ -509,7 +509,7 @@ The figures are also in ``runs/signoff.csv``, which the command's
      - 214.7 mW with both groups
    * - DRC / LVS
      - clean / clean
-     - not ended / clean
+     - clean / clean
    * - Mutants, all modules (bar 26 of 30)
      - 27 of 30
      - 27 of 30

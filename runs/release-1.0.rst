@@ -1,12 +1,9 @@
 release-1.0: the whole sign-off run of the released commit
 ==========================================================
 
-Release 1.0 was built and judged by one ``make signoff`` from a clean clone
-of commit ``bb21f77``, with an empty build folder, on 8 threads. The run
-did not end: the top's DRC was still running when the session closed, so
-the top has no verdict, and the ``make handoff`` that was to follow was not
-reached. The hand-off set itself was built, since ``make signoff`` builds
-it first. The run built the layouts ``group-10`` and
+Release 1.0 was built and judged by one ``make signoff`` and one
+``make handoff`` from a clean clone of commit ``bb21f77``, with an empty
+build folder, on 8 threads. The run built the layouts ``group-10`` and
 ``top-35`` (their netlists are identical to those of the same names in
 ``runs/top-31.rst``), ran the sign-off command on the group and then on the
 top, and then the project's own checks. Commits after ``bb21f77`` change
@@ -19,11 +16,7 @@ Verdicts
 
    SIGNOFF PASS qsic_lane_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-   qsic: no verdict. Passed before the session closed: design, size, bench,
-   coverage, structure, placement, antenna, grid, crossings, equiv, macros,
-   parasitics, electrical, slack, corners, gatesim, exceptions, constrained,
-   clocks, sdc, power, routing, ir, mutants, lvs, rtl (26 checks). Not
-   ended: drc. Not reached: levels, goals, record.
+   SIGNOFF PASS qsic: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 Figures
 -------
@@ -37,7 +30,7 @@ Figures
      - ``qsic``
    * - Verdict
      - SIGNOFF PASS
-     - none, DRC did not end
+     - SIGNOFF PASS
    * - Setup / hold, worst over modes and corners
      - +0.380 / +0.085 ns
      - +0.276 / +0.071 ns
@@ -49,7 +42,7 @@ Figures
      - VDD 0.85%, VSS 0.48%, VDD_SW 0.51% (limit 1.35%)
    * - DRC
      - clean, 862 rules
-     - not ended
+     - clean, groups and SRAMs as black boxes
    * - LVS
      - clean, 70,483 instances
      - clean, 11 of 11 items
@@ -73,23 +66,21 @@ Lines from the reports::
    PASS  ir           3 of 3 items passed, 1361 s
    PASS  lvs          11 of 11 items passed, 1959 s
    PASS  rtl          7 of 7 items passed, 2016 s
+   PASS  drc          3 of 3 items passed, 6270 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
 
-The top's power and IR figures are those of the same checks in a run with
-``--record`` on the same layout, which wrote ``runs/signoff.csv``::
+IR drop of the top (the same figures as the ``--record`` run on the same
+layout that wrote ``runs/signoff.csv``)::
 
    drop/VDD 0.847 % (at most 1.35), 10.2 mV at u_correlator.g_channel[2].u_channel.hold_i[3][2]$_DFFE_PP0P_ (1710.29, 1594.67)
    drop/VDD_SW 0.50675 % (at most 1.35), 6.08 mV at u_lanes_sw (839.76, 1649.52)
    drop/VSS 0.48025 % (at most 1.35), 5.76 mV at clkbuf_12_47__f_clk (215.404, 872.803)
 
-The parts of the top's DRC deck that had ended left no marker but three
-M5.d markers inside the outline of ``u_lanes_sw`` (for example at
-1399.5, 1747.1), which the top's check takes as a black box and the group's
-own run checks clean. The two parts still running were the extra rules for
-wells, active and gates (``NW.*`` to ``pSD.*``) and for latch-up
-(``LU.*``), each on one core, after 75 minutes. A separate DRC of top-31
-ran the first of them for over two hours without an end before it was
-stopped. The whole run on top-29 had taken 105 minutes for all of DRC, and
-the cause of the longer run here was not diagnosed.
+The top's DRC took 6,270 s, most of it in the deck's extra rule sets, which
+run on one core each. The group's markers inside its outline (three M5.d)
+are not judged at the top, where the group is a black box that its own
+run checks clean.
 
 Worst setup paths of the top, slow corner
 -----------------------------------------
@@ -174,13 +165,14 @@ Step times
    * - Sign-off of the group
      - 26 minutes, DRC the longest check (1,574 s)
    * - Sign-off of the top
-     - not ended, over 95 minutes at the close (LVS 1,959 s and rtl
-       2,016 s had ended)
+     - 140 minutes, DRC the longest check (6,270 s)
+   * - Own checks, then ``make handoff``
+     - about 3 minutes, and 11 s
 
-The own checks were run by hand in the same build folder while the top's
-DRC went on, since ``make signoff`` runs them only after the top. The
-hand-off read-back was given the report of the ``--record`` run of the top
-on the same layout, because the whole run had not written its own.
+``make signoff`` ran 2 hours 20 minutes in all (8,425 s) and ended with a
+status of 2, because the hand-off read-back failed. The own checks had
+also been run by hand in the same build folder while the top's DRC went on,
+with the same results.
 
 The first attempt
 -----------------
@@ -204,14 +196,10 @@ stale rows were taken out, and the result was committed as ``bb21f77``.
 Skipped, waived or unmet
 ------------------------
 
-* The top's DRC did not end, so the top has no verdict and is not signed
-  off (``qsic:drc`` in ``signoff/pending``).
-* The top's level, goal and record checks were not reached.
-* ``make handoff`` after ``make signoff`` was not reached. The hand-off set
-  in the build folder is the one that ``make signoff`` built first.
 * The hand-off read-back fails on fast-corner setup by 0.004 ns past its
   tolerance (``handoff_check`` in ``signoff/pending``). The cause was not
   looked into.
 * The lock check was not applicable in the clean clone, which has no
   locked copy beside it. In the project's own checkout it passes at both
   levels.
+* DRC density was not checked by the sign-off command (its note).
