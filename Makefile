@@ -141,8 +141,8 @@ $(call stage,$(1),cts,$(BUILD)/$(1)/place.odb $(sort $(SDC_FILES_$(1))) $$(STAGE
 $(call stage,$(1),global,$(BUILD)/$(1)/cts.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/global.tcl,$(BUILD)/$(1)/global.odb,$(PNR_CMD) flow/global.tcl)
 $(call stage,$(1),detail,$(BUILD)/$(1)/global.odb $$(STAGE_COMMON_$(1)) flow/detail.tcl,$(BUILD)/$(1)/detail.odb,$(PNR_CMD) flow/detail.tcl)
 $(call stage,$(1),eco,$(BUILD)/$(1)/detail.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/eco.tcl flow/corner_spef.tcl,$(BUILD)/$(1)/eco.odb,$(PNR_CMD) flow/eco.tcl)
-$(call stage,$(1),final,$(BUILD)/$(1)/eco.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/final.tcl flow/stream_gds.py $(GDS_$(1)),$(BUILD)/$(1)/final.gds,$(PNR_CMD) flow/final.tcl && $(GDS_CMD) && STAGE=final $(PICTURE_CMD) flow/picture.tcl)
-$(call stage,$(1),views,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/views.tcl,$(BUILD)/$(1)/final/$(1)_fast.lib,$(FINAL_VIEWS_CMD))
+$(call stage,$(1),final,$(BUILD)/$(1)/eco.odb $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/final.tcl flow/corner_spef.tcl flow/stream_gds.py $(GDS_$(1)),$(BUILD)/$(1)/final.gds,$(PNR_CMD) flow/final.tcl && $(GDS_CMD) && STAGE=final $(PICTURE_CMD) flow/picture.tcl)
+$(call stage,$(1),views,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(sort $(SDC_FILES_$(1))) $$(STAGE_COMMON_$(1)) flow/views.tcl flow/corner_spef.tcl,$(BUILD)/$(1)/final/$(1)_fast.lib,$(FINAL_VIEWS_CMD))
 $(1)-floorplan: $(1)-synth
 $(1)-scan: $(1)-floorplan
 $(1)-pdn: $(1)-scan

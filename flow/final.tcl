@@ -9,6 +9,8 @@ save_stage final
 write_def $results/final.def
 write_verilog $results/final.v
 
+source $::env(FLOW_DIR)/corner_spef.tcl
+use_kit_cut_resistance
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/final_hold.rpt

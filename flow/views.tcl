@@ -20,10 +20,13 @@ set ::clock_tree_built 1
 read_sdc $results/${level}_final_$corner.sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# wires of this corner, with the kit's via resistance
+source $::env(FLOW_DIR)/corner_spef.tcl
+write_corner_spef $results/views_spef_$corner
 set views $results/final
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+file delete -force $results/views_spef_$corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   file copy -force $results/final.gds $views/$level.gds

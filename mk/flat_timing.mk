@@ -1,7 +1,8 @@
 # SPEF of the routed levels, flat timing of the top across both groups, and
 # the isolation check of the switched region
 #
-#   make qsic-spef | qsic_lane_group-spef    SPEF of both corners and SDC of a routed level
+#   make qsic-spef | qsic_lane_group-spef    SPEF of each corner and the flow's SDC of a routed level
+#   make qsic-mode-sdc | ...                 each mode's SDC at each corner, reference register named
 #   make flat-timing                         every mode at the slow and fast corner
 #   make iso-check                           clamps, region and supplies of both levels
 #
@@ -17,23 +18,49 @@ FLAT_CORNERS ?= slow fast
 FLAT_ALLOW ?= scripts/flat_timing.allow
 FLAT_CONSTRAINTS ?= constraints
 
+# modes whose constraints are also written per corner with the budgets'
+# reference register named
+MODES_qsic := func func_off shift
+MODES_qsic_lane_group := func shift
+
 spef_dir = $(or $(SPEF_DIR),$(LAYOUT_DIR)/$(1)/final)
-spef_files = $(foreach corner,slow fast,$(call spef_dir,$(1))/$(1)_$(corner).spef) $(call spef_dir,$(1))/$(1).sdc
+spef_files = $(foreach corner,slow typ fast,$(call spef_dir,$(1))/$(1)_$(corner).spef) $(call spef_dir,$(1))/$(1).sdc
+mode_sdc_files = $(foreach mode,$(MODES_$(1)),$(foreach corner,slow typ fast,$(call spef_dir,$(1))/$(1)_$(mode)_$(corner).sdc))
 
 LIBERTY_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
 LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# SPEF of a level, from its final database only
+# SPEF of a level, from its final database and the extraction scripts
 define spef_rule
-$(call spef_files,$(1)) &: $(LAYOUT_DIR)/$(1)/final.odb
+$(call spef_files,$(1)) &: $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.def flow/spef.tcl flow/corner_spef.tcl
 	@mkdir -p $(call spef_dir,$(1)) $(FLAT_DIR)/logs
 	@echo "$(1)-spef: running, log in $(FLAT_DIR)/logs/$(1)_spef.log"
 	@LEVEL=$(1) RESULTS=$(LAYOUT_DIR)/$(1) REPORTS=$(LAYOUT_DIR)/$(1)/reports SDC=$(SDC_$(1)) \
 	  MACRO_LIBS_SLOW="$(patsubst $(BUILD)/%,$(LAYOUT_DIR)/%,$(MACRO_LIBS_$(1)))" \
-	  SPEF_DIR=$(call spef_dir,$(1)) $(PNR_CMD) flow/spef.tcl > $(FLAT_DIR)/logs/$(1)_spef.log 2>&1 \
+	  MACRO_LEFS="$(patsubst $(BUILD)/%,$(LAYOUT_DIR)/%,$(MACRO_LEFS_$(1)))" \
+	  SPEF_DIR=$(call spef_dir,$(1)) $(EXTRACT_CMD) flow/spef.tcl > $(FLAT_DIR)/logs/$(1)_spef.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/logs/$(1)_spef.log; exit 1; }
 
+# the constraints of each mode and corner, once the SPEF is there
+$(call mode_sdc_files,$(1)) &: $(call spef_files,$(1)) flow/mode_sdc.tcl $(foreach mode,$(MODES_$(1)),constraints/$(1)_$(mode).sdc)
+	@echo "$(1)-mode-sdc: running, logs in $(FLAT_DIR)/logs/$(1)_sdc_*.log"
+	@rm -f $(call mode_sdc_files,$(1))
+	@for mode in $(MODES_$(1)); do \
+	  for corner in slow typ fast; do \
+	    LEVEL=$(1) RESULTS=$(LAYOUT_DIR)/$(1) REPORTS=$(LAYOUT_DIR)/$(1)/reports MODE=$$$$mode VIEW_CORNER=$$$$corner \
+	      MACRO_LIBS_SLOW="$(patsubst $(BUILD)/%,$(LAYOUT_DIR)/%,$(MACRO_LIBS_$(1)))" \
+	      MACRO_LEFS="$(patsubst $(BUILD)/%,$(LAYOUT_DIR)/%,$(MACRO_LEFS_$(1)))" \
+	      SPEF_DIR=$(call spef_dir,$(1)) $(EXTRACT_CMD) flow/mode_sdc.tcl \
+	      > $(FLAT_DIR)/logs/$(1)_sdc_$$$${mode}_$$$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@for file in $(call mode_sdc_files,$(1)); do \
+	  [ -s $$$$file ] || { echo "$(1)-mode-sdc: no $$$$file, logs in $(FLAT_DIR)/logs/$(1)_sdc_*.log"; exit 1; }; \
+	done
+
 $(1)-spef: $(call spef_files,$(1))
+$(1)-mode-sdc: $(call mode_sdc_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call spef_rule,$(level))))
 
@@ -78,4 +105,4 @@ iso-check: $(LAYOUT_DIR)/qsic_lane_group/final.odb $(LAYOUT_DIR)/qsic/final.odb
 	done; \
 	[ $$status -eq 0 ] || { echo "iso-check: failed"; exit 1; }
 
-.PHONY: flat-timing iso-check $(addsuffix -spef,$(LEVELS))
+.PHONY: flat-timing iso-check $(addsuffix -spef,$(LEVELS)) $(addsuffix -mode-sdc,$(LEVELS))

@@ -15,9 +15,9 @@ HANDOFF_POWER ?= signoff/qsic.toml
 HANDOFF_MODES ?= func func_off shift
 HANDOFF_CORNERS ?= slow fast
 
-# One timing session for each mode and corner, then the clamp check of the
-# layout against the hand-off's UPF, then the file read-back, which gives
-# the verdict and fails on any session that left no result.
+# One timing session for each mode and corner, side by side, then the clamp
+# check of the layout against the hand-off's UPF, then the file read-back,
+# which gives the verdict and fails on any session that left no result.
 handoff-check:
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)/timing
 	@for mode in $(HANDOFF_MODES); do \
@@ -25,7 +25,12 @@ handoff-check:
 	    case $$corner in slow) liberty="$(LIBERTY_slow)" ;; fast) liberty="$(LIBERTY_fast)" ;; esac; \
 	    HANDOFF=$(HANDOFF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" \
 	      CHECK_SUMMARY=$(HANDOFF_CHECK_DIR)/timing/$${mode}_$$corner.txt \
-	      $(PNR_CMD) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK_DIR)/timing/$${mode}_$$corner.log 2>&1; \
+	      $(READBACK_CMD) scripts/handoff_check_timing.tcl > $(HANDOFF_CHECK_DIR)/timing/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
 	    grep '^handoff_timing: ' $(HANDOFF_CHECK_DIR)/timing/$${mode}_$$corner.log \
 	      || echo "handoff_timing: $$mode $$corner: no result, log in $(HANDOFF_CHECK_DIR)/timing/$${mode}_$$corner.log"; \
 	  done; \

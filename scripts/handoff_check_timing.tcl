@@ -15,8 +15,8 @@ set top_netlist $handoff/qsic/qsic.v
 set group_netlist $handoff/qsic_lane_group/qsic_lane_group.v
 set top_spef $handoff/qsic/qsic_$corner.spef
 set group_spef $handoff/qsic_lane_group/qsic_lane_group_$corner.spef
-set sdc constraints/qsic_$mode.sdc
-foreach file [list {*}$::env(CHECK_LIBERTY) $top_netlist $group_netlist $top_spef $group_spef $handoff/$sdc] {
+set sdc $handoff/qsic/qsic_${mode}_$corner.sdc
+foreach file [list {*}$::env(CHECK_LIBERTY) $top_netlist $group_netlist $top_spef $group_spef $sdc] {
   if {![file readable $file]} {
     stop "no file $file"
   }
@@ -28,8 +28,9 @@ foreach lib $::env(CHECK_LIBERTY) {
 }
 read_verilog $top_netlist
 read_verilog $group_netlist
-if {![link_design -no_black_boxes qsic]} {
-  stop "the hand-off netlists do not link from the kit's libraries"
+with_output_to_variable text {link_design qsic}
+if {[regexp -nocase {not found|black box} $text]} {
+  stop "the hand-off netlists do not link from the kit's libraries: [lindex [split [string trim $text] \n] 0]"
 }
 foreach instance {u_lanes_aon u_lanes_sw} {
   if {[llength [get_cells -quiet $instance/*]] == 0} {
@@ -37,28 +38,22 @@ foreach instance {u_lanes_aon u_lanes_sw} {
   }
 }
 
-proc read_parasitics {} {
-  read_spef $::top_spef
-  foreach instance {u_lanes_aon u_lanes_sw} {
-    read_spef -path $instance $::group_spef
-  }
-}
-read_parasitics
-
-# The mode files source the others by their path under constraints/, so they
-# are read from the hand-off folder.
+# The mode's constraints at this corner name the register that the port
+# budgets count from, as sign-off found it with the groups as views. Loaded
+# flat, the mode files would find another one among the groups' registers.
 set ::clock_tree_built 1
-set here [pwd]
-cd $handoff
 if {[catch {read_sdc $sdc} message]} {
-  cd $here
   stop "$sdc does not read: $message"
 }
-cd $here
 set_propagated_clock [all_clocks]
 
-# The output loads of the SDC only count once the SPEF is read after them.
-read_parasitics
+# Parasitics after the constraints, whose output loads only count once the
+# SPEF is read after them. Each file is read once, since a second read
+# under -path adds to the first.
+read_spef $top_spef
+foreach instance {u_lanes_aon u_lanes_sw} {
+  read_spef -path $instance $group_spef
+}
 
 # Every loaded driver must have its wires. Open outputs and clamps on region
 # outputs that the top does not read have none and are only counted.
