@@ -5,16 +5,47 @@ load_stage global propagated
 
 set block [ord::get_db_block]
 
-# The router starts only from a global route without overflow. The global
-# router writes its report only where there is some.
-set overflow 0
+# The router starts only from a global route that fits the real tracks.
+# Its overflow counts against the capacity left after the layer
+# adjustments, which hold tracks back for the router. An edge over that
+# capacity by fewer tracks than were held back on it still has free tracks
+# (at least the smallest adjustment of its direction, over all its layers),
+# and the router takes those. The top's routes ended with a track over on a
+# few such edges, beside the supply straps' via stacks at the notch's inner
+# corner, in places that moved with each placement.
+set tech [ord::get_db_tech]
+set smallest [dict create HORIZONTAL 1.0 VERTICAL 1.0]
+foreach {name adjustment} $layer_adjustment {
+  set direction [[$tech findLayer $name] getDirection]
+  dict set smallest $direction [expr {min([dict get $smallest $direction], $adjustment)}]
+}
+set within 0
+set over 0
 if {[file exists $results/global_congestion.rpt]} {
   set congestion [open $results/global_congestion.rpt]
-  set overflow [regexp -all {violation type} [read $congestion]]
+  set direction ""
+  foreach line [split [read $congestion] "\n"] {
+    if {[regexp {violation type: (Horizontal|Vertical) congestion} $line -> kind]} {
+      set direction [string toupper $kind]
+    } elseif {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      if {$direction eq ""} {
+        error "detail: congestion entry without a direction: $line"
+      }
+      set share [dict get $smallest $direction]
+      set held_back [expr {$share >= 1.0 ? 0 : int(floor($capacity * $share / (1.0 - $share)))}]
+      if {$usage - $capacity <= $held_back} {
+        incr within
+      } else {
+        incr over
+      }
+      set direction ""
+    }
+  }
   close $congestion
 }
-if {$overflow > 0} {
-  error "detail: the global route has $overflow gcells over capacity"
+puts "detail: $within gcell edges over the adjusted capacity within the tracks held back, $over beyond"
+if {$over > 0} {
+  error "detail: the global route has $over gcell edges over the real tracks"
 }
 
 # Filler cells go in before the router, which then keeps clear of them.

@@ -72,6 +72,42 @@ if {[llength $clamp_pins] > 0} {
   }
 }
 
+# Each SRAM read register right outside the data pin that it samples. The
+# read data leaves the macro 5.13 ns after the clock at the slow corner, so
+# the wire to the register must stay short. Timing-driven placement
+# sometimes pulled a register to the far side of its macro, where the net
+# then needed a buffer and most of the slack.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($bank_halo * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match "A_DOUT*" [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - $halo - 2 * $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo + $row_height}]
+    }
+    foreach sink [$net getITerms] {
+      set register [$sink getInst]
+      if {$register ne $macro && [$sink isInputSignal] && [[$register getMaster] isSequential]} {
+        $register setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+puts "place: $moved SRAM read registers moved to their data pins"
+
 # scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -114,6 +150,30 @@ foreach bterm [$block getBTerms] {
   }
   $net setDoNotTouch 1
 }
+
+# Each input's buffer right inside its pin. One left where the placer put
+# it, 227 um from its pin beyond an SRAM, had its port wire routed over the
+# macro on TopMetal1, which broke the antenna rule at the buffer's gate, and
+# a kept net gets no diode from the repair.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set buffer [[lindex $pins 0] getInst]
+  set pin_box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $buffer setLocation $x $y
+}
+
 repair_design
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 puts "scan: $scan_enable_port drives [llength [$enable_net getITerms]] pins after repair"
