@@ -35,24 +35,35 @@ and flat timing, and its abstract and models for a hierarchical flow.
    * - ``qsic/qsic.v``
      - Routed, scan-inserted netlist of the top, with ``qsic_lane_group``
        as a module of its own
-   * - ``qsic/qsic_slow.spef``, ``_fast.spef``
-     - Parasitics of the top's wires
+   * - ``qsic/qsic_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the top's wires, extracted as sign-off extracts them
    * - ``qsic/qsic.upf``
      - Power intent: domains, supplies, power states, isolation
    * - ``qsic/qsic_flow.sdc``
      - The layout's own constraints, written out flat
    * - ``qsic_lane_group/*``
      - The same views of the group (no UPF)
+   * - ``qsic/qsic_func_slow.sdc`` and the rest, one for each mode
+       (``func``, ``func_off``, ``shift``) and corner (``slow``, ``typ``,
+       ``fast``)
+     - Constraints of one mode at one corner, self-contained. The port
+       budgets count from the clock arrival at one named register, the one
+       whose arrival is nearest the mean over the top's registers at that
+       corner. These are the files to time the block with.
    * - ``constraints/qsic_func.sdc``, ``qsic_func_off.sdc``,
        ``qsic_shift.sdc``
-     - Constraints of the three modes. They source the other files of the
-       folder by the path ``constraints/``, so they are read from the
-       hand-off folder. The port budgets call ``at_mean_arrival``, which
-       the sign-off command's SDC procedures define, so the chip's timer
-       must source those as well.
+     - Source constraints of the three modes, from which the files above
+       are written. They source each other by the path ``constraints/``
+       and find the reference register through the sign-off command's SDC
+       procedures (``at_mean_arrival``). Loaded flat, they find another
+       register among the groups' ones, up to 0.07 ns away, so they serve
+       only where the group is a macro.
 
 The SPEF of a group is read once for each copy (``read_spef -path
-u_lanes_aon`` and ``-path u_lanes_sw``) after the two netlists are linked.
+u_lanes_aon`` and ``-path u_lanes_sw``) after the two netlists are linked
+and the constraints are read. Each file must be read only once: OpenSTA
+adds a second read under ``-path`` to the first, which doubled the groups'
+wire capacitance in a trial.
 
 ``make handoff-check`` reads the set back as chip integration gets it and
 fails on a view that is missing or disagrees. It runs at the end of
@@ -86,11 +97,12 @@ the routed top as ``LAYOUT_DIR=``. Its rules are:
        layout, run with this UPF, must pass and find as many clamps as the
        group has outputs.
    * - Timing
-     - Both netlists, both SPEF and the mode constraints from the hand-off
-       folder, timed flat at the slow and fast corner in each mode. Worst
-       setup and hold slack must come within 0.05 ns of the worse of the
-       sign-off command's figures for the top and for the group, because
-       flat timing also sees the paths inside the groups.
+     - Both netlists, both SPEF and the constraints of the mode and corner
+       from the hand-off folder, timed flat in OpenSTA at the slow and fast
+       corner in each mode. Worst setup and hold slack must come within
+       0.05 ns of the worse of the sign-off command's figures for the top
+       and for the group, because flat timing also sees the paths inside
+       the groups.
 
 On ``top-29`` four rules failed: TopMetal2 was obstructed with the notch,
 the region's VSS straps were no pins, and the hand-off SPEF carried the

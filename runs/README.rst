@@ -447,6 +447,22 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,408,257
+   * - ``group-11``
+     - +0.34
+     - +0.10
+     - +0.37 / 0
+     - +0.09
+     - 0
+     - 0
+     - 483,879
+   * - ``top-36``
+     - 0.00
+     - +0.10
+     - +0.31 / 0
+     - +0.09
+     - 11 within the held-back tracks
+     - 0
+     - 1,395,159
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -478,6 +494,10 @@ Records of the runs that decided something:
   Only the rows of top-31, top-33 and top-35 (and of their groups) are in
   the table above, since the builds between them were overwritten.
 - "release-1.0", the whole sign-off run of the released commit.
+- "group-11 and top-36: hand-off timing, via resistance and the read
+  registers", with the hand-off SPEF, the budgets' reference register, the
+  read-back's timer, the input buffers and the router's start rule. The
+  rows before top-36 came from the database's estimated via resistance.
 
 Sign-off figures
 ----------------
