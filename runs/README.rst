@@ -498,13 +498,15 @@ Records of the runs that decided something:
   registers", with the hand-off SPEF, the budgets' reference register, the
   read-back's timer, the input buffers and the router's start rule. The
   rows before top-36 came from the database's estimated via resistance.
+- "release-1.0.1", the whole sign-off run of the released commit, and
+  "ci-16fbc03", the whole CI on it.
 
 Sign-off figures
 ----------------
 
-Whole runs of the sign-off command. The release run ``release-1.0`` is
-the last, on the layouts ``group-10`` and ``top-35`` of commit
-``bb21f77``, and its record holds the verdict lines and the report excerpts.
+Whole runs of the sign-off command. The release run ``release-1.0.1`` is
+the last, on the layouts ``group-11`` and ``top-36`` of commit
+``16fbc03``, and its record holds the verdict lines and the report excerpts.
 The figures are also in ``runs/signoff.csv``, which the command's
 ``--record`` writes and its ``record`` check compares.
 
@@ -513,20 +515,20 @@ The figures are also in ``runs/signoff.csv``, which the command's
    :widths: 22 39 39
 
    * - Check
-     - ``qsic_lane_group`` (group-10)
-     - ``qsic`` (top-35)
+     - ``qsic_lane_group`` (group-11)
+     - ``qsic`` (top-36)
    * - Verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup / hold, worst over modes and corners
-     - +0.380 / +0.085 ns
-     - +0.276 / +0.071 ns
+     - +0.375 / +0.096 ns
+     - +0.302 / +0.082 ns
    * - IR drop (limit 0.25% group, 1.35% top)
-     - VDD 0.061%, VSS 0.051%
-     - VDD 0.85%, VSS 0.48%, VDD_SW 0.51%
+     - VDD 0.055%, VSS 0.055%
+     - VDD 0.72%, VSS 0.69%, VDD_SW 0.51%
    * - Power at the workload
      - 44.9 mW
-     - 214.7 mW with both groups
+     - 216.2 mW with both groups
    * - DRC / LVS
      - clean / clean
      - clean / clean
@@ -537,6 +539,10 @@ The figures are also in ``runs/signoff.csv``, which the command's
      - 100%, 100%
      - 97.6%, 95.4%
 
+The release run before it, ``release-1.0`` on ``group-10`` and ``top-35``
+of commit ``bb21f77``, also gave SIGNOFF PASS at both levels (setup
++0.380 / +0.276 ns, hold +0.085 / +0.071 ns), with the read-back of the
+hand-off set failing two rules; its record is ``runs/release-1.0.rst``.
 Earlier whole runs were made on group-06 and top-29. The group's then
 passed all but mutants, and the top's all but IR drop and the level check,
 with setup +0.010 ns and a VSS drop of 1.55%. Their records are
