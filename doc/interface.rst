@@ -167,36 +167,36 @@ with data 0. Unused bits read 0.
        switched lanes read 0 while ``region_ready`` is low.
    * - 0x0010
      - ``CANCELLED``
-     - RO
+     - RW
      - Bursts started on a lane.
    * - 0x0014
      - ``DROP_WINDOW``
-     - RO
+     - RW
      - Counters of the specification. Each is 16 bits wide, stops at
-       0xFFFF and is cleared by the core reset.
+       0xFFFF and is cleared by the core reset and by a write to it.
    * - 0x0018
      - ``DROP_DISABLED``
-     - RO
+     - RW
      -
    * - 0x001C
      - ``DROP_PLAN``
-     - RO
+     - RW
      -
    * - 0x0020
      - ``DROP_REGION``
-     - RO
+     - RW
      -
    * - 0x0024
      - ``DROP_OVERBOOK``
-     - RO
+     - RW
      -
    * - 0x0028
      - ``DROP_LATE``
-     - RO
+     - RW
      -
    * - 0x002C
      - ``DROP_SYMBOL``
-     - RO
+     - RW
      -
    * - 0x1000 + 8 * ``s``
      - ``PLAN_LO``
@@ -219,6 +219,35 @@ with data 0. Unused bits read 0.
 ``CANCELLED`` counts a burst when its lane start is given, and each drop
 counter counts an announcement or a burst once, when it is dropped. A
 counter shows an event two cycles after it.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A write to a counter's address with ``s_axi_wstrb`` = 0xF clears that
+counter and gets OKAY. The written data is ignored. Release 1.0.1 answered
+such a write with SLVERR, and the clear came in release 1.1 as a functional
+ECO. The other counters are not touched, and every other rule above still
+holds, so a counter write with another strobe, or one that meets either
+reset, gets SLVERR and leaves the counter as it was.
+
+A clear acts in the ``clk`` cycle in which the core clock registers take the
+write from the slave, which is the cycle in which they take the value of a
+read. Events of the counter in that cycle are kept, so after the clear the
+counter holds exactly the events of that cycle (0 if there were none). An
+event is therefore either in the value that a read at that point of an access
+returns, or in the counter after a clear at that point, and never lost or
+counted twice. A counter that has stopped at 0xFFFF is cleared in the same
+way and counts again from the events of the clear's cycle. A read in the next
+access returns the events after the clear, counted as usual. While the core
+is held for memory BIST, counter writes are served like counter reads and
+clear the counter. The core reset that follows BIST clears every counter
+again.
+
+For example, ``DROP_SYMBOL`` reads 0x0003, and a write of any data to 0x002C
+lands in the cycle in which a fourth symbol word is dropped. The counter then
+holds 1, and a read that follows returns 0x0001 if no further word was
+dropped. The same write with ``s_axi_wstrb`` = 0x3 gets SLVERR, and the
+counter goes on to 0x0004.
 
 Plan staging
 ~~~~~~~~~~~~
@@ -272,8 +301,8 @@ progress without a response, clears the staging register and leaves the
 core running. A plan access that had reached the bank arbiter is still
 finished there.
 
-While the core is held for memory BIST, status and counter reads are served
-and plan and tracked-state accesses wait. BIST is followed by a core reset,
+While the core is held for memory BIST, status and counter accesses are
+served and plan and tracked-state accesses wait. BIST is followed by a core reset,
 which ends a waiting access with SLVERR.
 
 Shared resources
@@ -307,6 +336,12 @@ accept both.
        slot
      - The read returns the words before or after the write. The order is
        free.
+   * - AXI counter clear and one or more events of that counter in the
+       same cycle
+     - The events are kept, and the counter holds exactly that cycle's
+       events after the clear. A counter at 0xFFFF is cleared too. A read
+       in the same cycle position returns the count without that cycle's
+       events, so each event is seen by one of the two.
    * - Lane save and a newer accepted burst of the same slot
      - The save is not written when the newer burst was accepted before the
        save reached the context manager. When the two fall within a few

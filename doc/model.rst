@@ -33,7 +33,8 @@ place their bursts on the lanes that the package gives.
        saves with their suppression, and cancellation when the region goes
        off. It also holds the four context banks.
    * - ``axi.py``
-     - The register map, the plan staging register and the SLVERR rules.
+     - The register map, the plan staging register, the SLVERR rules and
+       the counter clear of release 1.1.
    * - ``lane.py``
      - The lane datapath (documented in the lane datapath page).
    * - ``correlator.py``
@@ -71,6 +72,14 @@ generator refuses a run in which an AXI read of a register overlaps an
 interval that changes it, or a committing plan write comes within 64 cycles
 of an announcement of the same slot. Each access is allowed 40 cycles.
 
+A counter read returns the counter as it was before the events of its own
+line, and a clear keeps exactly those events, which is the rule of the
+interface page. A clear is kept away from the events of its counter in the
+same way as a read. The one exception is a read group of the ``axi`` run,
+whose accesses meet their event on purpose. The testbench judges a group as
+a whole, and the generator only checks that the model's own outcome holds
+the event exactly once.
+
 A few outcomes cannot be fixed at all, and the vectors then leave them open:
 
 - An AXI access during which a reset is asserted may complete, get SLVERR,
@@ -95,9 +104,19 @@ The cases are generated, never edited. From the top of the checkout:
 
 writes all twelve runs into ``tests/cases`` (about 15 seconds on two
 processes). ``--seed`` changes the seed of every run, ``--out`` the folder, and
-run names on the command line select runs. Each run checks its own intent
-while it is built: for example the ``overbook`` run fails to generate if the
-model's counters differ from the drops that the run sets out to cause.
+run names on the command line select runs. ``--release`` chooses the
+register map. With the default, ``1.0.1``, a counter write gets SLVERR and
+the runs are the released ones, byte for byte. With ``1.1`` a write to a
+counter with a full strobe clears it (``counter_clear`` of ``Block`` and
+``Registers``). Only the ``axi`` run differs between the two. In 1.1 its two
+counter writes get OKAY, and it goes on with the tests of the clear, which
+take it from 9,102 to 102,198 lines and about 7 seconds to generate. An
+access carries a write strobe, 0xF unless the run gives another, and a write
+with any other strobe gets SLVERR in both releases.
+
+Each run checks its own intent while it is built: for example the
+``overbook`` run fails to generate if the model's counters differ from the
+drops that the run sets out to cause.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +162,9 @@ model's counters differ from the drops that the run sets out to cause.
    * - ``axi``
      - Every register, SLVERR cases, plan layouts with each field at its
        limits, the staging rules, and tracked-state layouts after
-       acquisition and after the save.
+       acquisition and after the save. In release 1.1 also the counter
+       clear, as the top-level testbench page gives it under counter
+       clear.
    * - ``bist``
      - Traffic, a quiet stretch for BIST, then a core reset, a plan reload
        and traffic again.

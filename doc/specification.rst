@@ -92,7 +92,10 @@ when any of these holds:
        one past its last sample.
 
 An announcement that meets more than one condition is counted once, in the
-first of them in the table.
+first of them in the table. Every counter is 16 bits wide and stops at
+0xFFFF. The core reset clears all of them, and from release 1.1 an AXI write
+to a counter clears that counter alone and keeps the events of the clear's
+cycle, as the interface page gives under counter clear.
 
 Contexts
 --------

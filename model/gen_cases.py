@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from qsic_model.axi import COUNTER_ADDRESS, IDENTIFIER, STATUS, plan_address, track_address  # noqa: E402
 from qsic_model.block import Block, STIM_FIELDS  # noqa: E402
 from qsic_model.control import (  # noqa: E402
-    COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, Plan, split_tracked, make_plan,
+    COUNTER_LIMIT, COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, Plan, split_tracked, make_plan,
 )
 from qsic_model.stimulus import Scenario, plan_word, pack_words  # noqa: E402
 
@@ -21,6 +21,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESET_LINES = 16
 MAX_LINES = 40000
 STEP_24 = 699051
+
+# Release 1.1 clears a counter on a write to it. The runs of release 1.0.1
+# stay as they were, and the axi run of 1.1 adds the tests of the clear.
+RELEASES = ("1.0.1", "1.1")
+COUNTER_CLEAR = False
+CLEAR_LINES = 130000
 
 
 def switched(number):
@@ -78,7 +84,8 @@ def simulate(run):
     lane_factory, acquire, unique_word = datapath()
     run.trim(run.end())
     stim = run.finish()
-    block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False))
+    block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False),
+                  counter_clear=COUNTER_CLEAR)
     result = block.run(stim, run.accesses, run.hold)
     if result.violations:
         raise AssertionError(f"{run.name}: " + "; ".join(result.violations[:5]))
@@ -112,8 +119,13 @@ def write_run(run, result, directory):
         for access in sorted(run.accesses, key=lambda a: a.start):
             rdata = access.rdata if access.op else 0
             mask = access.mask if access.op else 0
+            extra = ""
+            if access.strobe != 0xF:
+                extra += f" strb={access.strobe:x}"
+            if access.group is not None:
+                extra += f" one={access.group}"
             out.write(f"{access.start:x} {access.op:x} {access.address:04x} {access.wdata:08x} "
-                      f"{access.resp:x} {rdata & mask:08x} {mask:08x}\n")
+                      f"{access.resp:x} {rdata & mask:08x} {mask:08x}{extra}\n")
     with open(os.path.join(folder, "info.txt"), "w") as out:
         for key, value in run.info:
             out.write(f"{key} {value}\n")
@@ -465,7 +477,7 @@ def run_doppler(seed):
 
 
 def run_axi(seed):
-    run = start_run("axi", MAX_LINES, seed)
+    run = start_run("axi", CLEAR_LINES if COUNTER_CLEAR else MAX_LINES, seed)
     expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
     run.read(IDENTIFIER)
     run.read(STATUS)
@@ -533,9 +545,235 @@ def run_axi(seed):
         run.read(track_address(110 + lane, True))
     reads = read_counters(run)
     run.read(STATUS)
+    clears = counter_clear_tests(run) if COUNTER_CLEAR else None
     block, result = simulate(run)
     expect_counters(reads, expected)
+    if clears:
+        clears.check(result)
     return run, result
+
+
+# counter clear of release 1.1, tested in the axi run
+
+SATURATE_WORDS = COUNTER_LIMIT + 5
+SWEEP_OFFSETS = range(-4, 41)
+SWEEP_STEP = 48
+NO_RECORD_SLOT = 171
+WINDOW_SLOT = 170
+
+CLEAR_PLANS = {
+    160: plan_word(0, 100, enable=0),
+    161: make_plan(length=0, step=1 << 22, lane=1),
+    162: plan_word(switched(0), 100),
+    163: plan_word(1, 100),
+    164: plan_word(1, 120),
+    165: plan_word(0, 150, freq_hz=4e6, mu=2),
+    166: plan_word(0, 1200, freq_hz=-6e6, mu=2),
+}
+
+
+class ClearTests:
+    """Counter values that the clear tests expect, checked against the model."""
+
+    def __init__(self, run, cancelled):
+        self.run = run
+        self.values = dict.fromkeys(COUNTERS, 0)
+        self.values["CANCELLED"] = cancelled
+        self.reads = []
+        self.pairs = []
+
+    def add(self, counts):
+        for name, count in counts.items():
+            self.values[name] = min(self.values[name] + count, COUNTER_LIMIT)
+
+    def read(self, name, at=None, note=""):
+        access = self.run.read(COUNTER_ADDRESS[name], at=at, note=note)
+        self.reads.append((access, name, self.values[name]))
+        return access
+
+    def read_all(self, at=None, note="", skip=()):
+        for number, name in enumerate(name for name in COUNTERS if name not in skip):
+            self.read(name, at=at if number == 0 else None, note=note)
+
+    def clear(self, name, at=None, note=""):
+        access = self.run.access(0, COUNTER_ADDRESS[name], 0xFFFFFFFF, at=at, note=note)
+        self.values[name] = 0
+        return access
+
+    def check(self, result):
+        for access, name, value in self.reads:
+            if access.resp != 0 or access.rdata != value:
+                raise AssertionError(f"{access.note}: {name} at line {access.start} reads {access.rdata} "
+                                     f"with response {access.resp}, the run expects {value}")
+        for seen, kept in self.pairs:
+            if {seen.rdata, kept.rdata} != {0, 1} or seen.resp or kept.resp:
+                raise AssertionError(f"sweep at line {seen.start}: the model reads {seen.rdata} "
+                                     f"and keeps {kept.rdata}")
+            seen.rdata = 0
+            kept.rdata = 0
+
+
+def counter_events(run, first, counts, long_burst=False):
+    """Events of every counter from core index `first`, and the index by which all have been counted."""
+    # lane 1: bursts that never get their words, and announcements that
+    # start inside the spacing of the first of them
+    for number in range(counts["DROP_LATE"]):
+        run.announce(first + 100 + 1100 * number, 163, first + 900 + 1100 * number)
+    for number in range(counts["DROP_OVERBOOK"]):
+        run.announce(first + 300 + 20 * number, 164, first + 1000 + 20 * number)
+    for number in range(counts["DROP_WINDOW"]):
+        run.announce(first + 400 + 10 * number, WINDOW_SLOT, first + 410 + 10 * number)
+    for number in range(counts["DROP_DISABLED"]):
+        run.announce(first + 500 + 10 * number, 160, first + 1000 + 10 * number)
+    for number in range(counts["DROP_PLAN"]):
+        run.announce(first + 600 + 10 * number, 161, first + 1100 + 10 * number)
+    # The switched lanes hold no burst here, so the region going off
+    # cancels nothing and only the announcements are counted.
+    if counts["DROP_REGION"]:
+        run.iso(run.line(first + 700), 40)
+        for number in range(counts["DROP_REGION"]):
+            run.announce(first + 710 + 4 * number, 162, first + 1200 + 4 * number)
+    run.send_words(first + 800, NO_RECORD_SLOT, [0x2AAAAAAA] * counts["DROP_SYMBOL"], spacing=3)
+
+    # lane 0: played bursts, the last one long enough to run under a round
+    for number in range(counts["CANCELLED"]):
+        slot = 166 if long_burst and number == counts["CANCELLED"] - 1 else 165
+        run.burst(slot, CLEAR_PLANS[slot], first + 900 + 1100 * number, lead=700)
+    return first + 2000 + 1100 * (max(counts["DROP_LATE"], counts["CANCELLED"]) - 1)
+
+
+def clear_round(tests, order, note):
+    for name in order:
+        clear = tests.clear(name, note=f"{note}: clear {name}")
+        tests.read(name, at=clear.start + 2, note=f"{note}: next access after the clear of {name}")
+        tests.read_all(note=f"{note}: after the clear of {name}")
+
+
+def same_cycle_sweep(tests, first, name, event, group):
+    """A read and a clear at each offset from one event: exactly one of them holds it."""
+    run = tests.run
+    address = COUNTER_ADDRESS[name]
+    line = run.line(first)
+    line += line & 1
+    for offset in SWEEP_OFFSETS:
+        tests.clear(name, at=line, note=f"sweep {name}: clear before offset {offset}")
+        seen = run.read(address, at=line + SWEEP_STEP, group=group)
+        event(line + SWEEP_STEP + offset - run.epoch)
+        run.access(0, address, 0xFFFFFFFF, at=line + 2 * SWEEP_STEP, group=group)
+        event(line + 2 * SWEEP_STEP + offset - run.epoch)
+        kept = run.read(address, at=line + 3 * SWEEP_STEP, group=group)
+        tests.pairs.append((seen, kept))
+        group += 1
+        line += 4 * SWEEP_STEP
+    tests.clear(name, at=line, note=f"sweep {name}: clear after the last offset")
+    return line + SWEEP_STEP - run.epoch, group
+
+
+def counter_clear_tests(run):
+    tests = ClearTests(run, cancelled=len(run.bursts))
+    for slot, word in CLEAR_PLANS.items():
+        run.write_plan(slot, word)
+
+    # every counter cleared in traffic, in address order and then in reverse,
+    # with a long burst playing under each round
+    first = run.axi_next - run.epoch + 100
+    counts = {"CANCELLED": 2, "DROP_WINDOW": 3, "DROP_DISABLED": 2, "DROP_PLAN": 4, "DROP_REGION": 3,
+              "DROP_OVERBOOK": 2, "DROP_LATE": 1, "DROP_SYMBOL": 5}
+    end = counter_events(run, first, counts, long_burst=True)
+    tests.add(counts)
+    tests.read_all(at=run.line(end), note="before the first round")
+    clear_round(tests, COUNTERS, "first round")
+
+    first = run.axi_next - run.epoch + 100
+    counts = {"CANCELLED": 1, "DROP_WINDOW": 2, "DROP_DISABLED": 3, "DROP_PLAN": 1, "DROP_REGION": 2,
+              "DROP_OVERBOOK": 4, "DROP_LATE": 2, "DROP_SYMBOL": 3}
+    end = counter_events(run, first, counts, long_burst=True)
+    tests.add(counts)
+    tests.read_all(at=run.line(end), note="events after the first round")
+    clear_round(tests, COUNTERS[::-1], "second round")
+
+    # a clear meeting an event of its counter, swept over the access
+    first = run.axi_next - run.epoch + 100
+    first, group = same_cycle_sweep(
+        tests, first, "DROP_SYMBOL", lambda cycle: run.send_words(cycle, NO_RECORD_SLOT, [0x15555555]), 0)
+    run.axi_next = run.line(first)
+
+    # DROP_SYMBOL run into its limit, with the sweep of DROP_WINDOW under it
+    # and writes that must change nothing near its end, where a clear would
+    # leave it well below the limit
+    first += 200
+    counts = {"CANCELLED": 1, "DROP_WINDOW": 1, "DROP_DISABLED": 1, "DROP_PLAN": 2, "DROP_REGION": 1,
+              "DROP_OVERBOOK": 1, "DROP_LATE": 1, "DROP_SYMBOL": 0}
+    end = counter_events(run, first, counts)
+    tests.add(counts)
+    stream = end + 100
+    run.send_words(stream, NO_RECORD_SLOT, [0x3FFFFFFF] * SATURATE_WORDS)
+    stream_end = stream + SATURATE_WORDS
+    tests.add({"DROP_SYMBOL": SATURATE_WORDS})
+    tests.read_all(at=run.line(stream + 200), note="limit: others", skip=("DROP_SYMBOL",))
+    first, group = same_cycle_sweep(
+        tests, run.axi_next - run.epoch + 100, "DROP_WINDOW",
+        lambda cycle: run.announce(cycle, WINDOW_SLOT, cycle + 10), group)
+    if first > stream_end - 3000:
+        raise AssertionError("axi: the sweep of DROP_WINDOW runs past its stretch of the stream")
+
+    run.axi_next = run.line(stream_end - 2600)
+    for number, name in enumerate(COUNTERS):
+        run.access(0, COUNTER_ADDRESS[name], 0xFFFFFFFF, strobe=(0x0, 0x1, 0x3, 0x7, 0xE, 0xC, 0x8, 0xB)[number])
+    for address in (IDENTIFIER, STATUS):
+        run.access(0, address, 0xFFFFFFFF)
+    for address in (0x0001, 0x0006, 0x0011, 0x0012, 0x0013, 0x0015, 0x002D, 0x002E, 0x002F):
+        run.access(0, address, 0xFFFFFFFF)
+    for address in (0x0012, 0x002D):
+        run.read(address)
+    for address in (0x0008, 0x000C, 0x0030, 0x0034, 0x003C, 0x0050, 0x0090, 0x0110, 0x0210, 0x0410, 0x0810,
+                    0x3010, 0x402C, 0x8010, 0x802C, 0xFFEC):
+        run.access(0, address, 0xFFFFFFFF)
+    run.read(IDENTIFIER)
+    run.read(STATUS)
+    tests.read_all(note="limit: after writes that change nothing", skip=("DROP_SYMBOL",))
+    if run.axi_next > run.line(stream_end - 40):
+        raise AssertionError("axi: the writes run past the end of the stream")
+
+    tests.read_all(at=run.line(stream_end + 100), note="limit reached")
+    run.send_words(stream_end + 300, NO_RECORD_SLOT, [0x3FFFFFFF] * 5)
+    tests.add({"DROP_SYMBOL": 5})
+    tests.read("DROP_SYMBOL", at=run.line(stream_end + 400), note="limit held")
+    clear = tests.clear("DROP_SYMBOL", note="clear at the limit")
+    tests.read("DROP_SYMBOL", at=clear.start + 2, note="next access after the clear at the limit")
+    tests.read_all(note="after the clear at the limit")
+    more = run.axi_next - run.epoch + 100
+    run.send_words(more, NO_RECORD_SLOT, [0x3FFFFFFF] * 3)
+    tests.add({"DROP_SYMBOL": 3})
+    tests.read_all(at=run.line(more + 100), note="counting again after the limit")
+
+    # AXI reset: a clear cut by it on a counter at 0, and one in the first cycle after it
+    tests.clear("DROP_PLAN", note="clear before axi_rst_n")
+    axi_reset = run.axi_next + 200
+    axi_reset += axi_reset & 1
+    run.access(0, COUNTER_ADDRESS["DROP_PLAN"], 0xFFFFFFFF, at=axi_reset - 4, note="clear cut by axi_rst_n")
+    run.reset(axi_reset, RESET_LINES, "axi_rst_n")
+    tests.clear("DROP_DISABLED", at=axi_reset + RESET_LINES, note="first cycle after axi_rst_n")
+    tests.read_all(note="after axi_rst_n")
+    run.info.append(("clear_axi_reset_lines", f"{axi_reset} {axi_reset + RESET_LINES - 1}"))
+
+    # core reset: a clear cut by it, one raised during it and one in its first cycle after
+    core_reset = run.axi_next + 200
+    core_reset += core_reset & 1
+    run.access(0, COUNTER_ADDRESS["DROP_WINDOW"], 0xFFFFFFFF, at=core_reset - 6, note="clear cut by rst_n")
+    run.reset(core_reset, RESET_LINES)
+    tests.values = dict.fromkeys(COUNTERS, 0)
+    tests.clear("DROP_OVERBOOK", at=core_reset + 6, note="during rst_n")
+    tests.clear("DROP_SYMBOL", at=core_reset + RESET_LINES, note="first cycle after rst_n")
+    tests.read("DROP_SYMBOL", at=core_reset + RESET_LINES + 2, note="next access after rst_n")
+    run.send_words(300, NO_RECORD_SLOT, [0x3FFFFFFF] * 4)
+    for number in range(2):
+        run.announce(400 + 10 * number, WINDOW_SLOT, 410 + 10 * number)
+    tests.add({"DROP_SYMBOL": 4, "DROP_WINDOW": 2})
+    tests.read_all(at=run.line(600), note="counting after rst_n")
+    run.info.append(("clear_core_reset_lines", f"{core_reset} {core_reset + RESET_LINES - 1}"))
+    run.info.append(("sweep_groups", group))
+    return tests
 
 
 def run_bist(seed):
@@ -764,7 +1002,9 @@ RUNS = ("workload", "turnaround", "resets", "reset_min", "slots", "plan", "overb
         "axi", "bist", "window", "isolation")
 
 
-def generate(name, seed, directory):
+def generate(name, seed, directory, release=RELEASES[0]):
+    global COUNTER_CLEAR
+    COUNTER_CLEAR = release != "1.0.1"
     began = time.time()
     try:
         run, result = globals()["run_" + name](seed)
@@ -780,11 +1020,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0])
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     options = parser.parse_args()
     seeds = {name: options.seed * 1000 + number for number, name in enumerate(RUNS)}
     with ProcessPoolExecutor(options.jobs) as pool:
-        jobs = [pool.submit(generate, name, seeds[name], options.out) for name in options.runs]
+        jobs = [pool.submit(generate, name, seeds[name], options.out, options.release) for name in options.runs]
         for job in jobs:
             name, lines, accesses, plays, seconds = job.result()
             print(f"{name:12s} {lines:6d} lines {accesses:4d} accesses {plays:4d} bursts played  {seconds:5.1f} s")

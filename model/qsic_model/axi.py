@@ -28,8 +28,11 @@ class Unknown(Exception):
 
 
 class Registers:
-    def __init__(self, block):
+    """Register map of release 1.0.1, or of release 1.1 with `counter_clear`."""
+
+    def __init__(self, block, counter_clear=False):
         self.block = block
+        self.counter_clear = counter_clear
         self.clear_staging()
 
     def clear_staging(self):
@@ -71,7 +74,7 @@ class Registers:
         if kind == "status":
             return OKAY, self.status()
         if kind == "counter":
-            return OKAY, self.block.control.counters[target[1]] & 0xFFFFFFFF
+            return OKAY, self.block.control.shown(target[1]) & 0xFFFFFFFF
         slot, upper = target[1], target[2]
         bank = upper if kind == "plan" else 2 + upper
         value = memory.words[bank][slot]
@@ -79,9 +82,19 @@ class Registers:
             raise Unknown(f"read of {kind} word {upper} of slot {slot}, which holds no known value")
         return OKAY, value
 
-    def write(self, address, data):
+    def clears(self, address, strobe=0xF):
+        """A write that clears a counter, from release 1.1 on."""
         target = self.decode(address)
-        if target is None or target[0] != "plan":
+        return self.counter_clear and strobe == 0xF and target is not None and target[0] == "counter"
+
+    def write(self, address, data, strobe=0xF):
+        target = self.decode(address)
+        if target is None or strobe != 0xF:
+            return SLVERR
+        if target[0] == "counter" and self.counter_clear:
+            self.block.control.clear(target[1])
+            return OKAY
+        if target[0] != "plan":
             return SLVERR
         slot, upper = target[1], target[2]
         memory = self.block.memory

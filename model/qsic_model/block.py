@@ -35,6 +35,8 @@ class Access:
     rdata: int = 0
     line: int = None
     note: str = ""
+    strobe: int = 0xF
+    group: int = None
 
 
 @dataclass
@@ -52,13 +54,13 @@ class Result:
 
 
 class Block:
-    def __init__(self, lane_factory, acquire, keep_lane_samples=False):
+    def __init__(self, lane_factory, acquire, keep_lane_samples=False, counter_clear=False):
         self.lane_factory = lane_factory
         self.acquire_function = acquire
         self.memory = ContextMemory()
         self.notes = []
         self.control = Control(self.memory, self.note)
-        self.registers = Registers(self)
+        self.registers = Registers(self, counter_clear)
         self.epoch_line = None
         self.region_ready = False
         self.held = False
@@ -120,6 +122,7 @@ class Block:
         axi_low_lines = []
         core_low_lines = []
         for line in range(lines):
+            self.control.new_cycle()
             rst_n = stim["rst_n"][line]
             axi_rst_n = stim["axi_rst_n"][line]
             if not axi_rst_n:
@@ -222,7 +225,7 @@ class Block:
         access.line = line
         try:
             if access.op == 0:
-                access.resp = self.registers.write(access.address, access.wdata)
+                access.resp = self.registers.write(access.address, access.wdata, access.strobe)
             else:
                 access.resp, access.rdata = self.registers.read(access.address)
         except Unknown as error:
@@ -234,6 +237,9 @@ class Block:
 
     def check(self, accesses, axi_low_lines, core_low_lines):
         """Mark accesses whose outcome depends on timing the specification leaves free."""
+        notes = {}
+        for note_key, first, last in self.notes:
+            notes.setdefault(note_key, []).append((first, last))
         for access in accesses:
             window = (access.start, access.start + AXI_SPAN)
             hit_reset = any(window[0] <= l <= window[1] and l - 1 not in low
@@ -242,15 +248,22 @@ class Block:
                 access.resp = RESP_FREE
                 access.mask = 0
                 continue
+
+            # Accesses of a group are judged together by the bench.
+            if access.group is not None:
+                continue
+            clear = access.op == 0 and self.registers.clears(access.address, access.strobe)
             for key in self.registers.keys(access.op, access.address, access.mask):
-                for note_key, first, last in self.notes:
-                    committing = access.address & 4
-                    if access.op == 0 and committing and key[0] == "plan" and note_key == ("plan_copy", key[1]):
-                        clash = first - 64 <= window[1] and window[0] <= last + 64
-                    elif note_key == key and access.op == 1:
-                        clash = first <= window[1] and window[0] <= last
-                    else:
-                        continue
-                    if clash:
+                committing = access.address & 4
+                if access.op == 0 and committing and key[0] == "plan":
+                    note_key = ("plan_copy", key[1])
+                    margin = 64
+                elif access.op == 1 or clear:
+                    note_key = key
+                    margin = 0
+                else:
+                    continue
+                for first, last in notes.get(note_key, []):
+                    if first - margin <= window[1] and window[0] <= last + margin:
                         self.result.violations.append(
                             f"access at line {access.start} to {access.address:#06x} meets {note_key} at {first}..{last}")

@@ -186,15 +186,31 @@ class Control:
     def reset(self):
         self.records = []
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.new_cycle()
         self.last_start = [None] * NUM_LANES
         self.bank_end = [[None, None] for _ in range(NUM_LANES)]
         self.playing = [None] * NUM_LANES
         self.bank = [0] * NUM_LANES
         self.latest = [0] * NUM_SLOTS
 
+    # counters
+
+    def new_cycle(self):
+        self.before = dict(self.counters)
+        self.fresh = dict.fromkeys(COUNTERS, 0)
+
     def count(self, name, first, last=None):
         self.counters[name] = min(self.counters[name] + 1, COUNTER_LIMIT)
+        self.fresh[name] += 1
         self.note(("counter", name), first, first + 16 if last is None else last)
+
+    # A read returns the counter without the events of its own cycle, and a
+    # clear keeps exactly those, so every event is seen by one of the two.
+    def shown(self, name):
+        return self.before[name]
+
+    def clear(self, name):
+        self.counters[name] = min(self.fresh[name], COUNTER_LIMIT)
 
     def drop(self, record, name, first, last=None):
         if not record.acquired:
