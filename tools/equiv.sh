@@ -26,7 +26,10 @@ mkdir -p "$work/in" "$work/hints"
 # reference
 lib=$LIB_SLOW
 sram_lib=$SRAM_LIB_SLOW
-design=design.json
+# EQUIV_DESIGN names another design description of the top, such as the
+# ECO's, whose RTL is a patched copy. EQUIV_THREADS sets the checker's
+# threads apart from the synthesis's, whose count its netlists follow.
+design=${EQUIV_DESIGN:-design.json}
 boxes=()
 if [ "$level" = qsic_lane_group ]; then
   design=designs/qsic_lane_group.json
@@ -127,7 +130,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: $clocks
 hints: ['in/stages']
-threads: ${THREADS:-4}
+threads: ${EQUIV_THREADS:-${THREADS:-4}}
 budget_wall_s: ${EQUIV_WALL:-1200}
 report_json: 'report_$name.json'
 JOB
