@@ -11,7 +11,7 @@
 SIGNOFF_DIR ?= $(BUILD)/signoff/qsic
 GROUP_SIGNOFF_DIR ?= $(BUILD)/signoff/qsic_lane_group
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
-HANDOFF_POWER ?= signoff/qsic.toml
+HANDOFF_POWER ?= signoff/qsic_top.toml
 HANDOFF_MODES ?= func func_off shift
 HANDOFF_CORNERS ?= slow fast
 

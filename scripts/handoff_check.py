@@ -697,7 +697,7 @@ def main():
     parser.add_argument("--modes", default="func func_off shift")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--isolation", type=Path, default=Path("build/handoff_check/isolation.log"))
-    parser.add_argument("--power", type=Path, default=Path("signoff/qsic.toml"))
+    parser.add_argument("--power", type=Path, default=Path("signoff/qsic_top.toml"))
     parser.add_argument("--settings", type=Path, default=Path("flow/settings_qsic.tcl"))
     parser.add_argument("--cell-lef", type=Path, required=True)
     args = parser.parse_args()

@@ -1,0 +1,107 @@
+# Sign-off settings of the top that the release and its ECO share
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/qsic_func.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/qsic_func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsic_shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the kit's behavioral core, with a check of the BIST mode switch
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# the hardened partition, as its own flow writes it
+[[macro]]
+name = "qsic_lane_group"
+lef = "$group_views/qsic_lane_group.lef"
+gds = "$group_views/qsic_lane_group.gds"
+lib = { slow = "$group_views/qsic_lane_group_slow.lib", typical = "$group_views/qsic_lane_group_typ.lib", fast = "$group_views/qsic_lane_group_fast.lib" }
+
+# port budgets that the specification leaves to us
+# The host drives tms and tdi on the falling edge of tck and samples tdo on
+# the rising edge, with 8 ns of each half period for the board.
+[[timing.port]]
+name = ["tms", "tdi"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["tdo"]
+output_ns = [0.0, 8.0]
+
+# scan ports: 40% of the period on each side, in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_sw_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out*", "scan_sw_out*"]
+output_pct = [0, 40]
+
+# in shift the tester gives every other port 40% of its 40 ns period too
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "func_off"]
+gated_by = ["iso_en_q"]
+reason = "core reset pin, asserted at once and released through u_core_rst_sync, u_group_rst_sync for the always-on group, and u_region_rst_sync for the switched region, where the registered iso_en also holds it"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func", "func_off"]
+reason = "AXI slave reset pin, asserted at once and released through u_axi_slave.u_axi_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "func_off"]
+reason = "the test reset clears the TAP directly, as IEEE 1149.1 has it; the host holds tms high while it releases trst_n, so the TAP stays in Test-Logic-Reset and every TAP flop but the first stage of u_tap.u_sync_bist_done keeps its reset value at the next tck edge, and a release near that edge changes nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req*"]
+reason = "BIST request level from tck into the core clock through u_bist_ctrl.u_sync_bist_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.bist_done*"]
+reason = "BIST done flag from the core clock into tck through u_tap.u_sync_bist_done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.bist_fail*"]
+reason = "BIST fail bits, held stable from before done rises, are captured into the status register only together with the synchronized done flag"
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*", "scan_sw_in*", "scan_sw_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan ports stand in the RTL with their outputs tied low, and the chains are stitched after placement"
+
+# supply feed points
+# Six taps each for VDD and VSS over the always-on area and four for VDD_SW
+# inside the region, on TopMetal1, as [layer, x, y] in um. They are fixed in
+# the layout settings, and the grid stage writes them to
+# build/qsic/power_sources.toml, from which they are copied here.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 3081.840, 346.970], ["TopMetal1", 384.000, 813.000], ["TopMetal1", 1034.000, 681.000], ["TopMetal1", 1810.000, 562.000], ["TopMetal1", 2014.000, 1850.000], ["TopMetal1", 2765.000, 846.000]]
+sources.VSS = [["TopMetal1", 3081.840, 306.970], ["TopMetal1", 839.760, 1618.630], ["TopMetal1", 467.000, 753.000], ["TopMetal1", 1282.000, 589.000], ["TopMetal1", 1906.000, 1600.000], ["TopMetal1", 2536.000, 759.000]]
+sources.VDD_SW = [["TopMetal1", 234.800, 1658.630], ["TopMetal1", 634.800, 1658.630], ["TopMetal1", 1034.800, 1658.630], ["TopMetal1", 1434.800, 1658.630]]
