@@ -463,6 +463,14 @@ tree, where repair gives back some of the area that placement took.
      - 11 within the held-back tracks
      - 0
      - 1,395,159
+   * - ``eco-1``
+     - ECO on the routed top-36
+     -
+     - +0.31 / 0
+     - +0.09
+     - none (only changed nets)
+     - 0
+     - top-36 + 2,870 (sign-off cell area)
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -500,6 +508,10 @@ Records of the runs that decided something:
   rows before top-36 came from the database's estimated via resistance.
 - "release-1.0.1", the whole sign-off run of the released commit, and
   "ci-16fbc03", the whole CI on it.
+- "eco-1: the counter clear as a functional ECO on top-36", with the
+  hand-written gates, the taps of their signals, the port nets that the
+  router moved, the hold repair one corner at a time, and the trace of the
+  ``sym_ready`` margin.
 
 Sign-off figures
 ----------------

@@ -15,6 +15,22 @@ qsic,setup_slack_ns,0.302034
 qsic,synth_cells,61301
 qsic,timed_endpoints,100595
 qsic,wire_length_um,5.64966e+06
+qsic-eco,bench_latency_cycles,1032
+qsic-eco,bench_residual_per_kcycle,1000
+qsic-eco,bench_turnaround_cycles,1
+qsic-eco,cell_area_um2,1.41027e+06
+qsic-eco,core_area_um2,7.65985e+06
+qsic-eco,die_area_um2,7.7083e+06
+qsic-eco,excepted_endpoints,298
+qsic-eco,exceptions,15
+qsic-eco,hold_slack_ns,0.081814
+qsic-eco,max_delays_ns,6.451
+qsic-eco,period_ns,6.451
+qsic-eco,power_mw,216.189
+qsic-eco,setup_slack_ns,0.301954
+qsic-eco,synth_cells,61311
+qsic-eco,timed_endpoints,100595
+qsic-eco,wire_length_um,5.67283e+06
 qsic_lane_group,bench_cycles,17208
 qsic_lane_group,cell_area_um2,487041
 qsic_lane_group,core_area_um2,1.06065e+06
