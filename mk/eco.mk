@@ -114,9 +114,11 @@ ECO_NETLIST_VARS := NETLIST_TOP=$(ECO)/final.v CHAINS_TOP=$(BUILD)/qsic/reports/
 ECO_CHECK_VARS := $(ECO_NETLIST_VARS) $(ECO_LAYOUT_VARS) HANDOFF=$(ECO_HANDOFF) \
   SIGNOFF_DIR=$(BUILD)/signoff/qsic-eco HANDOFF_CHECK_DIR=$(ECO)/handoff_check
 
+ECO_OWN_CHECKS ?= $(OWN_CHECKS)
+
 eco-checks: eco-handoff
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "own check $$check on the ECO: FAIL"; status=1; }; \
 	done; \
 	exit $$status
