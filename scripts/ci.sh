@@ -73,45 +73,78 @@ signoff_step() {
   signoff run "$@" --out $CI/$out -j ${SIGNOFF_CORES:-$THREADS}
 }
 
-# The checks of the sources run on 4 cores beside the flow and the layout
-# checks on 8, each side with its own count of results. The ECO's bench and
-# mutants run on its patched copy of the sources.
-sources() {
+# A chain of steps that runs in the background, with its own count of
+# results in build/ci/NAME.result and its lines in NAME.out.
+start_chain() {
+  local name=$1
+  shift
+  rm -f $CI/$name.result
+  ( passed=0; failed=0; failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]:-}" > $CI/$name.result ) > $CI/$name.out 2>&1 &
+  chain_jobs+=($!)
+  chain_names+=($name)
+}
+
+finish_chains() {
+  local name
+  wait "${chain_jobs[@]}"
+  for name in "${chain_names[@]}"; do
+    cat $CI/$name.out
+    if [ -e $CI/$name.result ]; then
+      read chain_passed chain_failed chain_failures < $CI/$name.result
+      passed=$((passed + chain_passed))
+      failed=$((failed + chain_failed))
+      failures+=($chain_failures)
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name: no result"
+    fi
+  done
+  chain_jobs=()
+  chain_names=()
+}
+
+chain_jobs=()
+chain_names=()
+
+# The checks of the sources run beside the flow and the layout checks, in
+# two chains on 4 cores each: the released sources, and the ECO's patched
+# copy of them with its bench and mutants.
+release_sources() {
   step top_bench signoff_step top_bench signoff/qsic.toml --only lock,design,bench
   step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lock,design,bench
-  step eco_source make THREADS=$THREADS qsic_eco-src
-  step eco_bench signoff_step eco_bench signoff/qsic_eco.toml --only lock,design,bench
   step top_mutants signoff_step top_mutants signoff/qsic.toml --only coverage,mutants
   step group_mutants signoff_step group_mutants signoff/qsic_lane_group.toml --only coverage,mutants
-  step eco_mutants signoff_step eco_mutants signoff/qsic_eco.toml --only coverage,mutants
   step unit_lane make unit-lane
   step unit_correlator make unit-correlator
   step unit_control make unit-control
   step unit_infra make unit-infra
-  echo "$passed $failed ${failures[*]:-}" > $CI/sources.result
 }
 
-# flow at full size, both levels to GDS, and the floorplan and scan check
-rm -f $CI/sources.result
-SIGNOFF_CORES=4 sources > $CI/sources.out 2>&1 &
-sources_job=$!
-step flow make THREADS=$THREADS final
-step floorplan_check make THREADS=$THREADS check
+eco_sources() {
+  step eco_source make THREADS=$THREADS qsic_eco-src
+  step eco_bench signoff_step eco_bench signoff/qsic_eco.toml --only lock,design,bench
+  step eco_mutants signoff_step eco_mutants signoff/qsic_eco.toml --only coverage,mutants
+}
 
-# Constraints and taps on the placed databases, beside the ECO on the routed
+# flow at full size, both levels to GDS
+SIGNOFF_CORES=4 start_chain release_sources release_sources
+SIGNOFF_CORES=4 start_chain eco_sources eco_sources
+step flow make THREADS=$THREADS final
+
+# The floorplan and scan check, the constraints and taps on the placed
+# databases and the equivalence of both levels, beside the ECO on the routed
 # top. The ECO is no level of its own and has no placed stage: its
 # constraints are the top's, and its layout is checked routed below.
 side_by_side \
+  "floorplan_check make THREADS=$THREADS check" \
   "group_early signoff_step group_early signoff/qsic_lane_group.toml --early build/qsic_lane_group/place.def" \
   "top_early signoff_step top_early signoff/qsic.toml --early build/qsic/place.def" \
-  "eco_flow make THREADS=$THREADS qsic_eco-final"
-
-# Router DRC and slack of the routed levels and of the ECO, against the open
-# items, side by side: the routing check runs mostly on one core.
-SIGNOFF_CORES=4 side_by_side \
-  "group_routed signoff_step group_routed signoff/qsic_lane_group.toml --only slack,routing" \
-  "top_routed signoff_step top_routed signoff/qsic.toml --only slack,routing" \
-  "eco_routed signoff_step eco_routed signoff/qsic_eco.toml --only slack,routing,frozen"
+  "eco_flow make THREADS=$THREADS qsic_eco-final" \
+  "group_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic_lane_group-equiv" \
+  "top_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic-equiv"
 
 # The project's own checks of the routed netlists and databases. A check
 # that fails counts as open, not failed, while signoff/pending lists it
@@ -129,33 +162,26 @@ own_step() {
   return 1
 }
 
-step scan_sim own_step scan_sim make scan-sim
-step reset_sim own_step reset_sim make reset-sim
-step iso_sim own_step iso_sim make iso-sim
-step bist_sim own_step bist_sim make bist-sim
-step iso_check own_step iso_check make THREADS=$THREADS iso-check
+own_checks() {
+  step scan_sim own_step scan_sim make scan-sim
+  step reset_sim own_step reset_sim make reset-sim
+  step iso_sim own_step iso_sim make iso-sim
+  step bist_sim own_step bist_sim make bist-sim
+  step iso_check own_step iso_check make THREADS=4 iso-check
+  step flat_timing own_step flat_timing make THREADS=4 flat-timing
+}
 
-# flat timing beside the synthesized and routed netlists of both levels and
-# of the ECO against their RTL
-side_by_side \
-  "flat_timing own_step flat_timing make THREADS=$THREADS flat-timing" \
-  "group_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic_lane_group-equiv" \
-  "top_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic-equiv" \
+# Router DRC and slack of the routed levels and of the ECO, against the open
+# items, beside the own checks and the ECO's equivalence. The routing check
+# runs mostly on one core.
+start_chain own_checks own_checks
+SIGNOFF_CORES=4 side_by_side \
+  "group_routed signoff_step group_routed signoff/qsic_lane_group.toml --only slack,routing" \
+  "top_routed signoff_step top_routed signoff/qsic.toml --only slack,routing" \
+  "eco_routed signoff_step eco_routed signoff/qsic_eco.toml --only slack,routing,frozen" \
   "eco_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic_eco-equiv"
 
-wait $sources_job
-cat $CI/sources.out
-if [ -e $CI/sources.result ]; then
-  read sources_passed sources_failed sources_failures < $CI/sources.result
-  passed=$((passed + sources_passed))
-  failed=$((failed + sources_failed))
-  failures+=($sources_failures)
-else
-  failed=$((failed + 1))
-  failures+=("sources")
-  echo "FAIL  sources: no result"
-fi
-
+finish_chains
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
