@@ -12,6 +12,34 @@ come from a layout are marked with its run (``top-36`` for the top and
 ``group-11`` for the group, the release layouts), since they will change
 with the next layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.1 with one change: a write to a counter's
+address clears that counter (interface page, counter clear). The change was
+made as a functional ECO on the routed top of release 1.0.1, so the block
+is the same for chip integration in every respect but these:
+
+* ``make eco-handoff`` gathers release 1.1's views in
+  ``build/qsic_eco/handoff``, in the layout of the table below. The group's
+  views are release 1.0.1's. The top's GDS, netlist, SPEF, timing models
+  and constraints of each mode and corner are written again from the ECO
+  layout.
+* The top's abstract equals release 1.0.1's line for line, pins and
+  antenna figures included, and ``make eco-handoff`` fails where it does
+  not. A floorplan built on the abstract of release 1.0.1 stays valid.
+* The ECO added 269 cells (the clear logic, buffers for its signals and
+  hold buffers) and widened three buffers on the path to ``sym_ready``. No
+  cell of release 1.0.1 moved, and the clock tree is unchanged, so the
+  clock insertion delays below hold for release 1.1. ``sym_ready`` now
+  keeps 0.538 ns after its 3.5 ns budget in sign-off (0.370 ns in release
+  1.0.1), and 0.288 ns in the slow timing model (0.121 ns).
+* Power at the workload is 216.19 mW, against 216.18 mW (``release-1.1``).
+
+Figures in the rest of these notes are release 1.0.1's unless they say
+otherwise, from the layouts ``top-36`` and ``group-11``. The ECO's layout
+is ``eco-1``, and ``runs/release-1.1.rst`` holds its sign-off.
+
 Hand-off views
 --------------
 
@@ -1016,8 +1044,11 @@ settled after the RTL freeze and then the weaknesses that remain.
      - Live only for a delay of -510 to -512 at a step of 4,177,920 or more.
      - mutant survivors
    * - Compare points on random runs
-     - 146 of 38,422 compare points of the rtl check rest on random runs
-       (mixer and metric products) in ``release-1.0.1``.
+     - In ``release-1.1`` 146 of the top's 38,422 compare points of the rtl
+       check rested on random runs (mixer and metric products), 147 of the
+       ECO top's, and 592 of the group's 11,000 (timing accumulator bits).
+       The figure moves from run to run, since it depends on how far each
+       proof gets within its time.
      - rtl check
    * - Timing views of both levels
      - Written from the layout tool's own extraction, which reads about 8%
@@ -1025,6 +1056,9 @@ settled after the RTL freeze and then the weaknesses that remain.
        little slow at the group's boundary.
      - ``runs/top-36.rst``
    * - Margin of ``sym_ready``
-     - 0.121 ns left in the slow timing model after the 3.5 ns budget, the
-       smallest of any port (0.576 ns on ``top-35``).
-     - read-back, budgets
+     - 0.121 ns left in the slow timing model of release 1.0.1 after the
+       3.5 ns budget (0.576 ns on ``top-35``), of which about 0.33 ns came
+       from the way the model was written and 0.1 ns from the layout.
+       Release 1.1 widens the first three buffers of the core reset's path
+       to the port and keeps 0.288 ns (sign-off slack 0.538 ns).
+     - read-back, budgets, ``runs/eco-1.rst``

@@ -512,46 +512,66 @@ Records of the runs that decided something:
   hand-written gates, the taps of their signals, the port nets that the
   router moved, the hold repair one corner at a time, and the trace of the
   ``sym_ready`` margin.
+- "ci-efada0e" and "ci-1c50fc5", the whole CI with the ECO added, before
+  and after its steps were regrouped.
+- "release-1.1", the whole sign-off run of release 1.1: the group, the
+  top and the ECO top.
 
 Sign-off figures
 ----------------
 
-Whole runs of the sign-off command. The release run ``release-1.0.1`` is
-the last, on the layouts ``group-11`` and ``top-36`` of commit
-``16fbc03``, and its record holds the verdict lines and the report excerpts.
-The figures are also in ``runs/signoff.csv``, which the command's
-``--record`` writes and its ``record`` check compares.
+Whole runs of the sign-off command. The release run ``release-1.1`` is
+the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit
+``98ae9cd``, and its record holds the verdict lines and the report
+excerpts. Its group and top figures equal those of ``release-1.0.1`` on
+commit ``16fbc03``. The figures are also in ``runs/signoff.csv``, which the
+command's ``--record`` writes and its ``record`` check compares.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 26 26 26
 
    * - Check
      - ``qsic_lane_group`` (group-11)
      - ``qsic`` (top-36)
+     - ``qsic-eco`` (eco-1)
    * - Verdict
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup / hold, worst over modes and corners
      - +0.375 / +0.096 ns
      - +0.302 / +0.082 ns
+     - +0.302 / +0.082 ns
    * - IR drop (limit 0.25% group, 1.35% top)
      - VDD 0.055%, VSS 0.055%
      - VDD 0.72%, VSS 0.69%, VDD_SW 0.51%
+     - the same as the top
    * - Power at the workload
      - 44.9 mW
-     - 216.2 mW with both groups
+     - 216.18 mW with both groups
+     - 216.19 mW with both groups
    * - DRC / LVS
      - clean / clean
      - clean / clean
+     - clean / clean
+   * - Frozen design and the ECO's goals
+     -
+     -
+     - 0 changes in six items; 269 cells added, 0 moved, 0 removed, 576
+       nets rerouted
    * - Mutants, all modules (bar 26 of 30)
+     - 27 of 30
      - 27 of 30
      - 27 of 30
    * - Coverage, lines and branches
      - 100%, 100%
      - 97.6%, 95.4%
+     - 97.6%, 95.5%
 
-The release run before it, ``release-1.0`` on ``group-10`` and ``top-35``
+``release-1.0.1`` on ``group-11`` and ``top-36`` of commit ``16fbc03``
+gave the same group and top figures (``runs/release-1.0.1.rst``). The
+release run before it, ``release-1.0`` on ``group-10`` and ``top-35``
 of commit ``bb21f77``, also gave SIGNOFF PASS at both levels (setup
 +0.380 / +0.276 ns, hold +0.085 / +0.071 ns), with the read-back of the
 hand-off set failing two rules; its record is ``runs/release-1.0.rst``.

@@ -169,12 +169,53 @@ width (``rebuffer30740``, ``load_slew52791``, ``rebuffer30798``). The
 slack comes to +0.538 ns in sign-off and the model's margin to 0.288 ns;
 the BIST hold's path (+0.686 ns) is then the next.
 
+Own checks and a first whole sign-off
+-------------------------------------
+
+The project's own checks ran on ``eco-1`` by ``make eco-checks``, with the
+ECO top beside the released group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Own check on eco-1
+     - Result
+   * - Scan shift
+     - 24 chains, 1,360 shift cycles, ``SCAN PASS``
+   * - Control outputs after reset
+     - ``RESET PASS`` in func, iso, off and async
+   * - Four-state run with the region unknown
+     - 7,297 cycles without an unknown output, vectors matched on all 7,318
+       lines; the copy with one clamp open fails as it must
+   * - Memory BIST
+     - passes on all 16 memories, and a stuck cell in each part is reported
+       alone
+   * - Clamp structure
+     - 108 clamps on 108 region outputs, no buffer before them
+   * - Flat timing
+     - every mode at the slow and fast corners, worst setup +0.301 ns
+       (func slow, +0.180 ns on ``top-36``), hold +0.055 ns
+   * - Hand-off read-back
+     - not run on ``eco-1``, since it compares the hand-off set with the
+       ECO's sign-off report, which only the whole sign-off writes
+
+A whole sign-off of the working build then ran, on the group, the top and
+an ECO layout that a ``make`` call at 4 threads had built again (a stage's
+thread count is one of its inputs, so the stage ran anew; it added the same
+269 cells). The group and the top gave SIGNOFF PASS. On the ECO top the
+``lvs`` check ended in an ERROR, ``inside/qsic_lane_group: nothing shows
+that this macro is clean``: the ECO's design description named every file
+by its path in the patched copy, the group's sources too, so the command
+did not take the group for the one that it had signed off. Commit
+``98ae9cd`` keeps the released paths for every file that the patches leave
+unchanged. The machine was replaced before that run ended, and its reports
+are lost; the release run ``release-1.1`` is the whole sign-off of the ECO.
+
 Not checked here
 ----------------
 
-* The whole sign-off of this layout (DRC, LVS, IR drop, gate simulation,
-  mutants, ``rtl``) runs in ``release-1.1``; only the checks named above
-  ran on it here.
+* The whole sign-off of the ECO top is in ``release-1.1``, not here.
 * The bench's new tests are listed in ``tb/README.rst`` of the patched
   copy. A clear during the BIST hold and a clear at 0xFFFF in the same
   cycle as an event of that counter are specified but not tested.
