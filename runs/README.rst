@@ -513,7 +513,8 @@ Records of the runs that decided something:
   router moved, the hold repair one corner at a time, and the trace of the
   ``sym_ready`` margin.
 - "ci-efada0e" and "ci-1c50fc5", the whole CI with the ECO added, before
-  and after its steps were regrouped.
+  and after its steps were regrouped, with ``ci-91abc5d`` on an idle
+  machine.
 - "release-1.1", the whole sign-off run of release 1.1: the group, the
   top and the ECO top.
 

@@ -51,4 +51,38 @@ dropped no step:
 
 The longest chain is now the flow, the early checks and the routed checks
 of the top and the ECO (320 + 161 + 1,045 s). Both source chains end
-within it. On an idle machine the run was not timed.
+within it.
+
+On an idle machine
+------------------
+
+The same script ran again, as ``ci-91abc5d``, on a clean clone of commit
+``91abc5d`` (the CI script of ``1c50fc5``, with later commits changing only
+documents) with an empty build folder and an empty ``HOME``, on an idle
+machine. It passed all 28 steps in 908 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - ``ci-1c50fc5`` (s)
+     - ``ci-91abc5d`` (s)
+   * - Flow of both levels to GDS
+     - 320
+     - 192
+   * - Early checks of the top, the ECO
+     - 161, 148
+     - 103, 101
+   * - Slack and routing checks of the top and the ECO
+     - 1,032, 1,045
+     - 611, 612
+   * - Flat timing
+     - 377
+     - 272
+   * - Mutants of the top and the ECO
+     - 609, 636
+     - 563, 581
+   * - Whole run
+     - 1,526
+     - 908
