@@ -49,6 +49,13 @@ dropped no step:
      - 7, 28, 636
      - one chain, beside the flow
 
+The new chains count their steps as the old one did. With stand-in
+``make`` and ``signoff`` commands that pass every step but two (the lane's
+unit test in the chain of the released sources, and the scan run in the
+chain of the own checks), the script printed ``failed steps: unit_lane
+scan_sim`` and ``26 passed, 2 failed`` and exited with 1; with none failing
+it printed ``28 passed, 0 failed`` and exited with 0.
+
 The longest chain is now the flow, the early checks and the routed checks
 of the top and the ECO (320 + 161 + 1,045 s). Both source chains end
 within it.
