@@ -87,6 +87,15 @@ class Registers:
         target = self.decode(address)
         return self.counter_clear and strobe == 0xF and target is not None and target[0] == "counter"
 
+    def reaches_bank(self, op, address, strobe=0xF):
+        """An access that the context bank arbiter serves, which waits while the core is held."""
+        target = self.decode(address)
+        if target is None or target[0] not in ("plan", "tracked"):
+            return False
+        if op == 1:
+            return True
+        return target[0] == "plan" and target[2] == 1 and strobe == 0xF
+
     def write(self, address, data, strobe=0xF):
         target = self.decode(address)
         if target is None or strobe != 0xF:

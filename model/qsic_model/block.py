@@ -150,7 +150,11 @@ class Block:
 
             while pending and pending[0].start <= line:
                 queue.append(pending.pop(0))
-            if queue and rst_n and axi_rst_n and self.epoch_line is not None and not self.held:
+            # While the core is held, status and counter accesses and those
+            # that the slave answers alone are still served. Plan and
+            # tracked-state accesses wait, and so does everything behind them.
+            if queue and rst_n and axi_rst_n and self.epoch_line is not None and not (
+                    self.held and self.registers.reaches_bank(queue[0].op, queue[0].address, queue[0].strobe)):
                 access = queue.pop(0)
                 self.perform(access, line)
 
