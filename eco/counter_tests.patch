@@ -259,7 +259,7 @@
  Runs
  ----
  
-@@ -135,9 +168,12 @@
+@@ -135,14 +168,18 @@
         the ``rst_n`` and ``axi_rst_n`` pulses at the third line of
         ``minimum_reset_lines``, each followed by an IDCODE read in the first
         ``tck`` cycle.
@@ -273,7 +273,14 @@
     * - ``bist``
       - BIST started through ``BIST_CTRL``, ``BIST_STATUS`` polled until done
         with no fail bit, then the request cleared through ``BIST_CTRL``, and
-@@ -167,6 +203,60 @@
+        six more requests each cut by ``trst_n`` (two ``tck`` cycles) at
+-       0.3 to 5.3 ``clk`` cycles after its Update-DR.
++       0.3 to 5.3 ``clk`` cycles after its Update-DR. In release 1.1 also
++       the counter accesses in the hold, described below.
+ 
+ In ``bist`` the request is placed 8 to 40 lines before ``bist_first_line``.
+ The lines from its Update-DR up to that line are not compared, because the
+@@ -167,6 +204,82 @@
  minus ``last_line`` of the earlier one over these boundaries. Their count
  must equal ``observable_boundaries``.
  
@@ -281,9 +288,10 @@
 +-------------
 +
 +From release 1.1 a write to a counter clears it. The tests of the clear
-+are part of the ``axi`` run when the cases are written with
-+``python3 model/gen_cases.py --release 1.1``. They follow the released
-+accesses of the run and cover the interface page's rules in this order:
++are part of the ``axi`` and ``bist`` runs when the cases are written with
++``python3 model/gen_cases.py --release 1.1``. In ``axi`` they follow the
++released accesses of the run and cover the interface page's rules in this
++order, and ``bist`` adds the clear in the BIST hold:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -322,6 +330,16 @@
 +       must get SLVERR, and a clear among them would leave ``DROP_SYMBOL``
 +       far below its limit. It then stays at 0xFFFF over five more words, is
 +       cleared, reads 0 in the next access and counts three more words.
++   * - Limit in a stream
++     - A second stream of one word a cycle takes ``DROP_SYMBOL`` back to
++       0xFFFF and runs on for 400 more words. A read 48 lines before the
++       clear returns 0xFFFF. The clear lands in the stream, so it meets one
++       event in its own cycle and keeps it, and a read 48 lines after the
++       clear must return exactly 48 (0x30). Because one event falls in
++       every cycle, this value does not depend on the cycle in which the
++       two accesses act. A clear that lost the event of its cycle reads 47
++       (0x2F), and one that failed at the limit reads 0xFFFF. After the
++       stream the counter is cleared again and reads 0 in the next access.
 +   * - Resets
 +     - A clear in the first cycle after ``axi_rst_n``, with the other
 +       counters kept. At the core reset, a clear raised while ``rst_n`` is
@@ -330,11 +348,22 @@
 +       a clear cut by a reset is free, so the one cut by ``axi_rst_n`` goes
 +       to a counter that already holds 0, and the one cut by ``rst_n`` is
 +       followed by the reset's own clear.
++   * - BIST hold
++     - In ``bist``, five words for a slot with no record and three
++       announcements 10 cycles before their start give ``DROP_SYMBOL`` 5
++       and ``DROP_WINDOW`` 3 before the hold, on top of the bursts in
++       ``CANCELLED``. From 200 lines into the hold, a ``STATUS`` read must
++       show the hold (bit 1), ``DROP_SYMBOL`` is read, cleared and read
++       again as 0 in the next access, ``DROP_WINDOW`` gets a write with
++       strobe 0x3 that must get SLVERR and still reads 3, all eight
++       counters are read, and a last ``STATUS`` read must still show the
++       hold. The counter reads after the core reset that ends BIST must
++       return 0.
 +
  Port rules
  ----------
  
-@@ -216,8 +306,11 @@
+@@ -216,8 +329,10 @@
    ``rdata`` bits outside the mask.
  - The register map itself. Addresses, responses and values come from
    ``axi.txt`` alone.
@@ -342,9 +371,8 @@
 -  cycles, and more than one access in flight.
 +- Write address and data on separate cycles, and more than one access in
 +  flight.
-+- A counter clear while the core is held for BIST, and a clear of a
-+  counter at 0xFFFF that meets one of its events in the same cycle. The
-+  same-cycle rule is swept only for counters below the limit.
++- The same-cycle rule as a sweep of offsets for a counter at 0xFFFF. At
++  the limit it is checked with one event in every cycle.
  - The crossing from ``clk`` to ``tck`` (``BIST_STATUS`` read while ``done``
    changes) at each cycle offset. Only the direction from ``tck`` to ``clk``
    is swept.

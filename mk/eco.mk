@@ -16,7 +16,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/counter_clear.patch eco/counter_tests.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_COPY := rtl tb tests model design.json
-ECO_CASES := axi
+ECO_CASES := axi bist
 
 # the layout as the own checks see it: the ECO top beside the released group
 ECO_LAYOUT := $(ECO)/layout

@@ -26,7 +26,7 @@ STEP_24 = 699051
 # stay as they were, and the axi run of 1.1 adds the tests of the clear.
 RELEASES = ("1.0.1", "1.1")
 COUNTER_CLEAR = False
-CLEAR_LINES = 130000
+CLEAR_LINES = 200000
 
 
 def switched(number):
@@ -556,6 +556,7 @@ def run_axi(seed):
 # counter clear of release 1.1, tested in the axi run
 
 SATURATE_WORDS = COUNTER_LIMIT + 5
+MEET_WORDS = 400
 SWEEP_OFFSETS = range(-4, 41)
 SWEEP_STEP = 48
 NO_RECORD_SLOT = 171
@@ -581,13 +582,14 @@ class ClearTests:
         self.values["CANCELLED"] = cancelled
         self.reads = []
         self.pairs = []
+        self.writes = []
 
     def add(self, counts):
         for name, count in counts.items():
             self.values[name] = min(self.values[name] + count, COUNTER_LIMIT)
 
-    def read(self, name, at=None, note=""):
-        access = self.run.read(COUNTER_ADDRESS[name], at=at, note=note)
+    def read(self, name, at=None, note="", steady=False):
+        access = self.run.read(COUNTER_ADDRESS[name], at=at, note=note, steady=steady)
         self.reads.append((access, name, self.values[name]))
         return access
 
@@ -595,9 +597,10 @@ class ClearTests:
         for number, name in enumerate(name for name in COUNTERS if name not in skip):
             self.read(name, at=at if number == 0 else None, note=note)
 
-    def clear(self, name, at=None, note=""):
-        access = self.run.access(0, COUNTER_ADDRESS[name], 0xFFFFFFFF, at=at, note=note)
+    def clear(self, name, at=None, note="", steady=False):
+        access = self.run.access(0, COUNTER_ADDRESS[name], 0xFFFFFFFF, at=at, note=note, steady=steady)
         self.values[name] = 0
+        self.writes.append((access, 0))
         return access
 
     def check(self, result):
@@ -605,12 +608,26 @@ class ClearTests:
             if access.resp != 0 or access.rdata != value:
                 raise AssertionError(f"{access.note}: {name} at line {access.start} reads {access.rdata} "
                                      f"with response {access.resp}, the run expects {value}")
+        for access, response in self.writes:
+            if access.resp != response:
+                raise AssertionError(f"{access.note}: write at line {access.start} gets response {access.resp}, "
+                                     f"the run expects {response}")
         for seen, kept in self.pairs:
             if {seen.rdata, kept.rdata} != {0, 1} or seen.resp or kept.resp:
                 raise AssertionError(f"sweep at line {seen.start}: the model reads {seen.rdata} "
                                      f"and keeps {kept.rdata}")
             seen.rdata = 0
             kept.rdata = 0
+
+
+def quiet_words(run, cycle, words, spacing=1):
+    """Words for a slot with no record that leave the run's random numbers as they were."""
+    # The composite noise is drawn after every word, so words drawn from
+    # the run's generator would change the expected values of the whole run.
+    state = run.rng.bit_generator.state
+    cycles = run.send_words(cycle, NO_RECORD_SLOT, words, spacing=spacing)
+    run.rng.bit_generator.state = state
+    return cycles
 
 
 def counter_events(run, first, counts, long_burst=False):
@@ -747,6 +764,30 @@ def counter_clear_tests(run):
     tests.add({"DROP_SYMBOL": 3})
     tests.read_all(at=run.line(more + 100), note="counting again after the limit")
 
+    # DROP_SYMBOL at its limit again, cleared while its stream of one word a
+    # cycle still runs. Every cycle then holds exactly one event, so a read
+    # SWEEP_STEP lines after the clear returns SWEEP_STEP whichever cycle
+    # the two accesses act in, and SWEEP_STEP - 1 if the clear lost the
+    # event of its own cycle.
+    second = run.axi_next - run.epoch + 100
+    words = SATURATE_WORDS + MEET_WORDS
+    cycles = quiet_words(run, second, [0x3FFFFFFF] * words)
+    tests.add({"DROP_SYMBOL": words})
+    meet = run.line(second + SATURATE_WORDS + MEET_WORDS // 2)
+    meet += meet & 1
+    tests.read("DROP_SYMBOL", at=meet - SWEEP_STEP, note="limit in a stream: before the clear", steady=True)
+    tests.clear("DROP_SYMBOL", at=meet, note="limit in a stream: clear", steady=True)
+    tests.add({"DROP_SYMBOL": SWEEP_STEP})
+    tests.read("DROP_SYMBOL", at=meet + SWEEP_STEP, note="limit in a stream: after the clear", steady=True)
+    covered = set(range(meet - 2 * SWEEP_STEP, meet + 2 * SWEEP_STEP + 64))
+    if not covered <= {run.epoch + cycle for cycle in cycles} or cycles[-1] - cycles[0] != words - 1:
+        raise AssertionError("axi: the stream at the limit does not run one word a cycle around its clear")
+    stream_end = run.epoch + cycles[-1] + 1
+    clear = tests.clear("DROP_SYMBOL", at=stream_end + 100, note="limit in a stream: clear after it")
+    tests.read("DROP_SYMBOL", at=clear.start + 2, note="limit in a stream: next access after the clear")
+    tests.read_all(note="limit in a stream: after it")
+    run.info.append(("limit_stream_clear_line", meet))
+
     # AXI reset: a clear cut by it on a counter at 0, and one in the first cycle after it
     tests.clear("DROP_PLAN", note="clear before axi_rst_n")
     axi_reset = run.axi_next + 200
@@ -788,6 +829,7 @@ def run_bist(seed):
     run.hold_window(quiet, quiet + window - 1)
     run.info.append(("bist_first_line", quiet))
     run.info.append(("bist_last_line", quiet + window - 1))
+    held = bist_counter_tests(run, quiet) if COUNTER_CLEAR else None
     run.reset(quiet + window, RESET_LINES)
     run.axi_next = run.epoch + 2
     first = load_plans(run, plans) + 960
@@ -796,7 +838,44 @@ def run_bist(seed):
     reads = read_counters(run, at=run.line(first + 300 + 1100 + 2000), note="bist")
     block, result = simulate(run)
     expect_counters(reads, {})
+    if held:
+        held.check(result)
+        if not all(access.rdata & 0x2 for access in held.held):
+            raise AssertionError("bist: a STATUS read in the hold does not see the hold")
     return run, result
+
+
+# counter accesses of release 1.1 while the core is held for BIST
+
+HELD_FIRST = 200
+
+
+def bist_counter_tests(run, quiet):
+    """Counter events before the hold, then reads, a clear and a wrong strobe inside it."""
+    tests = ClearTests(run, cancelled=len(run.bursts))
+    before = quiet - run.epoch - 600
+    counts = {"DROP_SYMBOL": 5, "DROP_WINDOW": 3}
+    quiet_words(run, before, [0x2AAAAAAA] * counts["DROP_SYMBOL"], spacing=3)
+    for number in range(counts["DROP_WINDOW"]):
+        run.announce(before + 100 + 10 * number, WINDOW_SLOT, before + 110 + 10 * number)
+    tests.add(counts)
+
+    # The bench raises the BIST request up to 40 lines before the model's
+    # hold and BIST takes about 2,600 lines, so these accesses start 200
+    # lines into the hold and end well before BIST is done.
+    first = run.read(STATUS, at=quiet + HELD_FIRST, mask=0x2, note="hold: held bit")
+    tests.read("DROP_SYMBOL", note="hold: before the clear")
+    clear = tests.clear("DROP_SYMBOL", note="hold: clear")
+    tests.read("DROP_SYMBOL", at=clear.start + 2, note="hold: next access after the clear")
+    strobe = run.access(0, COUNTER_ADDRESS["DROP_WINDOW"], 0xFFFFFFFF, strobe=0x3, note="hold: strobe 0x3")
+    tests.read("DROP_WINDOW", note="hold: after the write with strobe 0x3")
+    tests.read_all(note="hold: every counter")
+    last = run.read(STATUS, mask=0x2, note="hold: still held")
+    if last.start > quiet + 1500:
+        raise AssertionError("bist: the accesses in the hold run too close to the end of BIST")
+    tests.writes.append((strobe, 2))
+    tests.held = [first, last]
+    return tests
 
 
 def run_window(seed):

@@ -37,6 +37,7 @@ class Access:
     note: str = ""
     strobe: int = 0xF
     group: int = None
+    steady: bool = False
 
 
 @dataclass
@@ -253,8 +254,10 @@ class Block:
                 access.mask = 0
                 continue
 
-            # Accesses of a group are judged together by the bench.
-            if access.group is not None:
+            # Accesses of a group are judged together by the bench. A steady
+            # access meets one event of its counter in every cycle, so its
+            # outcome does not depend on the cycle in which it acts.
+            if access.group is not None or access.steady:
                 continue
             clear = access.op == 0 and self.registers.clears(access.address, access.strobe)
             for key in self.registers.keys(access.op, access.address, access.mask):

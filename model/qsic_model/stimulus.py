@@ -84,10 +84,11 @@ class Scenario:
 
     # AXI
 
-    def access(self, op, address, wdata=0, at=None, mask=0xFFFFFFFF, note="", strobe=0xF, group=None):
+    def access(self, op, address, wdata=0, at=None, mask=0xFFFFFFFF, note="", strobe=0xF, group=None,
+               steady=False):
         start = self.axi_next if at is None else at
         start += start & 1
-        access = Access(start, op, address, wdata, mask, note=note, strobe=strobe, group=group)
+        access = Access(start, op, address, wdata, mask, note=note, strobe=strobe, group=group, steady=steady)
         self.accesses.append(access)
         self.axi_next = max(self.axi_next, start + AXI_GAP)
         return access
@@ -96,8 +97,8 @@ class Scenario:
         self.access(0, plan_address(slot), word & 0xFFFFFFFF, at=at)
         self.access(0, plan_address(slot, True), word >> 32)
 
-    def read(self, address, at=None, mask=0xFFFFFFFF, note="", group=None):
-        return self.access(1, address, at=at, mask=mask, note=note, group=group)
+    def read(self, address, at=None, mask=0xFFFFFFFF, note="", group=None, steady=False):
+        return self.access(1, address, at=at, mask=mask, note=note, group=group, steady=steady)
 
     # traffic
 
