@@ -25,7 +25,9 @@ place their bursts on the lanes that the package gives.
      - The top, one vector line at a time: the core reset and its
        synchronizer, the time base, ``region_ready``, the clamps, the
        residual pipeline with the lanes' feedback, BIST hold, and the AXI
-       accesses as they reach the registers.
+       accesses as they reach the registers. In the hold, status and
+       counter accesses are served and those that reach the context banks
+       wait.
    * - ``control.py``
      - The context manager and the symbol router by core index:
        announcements and their drop counters, in-flight records, symbol
@@ -75,10 +77,12 @@ of an announcement of the same slot. Each access is allowed 40 cycles.
 A counter read returns the counter as it was before the events of its own
 line, and a clear keeps exactly those events, which is the rule of the
 interface page. A clear is kept away from the events of its counter in the
-same way as a read. The one exception is a read group of the ``axi`` run,
-whose accesses meet their event on purpose. The testbench judges a group as
-a whole, and the generator only checks that the model's own outcome holds
-the event exactly once.
+same way as a read. There are two exceptions in the ``axi`` run of
+release 1.1. The accesses of a read group meet their event on purpose. The
+testbench judges a group as a whole, and the generator only checks that the
+model's own outcome holds the event exactly once. A steady access (``steady``
+of ``Access``) lies inside a stream of one event of its counter a cycle, so
+every cycle in which it may act gives the same value.
 
 A few outcomes cannot be fixed at all, and the vectors then leave them open:
 
@@ -108,9 +112,11 @@ run names on the command line select runs. ``--release`` chooses the
 register map. With the default, ``1.0.1``, a counter write gets SLVERR and
 the runs are the released ones, byte for byte. With ``1.1`` a write to a
 counter with a full strobe clears it (``counter_clear`` of ``Block`` and
-``Registers``). Only the ``axi`` run differs between the two. In 1.1 its two
-counter writes get OKAY, and it goes on with the tests of the clear, which
-take it from 9,102 to 102,198 lines and about 7 seconds to generate. An
+``Registers``). Only the ``axi`` and ``bist`` runs differ between the two.
+In 1.1 the two counter writes of ``axi`` get OKAY, and it goes on with the
+tests of the clear, which take it from 9,102 to 168,700 lines and about 5
+seconds to generate. ``bist`` keeps its length and adds counter events
+before the hold and counter accesses inside it. An
 access carries a write strobe, 0xF unless the run gives another, and a write
 with any other strobe gets SLVERR in both releases.
 
@@ -167,7 +173,8 @@ drops that the run sets out to cause.
        clear.
    * - ``bist``
      - Traffic, a quiet stretch for BIST, then a core reset, a plan reload
-       and traffic again.
+       and traffic again. In release 1.1 also counter reads, a clear and a
+       write with a wrong strobe in the hold.
    * - ``window``
      - One slot repeated 1,100 samples later, with words of the first burst
        after the second's announcement and the first burst's save

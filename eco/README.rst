@@ -5,7 +5,8 @@ Release 1.1 adds the counter clear of the interface page to release 1.0.1
 as a functional ECO. The released sources stay as they are, so that the
 flow still builds release 1.0.1's layouts. ``make qsic_eco-src`` copies
 them to ``build/qsic_eco/src``, applies these patches there in order, and
-writes the copy's ``axi`` case with ``model/gen_cases.py --release 1.1``.
+writes the copy's ``axi`` and ``bist`` cases with
+``model/gen_cases.py --release 1.1``.
 
 .. list-table::
    :header-rows: 1
