@@ -23,7 +23,8 @@ MAX_LINES = 40000
 STEP_24 = 699051
 
 # Release 1.1 clears a counter on a write to it. The runs of release 1.0.1
-# stay as they were, and the axi run of 1.1 adds the tests of the clear.
+# stay as they were, and the axi and bist runs of 1.1 add the tests of the
+# clear.
 RELEASES = ("1.0.1", "1.1")
 COUNTER_CLEAR = False
 CLEAR_LINES = 200000
