@@ -218,4 +218,5 @@ Not checked here
 * The whole sign-off of the ECO top is in ``release-1.1``, not here.
 * The bench's new tests are listed in ``tb/README.rst`` of the patched
   copy. A clear during the BIST hold and a clear at 0xFFFF in the same
-  cycle as an event of that counter are specified but not tested.
+  cycle as an event of that counter were not tested in this run; the
+  bench has tested both since ``release-1.1`` (its last section).

@@ -7,8 +7,9 @@ run built release 1.0.1's layouts ``group-11`` and ``top-36`` and their
 hand-off set, the ECO layout ``eco-1`` on ``top-36`` and its hand-off set,
 ran the sign-off command on the group, the top and the ECO top, and ran
 the project's own checks on both tops, the read-back of both hand-off sets
-included. Commits after ``98ae9cd`` change only the CI script, documents
-and run records.
+included. Commits after ``98ae9cd`` change the CI script, documents and
+run records, and add two tests to the ECO's bench, which the last section
+covers.
 
 Verdicts
 --------
@@ -209,5 +210,53 @@ Skipped, waived or unmet
 * The lock check was not applicable in the clean clone, which has no
   locked copy beside it.
 * DRC density was not checked by the sign-off command (its note).
-* The bench of release 1.1 does not test a clear during the BIST hold, nor
-  a clear of a counter at 0xFFFF in the same cycle as one of its events.
+* The bench of this run did not test a clear during the BIST hold, nor a
+  clear of a counter at 0xFFFF in the same cycle as one of its events. The
+  next section adds both.
+
+Two tests added after the run
+-----------------------------
+
+Commits ``438b9c7`` to ``d9a4dec`` add the two outcomes of the interface
+page that the bench of ``98ae9cd`` left untested. Neither changes the RTL,
+its patch or a layout script, so the layouts of this run stand. Release
+1.0.1's vectors stay byte for byte as committed.
+
+* The model served no AXI access at all while the core was held for BIST,
+  though the interface page serves status and counter accesses there. No
+  vector of release 1.0.1 has an access in the hold, so none was wrong. The
+  model now serves those accesses in the hold and holds back the ones that
+  reach the context banks.
+* The ``bist`` run of release 1.1 counts five dropped words and three late
+  announcements before the hold. In the hold it reads ``STATUS`` (held),
+  reads ``DROP_SYMBOL`` (5), clears it and reads 0 in the next access, and
+  writes ``DROP_WINDOW`` with strobe 0x3, which gets SLVERR and leaves 3.
+* The ``axi`` run takes ``DROP_SYMBOL`` to 0xFFFF a second time with one
+  word a cycle, and clears it while the words go on, so the clear meets an
+  event in its cycle wherever it acts. A read 48 lines later must give
+  exactly 0x30; a clear that lost its own cycle's event gives 0x2F. The run
+  grew from 102,198 to 168,700 lines.
+
+The sign-off command then ran its bench, coverage, mutant and gate-level
+checks of the ECO top on commit ``d9a4dec``, with the layouts of this run,
+as two ``--only`` runs on 4 cores (``eco-tests-bench`` and
+``eco-tests-gates``)::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 17 s
+   PASS  coverage     3 of 3 items passed, 45 s
+   PASS  gatesim      24 of 24 items passed, 316 s
+   PASS  mutants      2 of 2 items passed, 684 s
+
+Coverage stayed at 97.63% of lines and 95.53% of branches, and the mutants
+at 27 of 30 and 19 of 20 in control, with the same four survivors. A copy
+of the patched ``qsic_regs`` with the clear gated off in the hold and a
+clear at 0xFFFF that loads 0 fails both runs, and nothing else::
+
+   axi:  BENCH FAIL AXI read 002c (axi.txt line 779, start line 166172, issued line 166172): rdata expected 00000030 got 0000002f (mask ffffffff)
+   bist: BENCH FAIL AXI read 002c (axi.txt line 8, start line 6088, issued line 6094): rdata expected 00000000 got 00000005 (mask ffffffff)
+
+The rest of the sign-off did not run again on ``d9a4dec``; the bench
+change reaches none of its other checks. The same-cycle rule at 0xFFFF is
+tested with an event in every cycle, not swept over offsets, since each try
+needs 65,535 events.
