@@ -66,7 +66,9 @@ On an idle machine
 The same script ran again, as ``ci-91abc5d``, on a clean clone of commit
 ``91abc5d`` (the CI script of ``1c50fc5``, with later commits changing only
 documents) with an empty build folder and an empty ``HOME``, on an idle
-machine. It passed all 28 steps in 908 s.
+machine. It passed all 28 steps in 908 s. After the ECO's bench gained
+two tests, ``ci-1916044`` on commit ``1916044`` passed all 28 steps in
+988 s, also on an idle machine.
 
 .. list-table::
    :header-rows: 1
