@@ -159,9 +159,25 @@ timing models written again for both layouts in one way:
   slower than the same register's path in ``top-35``), and the tree of
   ``top-36`` has one more level (flop latency 2.272 to 2.582 ns against
   2.037 to 2.238 ns). The port buffer and the AND gate sit at the pin in
-  both layouts. Which flow change left the chain small was not traced;
-  the placement change between the two layouts moved neither end of the
-  path.
+  both layouts, and the placement change between the two layouts moved
+  neither end of the path.
+
+The step that left the chain small was found afterwards by running the
+global-route stage of ``top-36`` again from its clock-tree database, on 8
+threads, with the three buffers' cells printed after each repair. The
+clock-tree stage leaves all three as ``buf_8``, and the global stage's
+repair of slew and capacitance keeps them. Its setup repair then takes all
+three to ``buf_2``. Before detailed routing that repair sizes every cell
+for slack and area together, not only those on failing paths, and it
+resized 2,042 cells in ``top-36``, 756 of them down. The path's estimated
+slack after global route was +0.219 ns, above the stage's setup margin of
+0.15 ns, so the repair spent the rest on area. The rerun gave the same cells
+as the release database. The scripts and settings of the clock-tree and
+global stages are the same for ``top-35`` and ``top-36``, which differ in
+their placement (input buffers and SRAM read registers at their pins) and
+in the group views that the top was built on. The new placement gave this
+branch three long hops, where a small driver costs most. We did not
+rebuild ``top-35`` to see its chain at the same step.
 
 The ECO script widens every ``buf_2`` on the worst ``sym_ready`` path to
 ``buf_8`` in its own place, where the fillers on its right give the
