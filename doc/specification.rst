@@ -338,3 +338,17 @@ line, context manager and router stop, ``sym_ready`` and ``res_valid`` fall,
 and every memory enable stays low for two cycles on either side of the change
 of ``A_BIST_EN``. BIST overwrites every memory, so after it a core reset and a
 reload of the carrier plan are required.
+
+A request that falls before the engines start, for example when ``trst_n``
+cuts it, holds the core for a few cycles only and leaves every memory as it
+was. A burst in play when the hold rises is lost. It makes no save, so its
+slot keeps the tracked state that the acquisition wrote, and its lane reads
+busy in ``STATUS`` until the next core reset (or, for a switched lane, until
+the region goes off). Words and announcements that arrive during the hold are
+discarded without a count. Once the hold has fallen, plan and tracked-state
+accesses are served again. The carrier plan and the counters keep their
+values, and so does the tracked state of every slot with no burst in flight.
+Until the next core reset nothing else is specified: not the residual, and not
+the outcome of a burst announced before the hold fell that had not yet
+started, or of any later burst, including its save. A host that withdraws a
+request in traffic therefore makes a core reset before it relies on them.
