@@ -87,7 +87,7 @@ def simulate(run):
     stim = run.finish()
     block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False),
                   counter_clear=COUNTER_CLEAR)
-    result = block.run(stim, run.accesses, run.hold)
+    result = block.run(stim, run.accesses, run.hold, run.withdrawn)
     if result.violations:
         raise AssertionError(f"{run.name}: " + "; ".join(result.violations[:5]))
     return block, result
@@ -110,6 +110,7 @@ def write_run(run, result, directory):
     free = set()
     for first, last in run.hold:
         free.update(range(first, last + 1))
+    free.update(result.free)
     with open(os.path.join(folder, "expect.txt"), "w") as out:
         for line, (valid, res_i, res_q, ready) in enumerate(result.expect):
             if line in free:
@@ -837,13 +838,85 @@ def run_bist(seed):
     stream(run, [120], first, 2, plans, spacing=1100)
     stream(run, [121], first + 300, 2, plans, spacing=1100)
     reads = read_counters(run, at=run.line(first + 300 + 1100 + 2000), note="bist")
+    withdrawn = WithdrawnRequest(run) if COUNTER_CLEAR else None
     block, result = simulate(run)
     expect_counters(reads, {})
     if held:
         held.check(result)
         if not all(access.rdata & 0x2 for access in held.held):
             raise AssertionError("bist: a STATUS read in the hold does not see the hold")
+    if withdrawn:
+        withdrawn.check(result)
     return run, result
+
+
+# a BIST request withdrawn in traffic, in release 1.1
+
+class WithdrawnRequest:
+    """Traffic on every lane across a withdrawn request, and the reads after it."""
+
+    def __init__(self, run):
+        self.run = run
+        self.plans = {}
+        for lane in range(NUM_LANES):
+            for slot in (150 + lane, 160 + lane):
+                self.plans[slot] = plan_word(lane, 248, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=3)
+        first = load_plans(run, self.plans) + 960
+
+        # Two bursts a lane. The first ones save, so every lane's save
+        # register holds a word, and the second ones are in play at the hold.
+        before = len(run.bursts)
+        traffic(run, self.plans, {lane: [150 + lane, 160 + lane] for lane in range(NUM_LANES)}, first, 2)
+        self.saving = [150 + lane for lane in range(NUM_LANES)]
+        self.stopped = [160 + lane for lane in range(NUM_LANES)]
+        self.started = sum(1 for burst in run.bursts[:before] if burst["epoch"] == run.epoch) + 2 * NUM_LANES
+
+        # The bench requests BIST 8 to 40 lines into the window and cuts the
+        # request with trst_n 3.3 cycles later, before the engines start.
+        # Every second burst has started by then and its save is still some
+        # 300 cycles away, so the hold stops all of them.
+        hold = run.line(first + 2800)
+        run.withdrawn_hold(hold, hold + 63)
+        run.info.append(("withdrawn_lines", f"{hold} {hold + 63}"))
+
+        # tracked state, status, counters and a plan word after the hold
+        self.tracked = {}
+        for number, slot in enumerate(self.stopped):
+            at = hold + 300 if number == 0 else None
+            self.tracked[slot] = (run.read(track_address(slot), at=at, note=f"slot {slot} after the hold"),
+                                  run.read(track_address(slot, True)))
+        self.status = run.read(STATUS, mask=0xFF03, note="lanes busy after the hold")
+        self.counters = read_counters(run, note="after the hold")
+        self.plan = run.read(plan_address(self.stopped[0], True), note="plan after the hold")
+
+        # The core reset ends what the hold left open, and frees the lanes.
+        core_reset = run.line(first + 4000)
+        core_reset += core_reset & 1
+        run.reset(core_reset, RESET_LINES)
+        run.axi_next = run.epoch + 2
+        self.idle = run.read(STATUS, at=run.line(300), mask=0xFF03, note="lanes idle after rst_n")
+        run.info.append(("withdrawn_reset_lines", f"{core_reset} {core_reset + RESET_LINES - 1}"))
+        for slot in self.stopped:
+            run.info.append((f"stopped_slot{slot}", f"lane {Plan(self.plans[slot]).lane}"))
+
+    def check(self, result):
+        expect_counters(self.counters, {"CANCELLED": self.started})
+        acquired = {acquisition["slot"]: acquisition["tracked"] for acquisition in result.acquisitions}
+        saved = {save["slot"] for save in result.saves}
+        for slot, (low, high) in self.tracked.items():
+            if slot in saved:
+                raise AssertionError(f"bist: slot {slot} saved although the withdrawn hold stopped it")
+            if low.rdata | (high.rdata << 32) != acquired[slot]:
+                raise AssertionError(f"bist: slot {slot} reads {high.rdata:08x}{low.rdata:08x} after the "
+                                     f"withdrawn hold, not its acquisition")
+        if not saved >= set(self.saving):
+            raise AssertionError(f"bist: only slots {sorted(saved)} saved, every first burst should have")
+        busy = (1 << NUM_LANES) - 1
+        if self.status.rdata != 1 | busy << 8 or self.idle.rdata != 1:
+            raise AssertionError(f"bist: STATUS reads {self.status.rdata:#x} after the withdrawn hold and "
+                                 f"{self.idle.rdata:#x} after rst_n")
+        if self.plan.rdata != self.plans[self.stopped[0]] >> 32:
+            raise AssertionError("bist: the plan read after the withdrawn hold does not return the plan")
 
 
 # counter accesses of release 1.1 while the core is held for BIST

@@ -61,7 +61,8 @@ class Registers:
         busy = control.busy_lanes()
         if not self.block.region_ready:
             busy &= (1 << LANES_PER_GROUP) - 1
-        return int(self.block.region_ready) | (int(self.block.held) << 1) | (busy << 8)
+        held = self.block.held or self.block.withdrawing
+        return int(self.block.region_ready) | (int(held) << 1) | (busy << 8)
 
     def read(self, address):
         target = self.decode(address)
@@ -128,6 +129,7 @@ class Registers:
             return []
         if kind == "status":
             keys = [("region",)] if mask & 1 else []
+            keys += [("hold",)] if mask & 2 else []
             return keys + [("busy", lane) for lane in range(NUM_LANES) if mask >> (8 + lane) & 1]
         if kind == "counter":
             return [("counter", target[1])]

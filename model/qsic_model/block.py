@@ -4,8 +4,10 @@ from dataclasses import dataclass, field
 
 from .axi import Registers, Unknown, SLVERR
 from .control import (
-    COMB_PIPE, INDEX_MASK, LANES_PER_GROUP, LATENCY, NUM_LANES, ContextMemory, Control, is_switched,
+    COMB_PIPE, INDEX_MASK, LANES_PER_GROUP, LATENCY, NUM_LANES, START, ContextMemory, Control, index_diff,
+    is_switched,
 )
+from .lane import SAVE_OFFSET
 
 STIM_FIELDS = (
     "rst_n", "axi_rst_n", "iso_en", "cmp_i", "cmp_q", "slot_start", "slot_id", "slot_time",
@@ -52,6 +54,7 @@ class Result:
     acquisitions: list = field(default_factory=list)
     lane_samples: dict = field(default_factory=dict)
     violations: list = field(default_factory=list)
+    free: list = field(default_factory=list)
 
 
 class Block:
@@ -65,6 +68,8 @@ class Block:
         self.epoch_line = None
         self.region_ready = False
         self.held = False
+        self.withdrawing = False
+        self.stopped = False
         self.keep_lane_samples = keep_lane_samples
 
     def note(self, key, first, last):
@@ -91,6 +96,7 @@ class Block:
         self.residual = {}
         self.epoch_line = None
         self.region_ready = False
+        self.stopped = False
 
     def acquire(self, record):
         tracked = self.acquire_function(self.cmp_i, self.cmp_q, record.start, record.plan.word)
@@ -111,13 +117,14 @@ class Block:
         record.last_line = self.epoch_line + ((record.start + record.plan.span - 1) & INDEX_MASK) + LATENCY
         self.result.plays.append(record)
 
-    def run(self, stim, accesses, hold=()):
+    def run(self, stim, accesses, hold=(), withdrawn=()):
         stim = {name: [int(v) for v in column] for name, column in stim.items()}
         lines = len(stim["rst_n"])
         self.result = Result([], accesses, [])
         self.core_reset()
         high_run = 0
         self.held = False
+        self.withdrawing = False
         pending = sorted(accesses, key=lambda a: a.start)
         queue = []
         axi_low_lines = []
@@ -144,7 +151,13 @@ class Block:
                 if not self.held and any(first <= line <= last for first, last in hold):
                     self.held = True
                     self.memory.erase()
-                if self.epoch_line is None or self.held:
+                self.withdrawing = any(first <= line <= last for first, last in withdrawn)
+                if self.withdrawing and not self.stopped and self.epoch_line is not None:
+                    self.stop(line, next(last for first, last in withdrawn if first <= line <= last))
+                if self.stopped:
+                    self.after_hold(line, stim)
+                    self.result.expect.append((0, 0, 0, 0))
+                elif self.epoch_line is None or self.held:
                     self.result.expect.append((0, 0, 0, 0))
                 else:
                     self.cycle(line, stim)
@@ -154,8 +167,9 @@ class Block:
             # While the core is held, status and counter accesses and those
             # that the slave answers alone are still served. Plan and
             # tracked-state accesses wait, and so does everything behind them.
+            waits = self.held or self.withdrawing
             if queue and rst_n and axi_rst_n and self.epoch_line is not None and not (
-                    self.held and self.registers.reaches_bank(queue[0].op, queue[0].address, queue[0].strobe)):
+                    waits and self.registers.reaches_bank(queue[0].op, queue[0].address, queue[0].strobe)):
                 access = queue.pop(0)
                 self.perform(access, line)
 
@@ -163,6 +177,36 @@ class Block:
             raise ValueError(f"AXI access at line {access.start} never served")
         self.check(accesses, axi_low_lines, core_low_lines)
         return self.result
+
+    # A BIST request withdrawn before the engines start holds the core for a
+    # few cycles, somewhere in the window first..last. The bursts in play stop
+    # without a save and keep their started records, so their lanes stay busy
+    # and their slots keep the tracked state of the acquisition. The memories
+    # are not touched. Until the next core reset the model only serves the
+    # registers, so a run must give the core no traffic in that stretch.
+    def stop(self, first, last):
+        index = (first - self.epoch_line) & INDEX_MASK
+        end = (last - self.epoch_line) & INDEX_MASK
+        for record in self.control.records:
+            if record.state != "playing":
+                raise ValueError(f"line {first}: slot {record.slot} is in flight across a withdrawn hold")
+            if index_diff(index, record.start) < START + 64:
+                raise ValueError(f"line {first}: slot {record.slot} starts too close to a withdrawn hold")
+            save = record.start + record.plan.span - 1 + SAVE_OFFSET
+            if index_diff(save, end) > 1 << 19 or index_diff(save, end) < 64:
+                raise ValueError(f"line {last}: the save of slot {record.slot} is due too close to a withdrawn hold")
+        self.stopped = True
+        self.stopped_iso = None
+        self.note(("hold",), index, end)
+
+    def after_hold(self, line, stim):
+        self.result.free.append(line)
+        if stim["slot_start"][line] or stim["sym_valid"][line]:
+            raise ValueError(f"line {line}: traffic after a withdrawn hold, before a core reset")
+        if self.stopped_iso is None:
+            self.stopped_iso = stim["iso_en"][line]
+        elif stim["iso_en"][line] != self.stopped_iso:
+            raise ValueError(f"line {line}: iso_en changes after a withdrawn hold, before a core reset")
 
     def cycle(self, line, stim):
         index = (line - self.epoch_line) & INDEX_MASK

@@ -66,6 +66,7 @@ class Scenario:
         self.bursts = []
         self.info = []
         self.hold = []
+        self.withdrawn = []
         self.epoch = None
         self.symbol_busy = set()
 
@@ -184,6 +185,10 @@ class Scenario:
     def hold_window(self, first, last):
         self.hold.append((first, last))
 
+    def withdrawn_hold(self, first, last):
+        """A BIST request withdrawn before the engines start, its short hold somewhere in first..last."""
+        self.withdrawn.append((first, last))
+
     def end(self):
         """First line after the last activity of the run, with a short tail."""
         last = 0
@@ -191,7 +196,7 @@ class Scenario:
             last = max(last, access.start + 200)
         for burst in self.bursts:
             last = max(last, burst["epoch"] + burst["start"] + burst["span"] + 1032 + 100)
-        for first, end in self.hold:
+        for first, end in self.hold + self.withdrawn:
             last = max(last, end + 64)
         return last
 
