@@ -13,7 +13,7 @@
 
 ECO := $(BUILD)/qsic_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/counter_clear.patch eco/counter_tests.patch
+ECO_PATCHES := eco/counter_clear.patch eco/counter_tests.patch eco/hold_tests.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_COPY := rtl tb tests model design.json
 ECO_CASES := axi bist
