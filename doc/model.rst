@@ -24,10 +24,10 @@ place their bursts on the lanes that the package gives.
    * - ``block.py``
      - The top, one vector line at a time: the core reset and its
        synchronizer, the time base, ``region_ready``, the clamps, the
-       residual pipeline with the lanes' feedback, BIST hold, and the AXI
-       accesses as they reach the registers. In the hold, status and
-       counter accesses are served and those that reach the context banks
-       wait.
+       residual pipeline with the lanes' feedback, BIST hold, a BIST
+       request withdrawn before the engines start, and the AXI accesses as
+       they reach the registers. In the hold, status and counter accesses
+       are served and those that reach the context banks wait.
    * - ``control.py``
      - The context manager and the symbol router by core index:
        announcements and their drop counters, in-flight records, symbol
@@ -96,6 +96,14 @@ A few outcomes cannot be fixed at all, and the vectors then leave them open:
 - The residual and ``sym_ready`` during a BIST run depend on when the bench
   starts it through the TAP. The lines between ``bist_first_line`` and
   ``bist_last_line`` of the ``bist`` run are written as ``x``.
+- A withdrawn request (``withdrawn_hold`` of the scenario) holds the core
+  for a few cycles somewhere in its window. The model stops every burst in
+  play there without a save and keeps the memories, the counters and the
+  busy lanes. The specification leaves the residual open from the hold to
+  the next core reset, so those lines are written as ``x``, and the model
+  refuses a run that gives the core any traffic in that stretch, a burst
+  still waiting for its load, or a start or save within 64 cycles of the
+  window.
 
 Regenerating the cases
 ----------------------
@@ -115,8 +123,10 @@ counter with a full strobe clears it (``counter_clear`` of ``Block`` and
 ``Registers``). Only the ``axi`` and ``bist`` runs differ between the two.
 In 1.1 the two counter writes of ``axi`` get OKAY, and it goes on with the
 tests of the clear, which take it from 9,102 to 168,700 lines and about 5
-seconds to generate. ``bist`` keeps its length and adds counter events
-before the hold and counter accesses inside it. An
+seconds to generate. ``bist`` adds counter events before the hold and
+counter accesses inside it, and after its last traffic a burst on every
+lane across a withdrawn request, the reads after it and a last core reset,
+which take it from 17,026 to 23,184 lines. An
 access carries a write strobe, 0xF unless the run gives another, and a write
 with any other strobe gets SLVERR in both releases.
 
@@ -174,7 +184,10 @@ drops that the run sets out to cause.
    * - ``bist``
      - Traffic, a quiet stretch for BIST, then a core reset, a plan reload
        and traffic again. In release 1.1 also counter reads, a clear and a
-       write with a wrong strobe in the hold.
+       write with a wrong strobe in the hold, and then a request withdrawn
+       while every lane plays, followed by reads of the stopped slots'
+       tracked state, ``STATUS``, the counters and a plan word, and a core
+       reset.
    * - ``window``
      - One slot repeated 1,100 samples later, with words of the first burst
        after the second's announcement and the first burst's save

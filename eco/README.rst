@@ -23,6 +23,11 @@ writes the copy's ``axi`` and ``bist`` cases with
      - Testbench. The case folder comes from ``+cases=DIR``, ``axi.txt``
        carries the write strobe, and read groups check that a read and a
        clear at one point of an access see each event once.
+   * - ``hold_tests.patch``
+     - Testbench. The ``bist`` run also raises a BIST request in traffic
+       and cuts it with ``trst_n`` before the engines start, and checks
+       that the core was held and runs again. The reads after it are in the
+       case that the model writes.
 
 The layout change itself is ``flow/eco_counter_clear.tcl`` and
 ``flow/eco_hold.tcl`` on the routed top of release 1.0.1, and its sign-off
