@@ -131,10 +131,14 @@ Survivors of ``mutants-04``
      - The context manager ignores saves while ``core_hold`` is high, and
        after BIST a core reset clears the flag. Only a request withdrawn
        before the engines start, in traffic and with no reset after it, lets
-       the stale save through, where it would take the started record of the
-       burst that the hold stopped. The bench withdraws requests only inside
-       the hold window of the ``bist`` run, which ends in a core reset, and
-       the model does not cover traffic across a withdrawn hold.
+       the stale save through, where it takes the started record of the
+       burst that the hold stopped. Release 1.1's ``bist`` run now ends with
+       such a request while every lane plays, and ``eco-hold-mutants``
+       catches the mutant (number 104 of the ECO top's control draw) there:
+       slot 162 on lane 2 reads the stale save in both tracked words
+       instead of its acquired state (0x2510 gives ``e8fd1f82`` for
+       ``e8fb3f5f``), and ``STATUS`` shows lane 2 idle (``0b01`` for
+       ``0f01``).
 
 The symbol fetch mutant cannot be caught, but its reachable neighbours could
 not be caught either. Only lane 3 ever started with a first word other than
