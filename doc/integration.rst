@@ -946,6 +946,14 @@ A run goes as follows:
    tracked-state accesses wait while the core is held, and the core reset
    ends them with SLVERR.
 
+A request that is withdrawn before the engines start, for example by
+``trst_n`` a few cycles after the Update-DR, holds the core for a few
+cycles and leaves the memories, the plan and the counters as they were.
+The bursts that were in play are lost without a save, their lanes read
+busy in ``STATUS`` until the next core reset, and later bursts are not
+specified until then. The host therefore asserts ``rst_n`` before it relies
+on the traffic again (the specification, section Memory BIST).
+
 Scan
 ----
 
