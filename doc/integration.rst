@@ -34,11 +34,11 @@ is the same for chip integration in every respect but these:
   clock insertion delays below hold for release 1.1. ``sym_ready`` now
   keeps 0.538 ns after its 3.5 ns budget in sign-off (0.370 ns in release
   1.0.1), and 0.288 ns in the slow timing model (0.121 ns).
-* Power at the workload is 216.19 mW, against 216.18 mW (``release-1.1``).
+* Power at the workload is 216.19 mW, against 216.18 mW (``release-1.1-2``).
 
 Figures in the rest of these notes are release 1.0.1's unless they say
 otherwise, from the layouts ``top-36`` and ``group-11``. The ECO's layout
-is ``eco-1``, and ``runs/release-1.1.rst`` holds its sign-off.
+is ``eco-1``, and ``runs/release-1.1-2.rst`` holds its sign-off.
 
 Hand-off views
 --------------
@@ -1024,8 +1024,9 @@ settled after the RTL freeze and then the weaknesses that remain.
        left free, and the rtl check passes with no register exception.
      - sign-off configuration
    * - Mutants
-     - 27 of 30 caught at both levels. The survivors are read in
-       "Mutants of the top-level testbench".
+     - 27 of 30 caught at both levels, and in control logic 18 of 20 in
+       the group, 19 of 20 at the release top and 20 of 20 at the ECO top.
+       The survivors are read in "Mutants of the top-level testbench".
      - sign-off, top and group benches
    * - Hold and slew repair
      - The ECO stage repairs hold and slew on parasitics scaled as the
@@ -1052,7 +1053,7 @@ settled after the RTL freeze and then the weaknesses that remain.
      - Live only for a delay of -510 to -512 at a step of 4,177,920 or more.
      - mutant survivors
    * - Compare points on random runs
-     - In ``release-1.1`` 146 of the top's 38,422 compare points of the rtl
+     - In ``release-1.1-2`` 146 of the top's 38,422 compare points of the rtl
        check rested on random runs (mixer and metric products), 147 of the
        ECO top's, and 592 of the group's 11,000 (timing accumulator bits).
        The figure moves from run to run, since it depends on how far each

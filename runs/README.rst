@@ -517,14 +517,18 @@ Records of the runs that decided something:
   machine.
 - "release-1.1", the whole sign-off run of release 1.1: the group, the
   top and the ECO top.
+- "release-1.1-2", the whole sign-off run of release 1.1 again, on the
+  commit with the ECO bench's last tests, and ``ci-5d04759`` beside it.
 
 Sign-off figures
 ----------------
 
-Whole runs of the sign-off command. The release run ``release-1.1`` is
+Whole runs of the sign-off command. The release run ``release-1.1-2`` is
 the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit
-``98ae9cd``, and its record holds the verdict lines and the report
-excerpts. Its group and top figures equal those of ``release-1.0.1`` on
+``a95daab``, and its record holds the verdict lines and the report
+excerpts. ``release-1.1`` on commit ``98ae9cd`` built the same layouts and
+gave the same figures but one: its ECO bench caught 19 of the 20 control
+mutants, against 20 now. Its group and top figures equal those of ``release-1.0.1`` on
 commit ``16fbc03``. The figures are also in ``runs/signoff.csv``, which the
 command's ``--record`` writes and its ``record`` check compares.
 
@@ -565,6 +569,10 @@ command's ``--record`` writes and its ``record`` check compares.
      - 27 of 30
      - 27 of 30
      - 27 of 30
+   * - Mutants, control logic (bar 14 of 20)
+     - 18 of 20
+     - 19 of 20
+     - 20 of 20
    * - Coverage, lines and branches
      - 100%, 100%
      - 97.6%, 95.4%

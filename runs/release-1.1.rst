@@ -260,3 +260,8 @@ The rest of the sign-off did not run again on ``d9a4dec``; the bench
 change reaches none of its other checks. The same-cycle rule at 0xFFFF is
 tested with an event in every cycle, not swept over offsets, since each try
 needs 65,535 events.
+
+The whole release run was made again on commit ``a95daab``, with these
+two tests and a third, a BIST request withdrawn in traffic, as
+``release-1.1-2`` (``runs/release-1.1-2.rst``). It built the same layouts
+and passed every check.
