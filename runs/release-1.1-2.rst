@@ -177,6 +177,12 @@ Skipped, waived or unmet
 * The lock check was not applicable in the clean clone, which has no
   locked copy beside it.
 * DRC density was not checked by the sign-off command (its note).
+* Two sentences of the specification's text on a withdrawn BIST request
+  are not tested: that a switched lane's busy bit clears when the region
+  goes off, and that words and announcements reaching the core during the
+  short hold are discarded without a count. The withdrawn request was run
+  at the 6.451 ns period only, where the ``trst_n`` cut lands about three
+  cycles before the engines would start.
 * A first attempt at this run on commit ``08436ed``, before the withdrawn
   request was added, was stopped by hand after the group's SIGNOFF PASS,
   so that the run could be made on the commit with the last bench.
