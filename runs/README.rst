@@ -463,6 +463,14 @@ tree, where repair gives back some of the area that placement took.
      - 11 within the held-back tracks
      - 0
      - 1,395,159
+   * - ``top-36-trace``
+     - +0.05
+     - +0.10
+     - +0.20 / 0
+     - +0.10
+     - 0
+     - 0
+     - 1,412,652
    * - ``eco-1``
      - ECO on the routed top-36
      -
@@ -506,6 +514,8 @@ Records of the runs that decided something:
   registers", with the hand-off SPEF, the budgets' reference register, the
   read-back's timer, the input buffers and the router's start rule. The
   rows before top-36 came from the database's estimated via resistance.
+  ``top-36-trace`` rebuilt the placement before the input buffers, to
+  trace the 0.13 ns of setup that ``top-36`` gained over it.
 - "release-1.0.1", the whole sign-off run of the released commit, and
   "ci-16fbc03", the whole CI on it.
 - "eco-1: the counter clear as a functional ECO on top-36", with the

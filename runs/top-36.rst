@@ -157,9 +157,109 @@ group's own that has checked its GDS, so the group's LVS and power checks
 were run once more before the top's power was recorded (216.2 mW; 126.4 mW
 without the groups). On this placement the top's setup came out at
 +0.302 ns, and its five worst slow paths are reads of context banks 0 and
-1 into their registers at the macros (+0.302 to +0.316 ns); why it is
-0.13 ns above the placement before was not traced. The read-back then matched every sign-off figure to the
-picosecond.
+1 into their registers at the macros (+0.302 to +0.316 ns). Why that is
+0.13 ns above the placement before is traced in the next section. The
+read-back then matched every sign-off figure to the picosecond.
+
+Setup after the input buffers
+-----------------------------
+
+The placement before the input buffers were moved signed off at
++0.175 ns, and ``top-36`` at +0.302 ns, with the same RTL and every other
+fix. To find out why, that placement was built again as ``top-36-trace``:
+the flow of ``top-36`` with the input-buffer placement taken out of
+``flow/place.tcl``, both levels from synthesis at THREADS=8. It came out as
+before, with the sign-off command's ``slack`` check at +0.17535 ns and the
+same two antenna violations (``sym_data[15]`` at a ratio of 438.40). The
+worst read path of each of the top's SRAMs was then timed in OpenSTA on the
+routed netlist, the OpenROAD SPEF and the ``func`` constraints of the slow
+corner (``report_checks -through`` the macro's ``A_DOUT`` pins, with the
+clock paths expanded), on ``top-36-trace`` and on ``top-36`` as the
+release run ``release-1.1-2`` built it. Every slack equals the sign-off
+command's to the picosecond.
+
+Every read path has its macro clocked later than its read register, and
+the slack follows the part of that skew that the shared clock path does not
+give back. Skew below is the late clock arrival at the macro's ``A_CLK``
+less the early arrival at the register's clock pin, both with the 5%
+derates, and the shared levels are the clock buffers that both paths pass
+before they part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM
+     - ``top-36-trace``: slack, skew (ns)
+     - shared levels, given back (ns)
+     - ``top-36``: slack, skew (ns)
+     - shared levels, given back (ns)
+   * - context bank 0
+     - +0.438, 0.256
+     - 13, 0.192
+     - +0.302, 0.303
+     - 8, 0.104
+   * - context bank 1
+     - +0.182, 0.357
+     - 5, 0.047
+     - +0.312, 0.234
+     - 13, 0.199
+   * - context bank 2
+     - +0.460, 0.225
+     - 13, 0.193
+     - +0.444, 0.244
+     - 12, 0.183
+   * - context bank 3
+     - +0.175, 0.368
+     - 5, 0.047
+     - +0.404, 0.262
+     - 12, 0.180
+   * - delay-line bank 0
+     - +0.490, 0.173
+     - 12, 0.155
+     - +0.397, 0.236
+     - 10, 0.140
+   * - delay-line bank 1
+     - +0.455, 0.185
+     - 11, 0.134
+     - +0.443, 0.255
+     - 13, 0.194
+   * - delay-line bank 2
+     - +0.488, 0.177
+     - 12, 0.155
+     - +0.375, 0.280
+     - 11, 0.158
+   * - delay-line bank 3
+     - +0.477, 0.163
+     - 11, 0.134
+     - +0.423, 0.233
+     - 11, 0.158
+
+The macro's clock-to-output (5.43 to 5.46 ns) and the register's setup time
+(0.32 ns) are the same in both layouts. On ``top-36-trace`` context banks 1
+and 3 part from their read registers after the fifth level of the tree, so
+only 0.047 ns comes back. On ``top-36`` the worst bank shares eight levels.
+The top's worst path gained 0.127 ns, of which 0.064 ns is less skew,
+0.057 ns more given back and 0.005 ns the macro and the register::
+
+   top-36-trace  2.4761 ^ u_ctx_mgr.u_banks.g_bank[3].u_sram.u_macro/A_CLK
+                 8.5594 ^ u_ctx_mgr.u_banks.g_bank[3].u_sram.rdata[0]$_DFF_P_/CLK
+                 0.0470   clock reconvergence pessimism
+                 0.1753   slack (MET)
+   top-36        2.5808 ^ u_ctx_mgr.u_banks.g_bank[0].u_sram.u_macro/A_CLK
+                 8.7285 ^ u_ctx_mgr.u_banks.g_bank[0].u_sram.rdata[0]$_DFF_P_/CLK
+                 0.1043   clock reconvergence pessimism
+                 0.3020   slack (MET)
+
+The clock tree is built from the sinks' locations, and the input buffers
+at their pins changed the placement and with it where the tree's branches
+part. The gain therefore does not come from the input buffers as such.
+With this tree the top's worst setup can move by about 0.13 ns from one
+placement to the next, and the bank that sets it changes with it. A tree
+that keeps each SRAM's clock pin on one branch with its read registers
+could give back most of that skew; it was not tried, because the flow of
+the release is frozen. Why every macro is clocked after its registers was
+not traced.
 
 Result
 ------
