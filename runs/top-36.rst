@@ -164,83 +164,72 @@ read-back then matched every sign-off figure to the picosecond.
 Setup after the input buffers
 -----------------------------
 
-The placement before the input buffers were moved signed off at
-+0.175 ns, and ``top-36`` at +0.302 ns, with the same RTL and every other
-fix. To find out why, that placement was built again as ``top-36-trace``:
-the flow of ``top-36`` with the input-buffer placement taken out of
-``flow/place.tcl``, both levels from synthesis at THREADS=8. It came out as
-before, with the sign-off command's ``slack`` check at +0.17535 ns and the
-same two antenna violations (``sym_data[15]`` at a ratio of 438.40). The
-worst read path of each of the top's SRAMs was then timed in OpenSTA on the
-routed netlist, the OpenROAD SPEF and the ``func`` constraints of the slow
-corner (``report_checks -through`` the macro's ``A_DOUT`` pins, with the
-clock paths expanded), on ``top-36-trace`` and on ``top-36`` as the
-release run ``release-1.1-2`` built it. Every slack equals the sign-off
-command's to the picosecond.
+The placement before the input buffers were moved signed off at +0.175 ns,
+and ``top-36`` at +0.302 ns, with the same RTL and every other fix. To find
+out why, that placement was built again as ``top-36-trace``: a clone of
+commit ``9a9c780``, whose flow is release 1.0.1's, with the input-buffer
+placement taken out of ``flow/place.tcl``, at THREADS=8. The group was
+built again from its placement and the top from synthesis. The group's
+earlier stages have the same inputs as in ``release-1.1-2`` and were taken
+from that build. It came out as before, with the sign-off command's
+``slack`` check at +0.17535 ns and the same two antenna violations
+(``sym_data[15]`` at a ratio of 438.40). The worst read path of each of the
+top's SRAMs was then timed in OpenSTA on the routed netlist, the OpenROAD
+SPEF and the ``func`` constraints of the slow corner (``report_checks
+-through`` the macro's ``A_DOUT`` pins, with the clock paths expanded), on
+``top-36-trace`` and on ``top-36`` as the release run ``release-1.1-2``
+built it. Every slack equals the sign-off command's to the picosecond.
 
-Every read path has its macro clocked later than its read register, and
-the slack follows the part of that skew that the shared clock path does not
-give back. Skew below is the late clock arrival at the macro's ``A_CLK``
-less the early arrival at the register's clock pin, both with the 5%
-derates, and the shared levels are the clock buffers that both paths pass
-before they part.
+A read path has about 0.5 ns to spare after the macro's clock-to-output
+(5.43 to 5.46 ns), the register's setup time (0.32 ns) and the clock
+uncertainty, and the clock takes part of it. The macro and the register are
+the same in both layouts. Below, the clock's share is the late arrival at
+the macro's ``A_CLK`` less the early arrival at the register's clock pin,
+less the pessimism that the shared clock path gives back. The shared levels
+are the clock buffers that both paths pass before they part, in a tree of 7
+to 15 levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 36 36
 
    * - SRAM
-     - ``top-36-trace``: slack, skew (ns)
-     - shared levels, given back (ns)
-     - ``top-36``: slack, skew (ns)
-     - shared levels, given back (ns)
+     - ``top-36-trace``: slack (ns), shared levels, clock's share (ns)
+     - ``top-36``: slack (ns), shared levels, clock's share (ns)
    * - context bank 0
-     - +0.438, 0.256
-     - 13, 0.192
-     - +0.302, 0.303
-     - 8, 0.104
+     - +0.438, 13, 0.064
+     - +0.302, 8, 0.199
    * - context bank 1
-     - +0.182, 0.357
-     - 5, 0.047
-     - +0.312, 0.234
-     - 13, 0.199
+     - +0.182, 5, 0.310
+     - +0.312, 13, 0.035
    * - context bank 2
-     - +0.460, 0.225
-     - 13, 0.193
-     - +0.444, 0.244
-     - 12, 0.183
+     - +0.460, 13, 0.032
+     - +0.444, 12, 0.061
    * - context bank 3
-     - +0.175, 0.368
-     - 5, 0.047
-     - +0.404, 0.262
-     - 12, 0.180
+     - +0.175, 5, 0.321
+     - +0.404, 12, 0.082
    * - delay-line bank 0
-     - +0.490, 0.173
-     - 12, 0.155
-     - +0.397, 0.236
-     - 10, 0.140
+     - +0.490, 12, 0.018
+     - +0.397, 10, 0.096
    * - delay-line bank 1
-     - +0.455, 0.185
-     - 11, 0.134
-     - +0.443, 0.255
-     - 13, 0.194
+     - +0.455, 11, 0.051
+     - +0.442, 13, 0.061
    * - delay-line bank 2
-     - +0.488, 0.177
-     - 12, 0.155
-     - +0.375, 0.280
-     - 11, 0.158
+     - +0.488, 12, 0.022
+     - +0.375, 11, 0.122
    * - delay-line bank 3
-     - +0.477, 0.163
-     - 11, 0.134
-     - +0.423, 0.233
-     - 11, 0.158
+     - +0.477, 11, 0.030
+     - +0.423, 11, 0.075
 
-The macro's clock-to-output (5.43 to 5.46 ns) and the register's setup time
-(0.32 ns) are the same in both layouts. On ``top-36-trace`` context banks 1
-and 3 part from their read registers after the fifth level of the tree, so
-only 0.047 ns comes back. On ``top-36`` the worst bank shares eight levels.
-The top's worst path gained 0.127 ns, of which 0.064 ns is less skew,
-0.057 ns more given back and 0.005 ns the macro and the register::
+The slack of each SRAM's reads mostly follows its shared levels (the worst
+read of context bank 1 on ``top-36`` also passes two inverters of the
+repair). On ``top-36-trace`` context banks 1 and 3 part from their read
+registers after the fifth level, so that about 1.8 ns of each clock path is
+not shared. The 5% derates act on that part in opposite directions, and the
+nominal skew there is 0.14 ns, so the clock takes 0.32 ns. On ``top-36``
+the worst bank shares eight levels and its nominal skew is 0.06 ns, so the
+clock takes 0.20 ns. The top's worst path gained 0.127 ns, of which
+0.122 ns is the clock and 0.005 ns the macro and the register::
 
    top-36-trace  2.4761 ^ u_ctx_mgr.u_banks.g_bank[3].u_sram.u_macro/A_CLK
                  8.5594 ^ u_ctx_mgr.u_banks.g_bank[3].u_sram.rdata[0]$_DFF_P_/CLK
@@ -255,11 +244,11 @@ The clock tree is built from the sinks' locations, and the input buffers
 at their pins changed the placement and with it where the tree's branches
 part. The gain therefore does not come from the input buffers as such.
 With this tree the top's worst setup can move by about 0.13 ns from one
-placement to the next, and the bank that sets it changes with it. A tree
-that keeps each SRAM's clock pin on one branch with its read registers
-could give back most of that skew; it was not tried, because the flow of
-the release is frozen. Why every macro is clocked after its registers was
-not traced.
+placement to the next, and the SRAM that sets it changes with it. A tree
+that keeps each SRAM's clock pin and its read registers together down to
+the last levels would hold the clock's share near the 0.02 to 0.06 ns of
+the banks that share 11 to 13 levels here. It was not tried, because the
+flow of the release is frozen.
 
 Result
 ------
