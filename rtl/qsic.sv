@@ -68,14 +68,17 @@ module qsic
 
   // resets
   logic core_rst_n;
-  logic region_rst_in_n;
+  logic core_level_n;
+  logic region_clear_n;
   logic region_ready;
 
   qsic_reset_sync u_core_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_n),
+    .rst_level_n (core_level_n)
   );
 
   // iso_en is registered at its pin, and the clamps and the region reset both
@@ -92,15 +95,15 @@ module qsic
     end
   end
 
-  // The raw rst_n, not the synchronized one, so that the region leaves reset
-  // in the same cycle as the core and a switched lane can take a slot
-  // announced in cycle 0.
+  // The region's synchronizer samples rst_n beside the core's, so that the
+  // region leaves reset in the same cycle as the core and a switched lane can
+  // take a slot announced in cycle 0. iso_en_q clears it at once.
   // In test mode iso_en_q is a scan flop like any other, so it is kept away
   // from the clamps and the region reset while the chains shift.
   logic iso_active;
 
   assign iso_active = iso_en_q & ~test_mode;
-  assign region_rst_in_n = rst_n & ~iso_active;
+  assign region_clear_n = ~iso_active;
 
   // The clamps take their own copy of iso_en, which is set in reset, so
   // they stay closed while the core is in reset and a region that is off
@@ -120,10 +123,12 @@ module qsic
   assign clamp_en = clamp_q & ~test_mode;
 
   qsic_reset_sync u_region_rst_sync (
-    .clk        (clk),
-    .rst_n      (region_rst_in_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (region_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (region_clear_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (region_ready),
+    .rst_level_n ()
   );
 
   // composite input
@@ -431,7 +436,7 @@ module qsic
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .test_mode     (test_mode),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_level_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -501,15 +506,17 @@ module qsic
   logic [7:0]                       scan_aon_out;
 
   // The always-on group has its own reset synchronizer, placed at its pins,
-  // because the core's lies a die's width away. Both release on the same
-  // edge, as both take rst_n through two flops.
+  // because the core's lies a die's width away. Both act on the same edge,
+  // as both sample rst_n with two flops.
   logic group_rst_n;
 
   qsic_reset_sync u_group_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (group_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (test_mode),
+    .rst_sync_n  (group_rst_n),
+    .rst_level_n ()
   );
 
   qsic_lane_group u_lanes_aon (

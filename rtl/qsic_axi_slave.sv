@@ -3,9 +3,9 @@
 // The slave takes one access at a time and decodes it here. Errors and lower
 // plan words are answered at once, and every other access is handed to the
 // registers on the core clock by a four-phase request and acknowledge. Every
-// output comes straight from an AXI clock register, and while the core reset
-// is active the ready outputs stay low and an access already taken ends with
-// SLVERR.
+// output comes straight from an AXI clock register. From the first AXI clock
+// edge after a core reset asserts the ready outputs stay low, and every
+// access that the slave holds ends with SLVERR.
 module qsic_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -48,28 +48,30 @@ module qsic_axi_slave (
   // resets
 
   logic axi_reset_n;
-  logic ready_reset_n;
   logic core_ready;
+  logic core_up;
 
   qsic_reset_sync u_axi_rst_sync (
-    .clk        (axi_clk),
-    .rst_n      (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (axi_reset_n)
+    .clk         (axi_clk),
+    .rst_n       (axi_rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (test_mode),
+    .rst_sync_n  (axi_reset_n),
+    .rst_level_n ()
   );
 
-  // The core reset is already synchronous to clk, and axi_clk is clk divided
-  // with aligned edges, so one register retimes its release without a
-  // synchronizer. Its assertion reaches the ready flops at once.
-  always_ff @(posedge axi_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= 1'b1;
-    end
+  // core_rst_n is the core reset's synchronizer flop, which switches just
+  // after a clk edge, and axi_clk is clk divided with aligned edges, so the
+  // slave takes it as timed data, with no synchronizer. Nothing on this
+  // clock is cleared by it, so the core reset never changes a register of
+  // the slave between edges. The core counts as up from the second axi_clk
+  // edge after the core reset is released, and as down from the first after
+  // it asserts.
+  always_ff @(posedge axi_clk) begin
+    core_ready <= core_rst_n;
   end
 
-  assign ready_reset_n = axi_reset_n && core_rst_n;
+  assign core_up = core_ready && core_rst_n;
 
   // address and data channels
 
@@ -115,15 +117,15 @@ module qsic_axi_slave (
   assign write_go = state == IDLE && aw_held && w_held && !(ar_held && last_write) && !req && !ack;
   assign read_go = state == IDLE && ar_held && !write_go && !req && !ack;
 
-  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= core_ready && !(aw_held || aw_take) && state == IDLE;
-      s_axi_wready <= core_ready && !(w_held || w_take) && state == IDLE;
-      s_axi_arready <= core_ready && !(ar_held || ar_take) && state == IDLE;
+      s_axi_awready <= core_up && !(aw_held || aw_take) && state == IDLE;
+      s_axi_wready <= core_up && !(w_held || w_take) && state == IDLE;
+      s_axi_arready <= core_up && !(ar_held || ar_take) && state == IDLE;
     end
   end
 
@@ -165,6 +167,7 @@ module qsic_axi_slave (
   logic       write_wstrb_ok;
   logic       write_plan_low;
   logic       write_plan_high;
+  logic       write_counter;
   logic       read_mapped;
   logic [7:0] write_slot;
   logic [13:0] read_word;
@@ -172,6 +175,7 @@ module qsic_axi_slave (
   assign write_wstrb_ok = w_strb == 4'hF;
   assign write_plan_low = aw_addr[15:11] == 5'b00010 && aw_addr[2:0] == 3'b000;
   assign write_plan_high = aw_addr[15:11] == 5'b00010 && aw_addr[2:0] == 3'b100;
+  assign write_counter = aw_addr[15:6] == 10'd0 && aw_addr[5] != aw_addr[4] && aw_addr[1:0] == 2'b00;
   assign write_slot = aw_addr[10:3];
   assign read_word = ar_addr[15:2];
   assign read_mapped = ar_addr[1:0] == 2'b00
@@ -195,12 +199,6 @@ module qsic_axi_slave (
       stage_valid <= 1'b0;
       stage_slot <= '0;
       stage_data <= '0;
-      req <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_both <= 1'b0;
-      req_wdata_lo <= '0;
-      req_wdata_hi <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
@@ -216,13 +214,13 @@ module qsic_axi_slave (
 
       // an access taken before or during a core reset fails, unless it is
       // already being answered
-      if (!core_ready && (aw_held || w_held || aw_take || w_take) && !write_served) begin
+      if (!core_up && (aw_held || w_held || aw_take || w_take) && !write_served) begin
         write_failed <= 1'b1;
       end
-      if (!core_ready && (ar_held || ar_take) && !read_served) begin
+      if (!core_up && (ar_held || ar_take) && !read_served) begin
         read_failed <= 1'b1;
       end
-      if (!core_ready) begin
+      if (!core_up) begin
         stage_valid <= 1'b0;
       end
 
@@ -234,7 +232,7 @@ module qsic_axi_slave (
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= SLVERR;
             write_failed <= 1'b0;
-            if (write_failed || !core_ready || !write_wstrb_ok) begin
+            if (write_failed || !core_up || !write_wstrb_ok) begin
               s_axi_bresp <= SLVERR;
             end else if (write_plan_low) begin
               stage_valid <= 1'b1;
@@ -243,15 +241,12 @@ module qsic_axi_slave (
               s_axi_bresp <= OKAY;
             end else if (write_plan_high) begin
               s_axi_bvalid <= 1'b0;
-              req <= 1'b1;
-              req_write <= 1'b1;
-              req_addr <= aw_addr[15:2];
-              req_both <= stage_valid && stage_slot == write_slot;
-              req_wdata_lo <= stage_data;
-              req_wdata_hi <= w_data;
               if (stage_slot == write_slot) begin
                 stage_valid <= 1'b0;
               end
+              state <= CORE;
+            end else if (write_counter) begin
+              s_axi_bvalid <= 1'b0;
               state <= CORE;
             end
           end else if (read_go) begin
@@ -261,22 +256,17 @@ module qsic_axi_slave (
             s_axi_rresp <= SLVERR;
             s_axi_rdata <= '0;
             read_failed <= 1'b0;
-            if (read_failed || !core_ready) begin
+            if (read_failed || !core_up) begin
               s_axi_rresp <= SLVERR;
             end else if (read_mapped) begin
               s_axi_rvalid <= 1'b0;
-              req <= 1'b1;
-              req_write <= 1'b0;
-              req_addr <= ar_addr[15:2];
-              req_both <= 1'b0;
               state <= CORE;
             end
           end
         end
 
         CORE: begin
-          if (!core_ready) begin
-            req <= 1'b0;
+          if (!core_up) begin
             if (req_write) begin
               write_failed <= 1'b0;
               s_axi_bvalid <= 1'b1;
@@ -290,7 +280,6 @@ module qsic_axi_slave (
               state <= READ_RESP;
             end
           end else if (ack) begin
-            req <= 1'b0;
             if (req_write) begin
               s_axi_bvalid <= 1'b1;
               s_axi_bresp <= OKAY;
@@ -316,6 +305,52 @@ module qsic_axi_slave (
           end
         end
       endcase
+    end
+  end
+
+  // request to the core registers
+  // The request and its fields are cleared by the AXI reset at a clock edge,
+  // never between edges, so the core registers on clk take either the whole
+  // request or none of it.
+  logic issue_write;
+  logic issue_counter;
+  logic issue_read;
+  logic write_ok;
+  logic read_ok;
+
+  assign write_ok = !write_failed && core_up && write_wstrb_ok;
+  assign read_ok = !read_failed && core_up;
+  assign issue_write = write_go && write_ok && write_plan_high;
+  assign issue_counter = write_go && write_ok && !write_plan_low && !write_plan_high && write_counter;
+  assign issue_read = read_go && read_ok && read_mapped;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      req <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_both <= 1'b0;
+      req_wdata_lo <= '0;
+      req_wdata_hi <= '0;
+    end else if (issue_write) begin
+      req <= 1'b1;
+      req_write <= 1'b1;
+      req_addr <= aw_addr[15:2];
+      req_both <= stage_valid && stage_slot == write_slot;
+      req_wdata_lo <= stage_data;
+      req_wdata_hi <= w_data;
+    end else if (issue_counter) begin
+      req <= 1'b1;
+      req_write <= 1'b1;
+      req_addr <= aw_addr[15:2];
+      req_both <= 1'b0;
+    end else if (issue_read) begin
+      req <= 1'b1;
+      req_write <= 1'b0;
+      req_addr <= ar_addr[15:2];
+      req_both <= 1'b0;
+    end else if (state == CORE && (!core_up || ack)) begin
+      req <= 1'b0;
     end
   end
 

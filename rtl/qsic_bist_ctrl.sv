@@ -71,7 +71,6 @@ module qsic_bist_ctrl (
       core_hold <= 1'b0;
       bist_run <= 1'b0;
       bist_done <= 1'b0;
-      bist_fail <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -79,7 +78,6 @@ module qsic_bist_ctrl (
             state <= QUIET;
             wait_count <= QUIET_CYCLES;
             core_hold <= 1'b1;
-            bist_fail <= '0;
           end
         end
 
@@ -102,7 +100,6 @@ module qsic_bist_ctrl (
             bist_run <= 1'b0;
           end else if (all_done) begin
             state <= FINISHED;
-            bist_fail <= {top_fail, aon_fail, sw_fail & region_ready};
           end
         end
 
@@ -127,6 +124,17 @@ module qsic_bist_ctrl (
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The fail bits keep their value through a core reset, so the test access
+  // port never samples them while a reset clears them. It shows them only
+  // while its synchronized done flag is high, and the reset clears that.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request) begin
+      bist_fail <= '0;
+    end else if (state == RUNNING && request && all_done) begin
+      bist_fail <= {top_fail, aon_fail, sw_fail & region_ready};
     end
   end
 

@@ -150,10 +150,15 @@ module qsic_ctx_banks (
   end
 
   // macros
+  // The requests above are cleared by the core reset through its tree, which
+  // can take longer than a cycle to settle at every register, so the core
+  // reset itself gates the memory enables. It is timed as data to the
+  // macros, and the contexts then see either the last access before the
+  // reset or none.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     qsic_sram_256x32 u_sram (
       .clk       (clk),
-      .men       (men[b]),
+      .men       (men[b] && rst_n),
       .wen       (wen[b]),
       .ren       (ren[b]),
       .addr      (b < 2 ? plan_addr : track_addr),
@@ -203,7 +208,12 @@ module qsic_ctx_banks (
     end
   end
 
+  // Context bit 127 holds no field, and a slot that was never written keeps
+  // whatever the macro held at power-up there, so TRACK_HI bit 31 reads 0.
+  logic [31:0] read_word;
+
+  assign read_word = read_bank == 2'd3 ? {1'b0, rdata[3][30:0]} : rdata[read_bank];
   assign axi_done = write_done || read_delay[1];
-  assign axi_rdata = axi_done && !write_done ? rdata[read_bank] : '0;
+  assign axi_rdata = axi_done && !write_done ? read_word : '0;
 
 endmodule

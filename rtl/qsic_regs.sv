@@ -3,8 +3,9 @@
 // The AXI slave hands over one decoded access at a time with a four-phase
 // request and acknowledge, which is safe for either phase of the core clock
 // against the AXI clock because each side only acts on a level that the
-// other holds. Status and counter reads are answered here, and plan and
-// tracked-state accesses go through the context bank arbiter.
+// other holds. Status and counter reads and counter clears are answered
+// here, and plan and tracked-state accesses go through the context bank
+// arbiter.
 module qsic_regs
   import qsic_pkg::*;
 (
@@ -53,8 +54,19 @@ module qsic_regs
 
   // counters
 
+  typedef enum logic [1:0] {
+    IDLE,
+    BANK,
+    ACKED
+  } state_t;
+
+  state_t      state;
   logic [15:0] counter [8];
   logic [4:0]  increment [8];
+  logic [13:0] word;
+  logic        is_bank;
+  logic        clear_access;
+  logic [7:0]  clear;
 
   assign increment[0] = event_cancelled;
   assign increment[1] = 5'(event_window);
@@ -65,7 +77,15 @@ module qsic_regs
   assign increment[6] = event_late;
   assign increment[7] = 5'(event_symbol);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A write clears its counter in the cycle that a read would sample it,
+  // and keeps that cycle's events, so that no event is lost.
+  assign clear_access = state == IDLE && req && !ack && req_write && !is_bank;
+
+  for (genvar c = 0; c < 8; c++) begin : g_clear
+    assign clear[c] = clear_access && word == 14'(4 + c);
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         counter[c] <= '0;
@@ -75,7 +95,11 @@ module qsic_regs
         logic [16:0] sum;
 
         sum = {1'b0, counter[c]} + 17'(increment[c]);
-        counter[c] <= sum[16] ? 16'hFFFF : sum[15:0];
+        if (clear[c]) begin
+          counter[c] <= 16'(increment[c]);
+        end else begin
+          counter[c] <= sum[16] ? 16'hFFFF : sum[15:0];
+        end
       end
     end
   end
@@ -86,9 +110,7 @@ module qsic_regs
   logic [7:0]           busy_field;
   logic [31:0]          status;
   logic [31:0]          register_data;
-  logic [13:0]          word;
   logic [2:0]           counter_index;
-  logic                 is_bank;
 
   // switched lanes read 0 while the region is off
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_busy
@@ -115,17 +137,13 @@ module qsic_regs
   assign is_bank = req_addr[13] || req_addr[12];
 
   // access sequencing
+  // Every register here takes the core reset at a clock edge, as data, so
+  // the AXI slave on axi_clk never sees ack or ack_data change between
+  // edges.
 
-  typedef enum logic [1:0] {
-    IDLE,
-    BANK,
-    ACKED
-  } state_t;
+  logic dropped;
 
-  state_t state;
-  logic   dropped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       dropped <= 1'b0;
