@@ -69,7 +69,7 @@
       "+test=overbook",
       "+test=region",
       "+test=doppler",
-      "+test=axi",
+      "+test=axi +sram_start=80000000",
       "+test=bist",
       "+test=window"
     ]

@@ -16,6 +16,10 @@ unit-infra: export VERILATE = $(VERILATE_CMD)
 unit-infra:
 	bash scripts/unit_infra.sh
 
-unit: unit-lane unit-correlator unit-control unit-infra
+unit-reset-split: export VERILATE = $(VERILATE_CMD)
+unit-reset-split:
+	bash scripts/unit_reset_split.sh $(RESET_SPLIT_ARGS)
 
-.PHONY: unit unit-lane unit-correlator unit-control unit-infra
+unit: unit-lane unit-correlator unit-control unit-infra unit-reset-split
+
+.PHONY: unit unit-lane unit-correlator unit-control unit-infra unit-reset-split

@@ -14,10 +14,12 @@ import lane_count  # noqa: E402
 
 lane_count.apply()
 
-from qsic_model.axi import COUNTER_ADDRESS, IDENTIFIER, STATUS, plan_address, track_address  # noqa: E402
+from qsic_model.axi import (  # noqa: E402
+    COUNTER_ADDRESS, IDENTIFIER, STATUS, TRACK_HI_ZERO, plan_address, track_address,
+)
 from qsic_model.block import Block, STIM_FIELDS  # noqa: E402
 from qsic_model.control import (  # noqa: E402
-    COUNTER_LIMIT, COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, Plan, split_tracked, make_plan,
+    COUNTER_LIMIT, COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, NUM_SLOTS, Plan, split_tracked, make_plan,
 )
 from qsic_model.stimulus import Scenario, plan_word, pack_words  # noqa: E402
 
@@ -26,11 +28,6 @@ RESET_LINES = 16
 MAX_LINES = 40000
 STEP_24 = 699051
 
-# Release 1.1 clears a counter on a write to it. The runs of release 1.0.1
-# stay as they were, and the axi and bist runs of 1.1 add the tests of the
-# clear.
-RELEASES = ("1.0.1", "1.1")
-COUNTER_CLEAR = False
 CLEAR_LINES = 200000
 
 
@@ -89,8 +86,7 @@ def simulate(run):
     lane_factory, acquire, unique_word = datapath()
     run.trim(run.end())
     stim = run.finish()
-    block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False),
-                  counter_clear=COUNTER_CLEAR)
+    block = Block(lane_factory, acquire, keep_lane_samples=getattr(run, "keep_lane_samples", False))
     result = block.run(stim, run.accesses, run.hold, run.withdrawn)
     if result.violations:
         raise AssertionError(f"{run.name}: " + "; ".join(result.violations[:5]))
@@ -497,11 +493,18 @@ def run_doppler(seed):
 
 
 def run_axi(seed):
-    run = start_run("axi", CLEAR_LINES if COUNTER_CLEAR else MAX_LINES, seed)
+    run = start_run("axi", CLEAR_LINES, seed)
     expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
     run.read(IDENTIFIER)
     run.read(STATUS)
     read_counters(run)
+
+    # TRACK_HI of every slot before anything has written it. The bench's
+    # memories start with bit 31 set in every word here, and it must read 0.
+    for slot in range(NUM_SLOTS):
+        run.read(track_address(slot, True), mask=TRACK_HI_ZERO, note=f"TRACK_HI of slot {slot}, never written")
+    run.info.append(("memory_start_bit", 31))
+
     for address in (IDENTIFIER, STATUS, COUNTER_ADDRESS["CANCELLED"], COUNTER_ADDRESS["DROP_SYMBOL"],
                     track_address(3), track_address(3, True)):
         run.access(0, address, 0x5A5A5A5A)
@@ -565,15 +568,14 @@ def run_axi(seed):
         run.read(track_address(110 + lane, True))
     reads = read_counters(run)
     run.read(STATUS)
-    clears = counter_clear_tests(run) if COUNTER_CLEAR else None
+    clears = counter_clear_tests(run)
     block, result = simulate(run)
     expect_counters(reads, expected)
-    if clears:
-        clears.check(result)
+    clears.check(result)
     return run, result
 
 
-# counter clear of release 1.1, tested in the axi run
+# counter clear, tested in the axi run
 
 SATURATE_WORDS = COUNTER_LIMIT + 5
 MEET_WORDS = 400
@@ -837,6 +839,11 @@ def counter_clear_tests(run):
     return tests
 
 
+# the region off in mid-run of BIST, from bist_first_line
+BIST_REGION_OFF = 900
+BIST_REGION_LINES = 19
+
+
 def run_bist(seed):
     run = start_run("bist", MAX_LINES, seed)
     plans = {120: plan_word(0, 200, sps=4, freq_hz=3e6, mu=3),
@@ -849,26 +856,29 @@ def run_bist(seed):
     run.hold_window(quiet, quiet + window - 1)
     run.info.append(("bist_first_line", quiet))
     run.info.append(("bist_last_line", quiet + window - 1))
-    held = bist_counter_tests(run, quiet) if COUNTER_CLEAR else None
+
+    # The region goes off in mid-run and its engine starts again when it is back.
+    region_off = quiet + BIST_REGION_OFF
+    run.iso(region_off, BIST_REGION_LINES)
+    run.info.append(("bist_region_off_lines", f"{region_off} {region_off + BIST_REGION_LINES - 1}"))
+    held = bist_counter_tests(run, quiet)
     run.reset(quiet + window, RESET_LINES)
     run.axi_next = run.epoch + 2
     first = load_plans(run, plans) + 960
     stream(run, [120], first, 2, plans, spacing=1100)
     stream(run, [121], first + 300, 2, plans, spacing=1100)
     reads = read_counters(run, at=run.line(first + 300 + 1100 + 2000), note="bist")
-    withdrawn = WithdrawnRequest(run) if COUNTER_CLEAR else None
+    withdrawn = WithdrawnRequest(run)
     block, result = simulate(run)
     expect_counters(reads, {})
-    if held:
-        held.check(result)
-        if not all(access.rdata & 0x2 for access in held.held):
-            raise AssertionError("bist: a STATUS read in the hold does not see the hold")
-    if withdrawn:
-        withdrawn.check(result)
+    held.check(result)
+    if not all(access.rdata & 0x2 for access in held.held):
+        raise AssertionError("bist: a STATUS read in the hold does not see the hold")
+    withdrawn.check(result)
     return run, result
 
 
-# a BIST request withdrawn in traffic, in release 1.1
+# a BIST request withdrawn in traffic
 
 class WithdrawnRequest:
     """Traffic on every lane across a withdrawn request, and the reads after it."""
@@ -940,7 +950,7 @@ class WithdrawnRequest:
             raise AssertionError("bist: the plan read after the withdrawn hold does not return the plan")
 
 
-# counter accesses of release 1.1 while the core is held for BIST
+# counter accesses while the core is held for BIST
 
 HELD_FIRST = 200
 
@@ -1139,11 +1149,12 @@ def run_reset_min(seed):
     run.read(plan_address(81), at=line + 8)
     run.info.append(("minimum_reset_lines", f"{line - 400} {line - 200} {line}"))
 
-    # each reset in each cycle of a transfer
+    # each reset in each cycle of a transfer, and in the two cycles before
+    # its valid rises, where the AXI slave can still take it
     line += 100
     trials = []
     for which in ("rst_n", "axi_rst_n"):
-        for offset in range(12):
+        for offset in range(-2, 12):
             op = offset & 1
             if op:
                 run.read(plan_address(81, True), at=line)
@@ -1151,7 +1162,7 @@ def run_reset_min(seed):
                 run.access(0, plan_address(80, True), plans[80] >> 32, at=line)
             run.reset(line + offset, 8, which)
             run.read(plan_address(80), at=line + 32)
-            trials.append(f"{which}:{line}+{offset}")
+            trials.append(f"{which}:{line}{offset:+d}")
             line += 96
     run.info.append(("transfer_trials", " ".join(trials)))
     first = line + 100 - run.epoch
@@ -1190,9 +1201,7 @@ RUNS = ("workload", "turnaround", "resets", "reset_min", "slots", "plan", "overb
         "axi", "bist", "window", "isolation")
 
 
-def generate(name, seed, directory, release=RELEASES[0]):
-    global COUNTER_CLEAR
-    COUNTER_CLEAR = release != "1.0.1"
+def generate(name, seed, directory):
     began = time.time()
     try:
         run, result = globals()["run_" + name](seed)
@@ -1208,12 +1217,11 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0])
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     options = parser.parse_args()
     seeds = {name: options.seed * 1000 + number for number, name in enumerate(RUNS)}
     with ProcessPoolExecutor(options.jobs) as pool:
-        jobs = [pool.submit(generate, name, seeds[name], options.out, options.release) for name in options.runs]
+        jobs = [pool.submit(generate, name, seeds[name], options.out) for name in options.runs]
         for job in jobs:
             name, lines, accesses, plays, seconds = job.result()
             print(f"{name:12s} {lines:6d} lines {accesses:4d} accesses {plays:4d} bursts played  {seconds:5.1f} s")

@@ -9,7 +9,7 @@ VL="$VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/
 T=tests/unit/infra
 mkdir -p build/unit
 
-$VL --top-module tb_delay_combiner -Mdir build/unit/dc $MACRO \
+$VL --top-module tb_delay_combiner -Mdir build/unit/dc $MACRO $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
   rtl/qsic_pkg.sv rtl/qsic_reset_sync.sv rtl/qsic_cmp_in.sv rtl/qsic_sram_256x32.sv \
   rtl/qsic_delay_line.sv rtl/qsic_combiner.sv $T/tb_delay_combiner.sv
 build/unit/dc/Vtb_delay_combiner
@@ -29,7 +29,23 @@ build/unit/clamp/Vtb_iso_clamp
 
 for faulty in 0 1; do
   $VL --top-module tb_bist_flow -GFAULTY_SW=$faulty -Mdir build/unit/flow$faulty $MACRO \
+    $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
     rtl/qsic_sync2.sv rtl/qsic_reset_sync.sv rtl/qsic_tap.sv rtl/qsic_bist_ctrl.sv \
     rtl/qsic_mbist.sv rtl/qsic_sram_256x32.sv $T/faulty_sram_256x32.sv $T/tb_bist_flow.sv
   build/unit/flow$faulty/Vtb_bist_flow
+done
+
+# The bench's SRAM model must let a reset stop BIST in mid-run and still
+# stop a run whose enable is high next to A_BIST_EN switching.
+GUARD="-DFUNCTIONAL $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+$VL --top-module tb_bist_guard -Mdir build/unit/guard $GUARD $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
+  rtl/qsic_reset_sync.sv rtl/qsic_mbist.sv rtl/qsic_sram_256x32.sv $T/tb_bist_guard.sv
+build/unit/guard/Vtb_bist_guard
+for check in "switch:A_BIST_EN changed to 0 with a memory enable high" "enable:memory enable high 2 edges after"; do
+  forced=${check%%:*}
+  if build/unit/guard/Vtb_bist_guard +force=$forced > build/unit/guard/$forced.log 2>&1; then
+    echo "tb_bist_guard +force=$forced: the model did not stop the run"
+    exit 1
+  fi
+  grep "${check#*:}" build/unit/guard/$forced.log
 done

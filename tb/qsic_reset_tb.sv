@@ -63,10 +63,12 @@ module qsic_reset_tb;
 
   // clocks: axi_clk rises on every second rising edge of clk, tck runs apart
   bit clocks_stopped = $test$plusargs("clocks_stopped");
+  bit clocks_running = !clocks_stopped;
 
   initial begin
+    wait (clocks_running);
     #(PERIOD / 2.0);
-    while (!clocks_stopped) begin
+    forever begin
       clk = ~clk;
       if (clk)
         axi_clk = ~axi_clk;
@@ -172,6 +174,42 @@ module qsic_reset_tb;
     end
   end
 
+  // The core and AXI synchronizers sample their pins at the rising edges of
+  // their clocks and act at the second, so from then until the pin rises
+  // every output behind them must hold its reset value.
+  int core_low_edges = 0;
+  int axi_low_edges = 0;
+  int low_samples = 0;
+
+  always @(posedge clk)
+    core_low_edges = rst_n === 1'b0 ? core_low_edges + 1 : 0;
+
+  always @(posedge axi_clk)
+    axi_low_edges = axi_rst_n === 1'b0 ? axi_low_edges + 1 : 0;
+
+  task automatic check_low(string name, logic value);
+    if (value === 1'b0)
+      return;
+    failures++;
+    if (failures <= SHOWN_FAILURES)
+      $display("RESET FAIL %s is %b at %0.3f ns, in reset", name, value, $realtime);
+  endtask
+
+  always @(negedge clk) begin
+    if (checking && core_low_edges >= 2) begin
+      low_samples++;
+      check_low("sym_ready", sym_ready);
+      check_low("res_valid", res_valid);
+    end
+    if (checking && axi_low_edges >= 2) begin
+      check_low("s_axi_awready", s_axi_awready);
+      check_low("s_axi_wready", s_axi_wready);
+      check_low("s_axi_arready", s_axi_arready);
+      check_low("s_axi_bvalid", s_axi_bvalid);
+      check_low("s_axi_rvalid", s_axi_rvalid);
+    end
+  end
+
   // data outputs outside their valid, for the record only
   int open_samples[string];
 
@@ -231,9 +269,11 @@ module qsic_reset_tb;
     if (region_power == "off")
       region_power_off();
 
-    // With the clocks stopped every output must leave X through the
-    // asynchronous resets alone. This also finds a flop without reset whose
-    // input a running clock would fill from reset state.
+    // With the clocks stopped the TAP reset alone must take tdo out of X.
+    // The core and AXI resets need two edges of their clocks, so their
+    // outputs are judged from the second rising edge after the clocks start,
+    // with the resets still low. A flop without reset behind an output then
+    // still holds what it took from the unknown state at that edge.
     if (clocks_stopped) begin
       #(4.0 * PERIOD);
       rst_n = 1'b0;
@@ -241,12 +281,22 @@ module qsic_reset_tb;
       trst_n = 1'b0;
       #(PERIOD / 2.0);
       for (int sample = 0; sample < 8; sample++) begin
-        check_core();
-        check_axi();
         check("tdo", tdo, 1);
         #(PERIOD);
       end
-      $display("RESET %0d samples with the resets low and no clock edge", samples);
+      $display("RESET tdo sampled 8 times with the resets low and no clock edge");
+      clocks_running = 1'b1;
+      repeat (2) @(posedge clk);
+      for (int sample = 0; sample < 8; sample++) begin
+        @(negedge clk);
+        check_core();
+        if (axi_low_edges >= 2)
+          check_axi();
+      end
+      #(PERIOD / 4.0);
+      $display("RESET %0d samples from the second rising edge of clk, %0d in reset", samples, low_samples);
+      if (low_samples != 8 || axi_low_edges < 2)
+        $fatal(1, "RESET FAIL the resets were not seen at the second edge of their clocks");
       finish_run();
     end
 
@@ -286,6 +336,9 @@ module qsic_reset_tb;
     checking = 1'b0;
     $display("RESET %0d samples of the core outputs, the last %0d clk cycles after the last release",
              samples, window);
+    $display("RESET %0d samples in core reset, from the second rising edge of clk after rst_n fell", low_samples);
+    if (low_samples < RST_CYCLES - 2)
+      $fatal(1, "RESET FAIL only %0d samples in core reset", low_samples);
     if (first_valid_edge >= 0)
       $display("RESET res_valid first high after rising edge %0d of clk with rst_n high", first_valid_edge);
     else

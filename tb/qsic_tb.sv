@@ -6,7 +6,7 @@ module qsic_tb;
   import qsic_tb_pkg::*;
 
   localparam int LATENCY = 1032;
-  localparam int RELEASE_EDGES = 2;
+  localparam int READY_CYCLE = 2;
   localparam int AXI_TIMEOUT_LINES = 800;
   localparam int WATCHDOG_MARGIN_LINES = 4000;
   localparam int RESP_FREE = 'hF;
@@ -44,6 +44,9 @@ module qsic_tb;
     int resp;
     logic [31:0] rdata;
     logic [31:0] mask;
+    logic [3:0] strobe;
+    int group;
+    int member;
     int file_line;
   } access_t;
 
@@ -156,6 +159,7 @@ module qsic_tb;
 
   // run settings
   string test = "";
+  string cases = "tests/cases";
   string case_dir;
   real period_ns = 6.451;
   real drive_delay = 0.0;
@@ -166,15 +170,31 @@ module qsic_tb;
   access_t accesses[$];
   string info_lines[$];
 
+  // read groups of axi.txt, each with exactly one read that holds the event
+  int group_members[int];
+  int group_answered[int];
+  int group_raised[int];
+  int group_raised_member[int];
+
   // per-line observations
   int line = -1;
   bit seen_valid[];
   bit seen_ready[];
+  realtime line_time[$];
 
-  // core reset tracking, from rst_n as the edges of clk saw it
-  int high_edges = 0;
+  // Resets as their synchronizers see them. Each samples its pin at the
+  // rising edges of its clock and acts at the second, so the core is in
+  // reset on line k when rst_n was low at edge k - 1. running counts the
+  // lines since the core left reset (cycle 0 is 1), 0 while it is in reset.
+  // axi_sampled holds axi_rst_n at the last three edges of axi_clk, and
+  // axi_edges how many of them there have been.
+  bit rst_n_sampled = 1'b0;
+  bit core_reset_known = 1'b0;
+  int running = 0;
+  bit core_in_reset[];
+  bit axi_sampled[3] = '{1'b1, 1'b1, 1'b1};
+  int axi_edges = 0;
   int epochs[$];
-  bit core_reset_history[5];
   bit outputs_armed = 1'b0;
   bit axi_armed = 1'b0;
   int compared = 0;
@@ -326,6 +346,48 @@ module qsic_tb;
     $fclose(fd);
   endfunction
 
+  function automatic bit is_decimal(string token);
+    if (token.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < token.len(); i++)
+      if (token.getc(i) < "0" || token.getc(i) > "9")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // optional fields after the seven columns: strb=H on a write, one=N on
+  // the reads of a group and on the writes between them
+  function automatic void read_options(string text, int number, ref access_t a);
+    string words[$];
+    string value;
+    split(text, words);
+    a.strobe = 4'hF;
+    a.group = -1;
+    a.member = 0;
+    for (int j = 7; j < words.size(); j++) begin
+      if (words[j].len() == 6 && words[j].substr(0, 4) == "strb=" && is_hex(words[j].substr(5, 5)) && a.write) begin
+        a.strobe = 4'(words[j].substr(5, 5).atohex());
+      end else if (words[j].len() > 4 && words[j].substr(0, 3) == "one=" && a.resp == 0 && (a.write || a.mask != 0)) begin
+        value = words[j].substr(4, words[j].len() - 1);
+        if (!is_decimal(value))
+          bad_line("axi.txt", number, text);
+        a.group = value.atoi();
+      end else begin
+        bad_line("axi.txt", number, text);
+      end
+    end
+    if (a.group >= 0 && !group_members.exists(a.group)) begin
+      group_members[a.group] = 0;
+      group_answered[a.group] = 0;
+      group_raised[a.group] = 0;
+      group_raised_member[a.group] = -1;
+    end
+    if (a.group >= 0 && !a.write) begin
+      a.member = group_members[a.group];
+      group_members[a.group]++;
+    end
+  endfunction
+
   function automatic void read_axi();
     int fd;
     int number;
@@ -352,6 +414,7 @@ module qsic_tb;
       a.rdata = v[5];
       a.mask = v[6];
       a.file_line = number;
+      read_options(text, number, a);
       accesses.push_back(a);
     end
     $fclose(fd);
@@ -460,6 +523,7 @@ module qsic_tb;
   bit sample_axi_rst_n = 1'b0;
   bit held_b;
   bit held_r;
+  int refused_line;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
@@ -485,6 +549,7 @@ module qsic_tb;
 
   task automatic axi_close();
     current = -1;
+    refused_line = -1;
     aw_open = 1'b0;
     w_open = 1'b0;
     b_open = 1'b0;
@@ -493,11 +558,36 @@ module qsic_tb;
     axi_idle();
   endtask
 
+  // A read of a group returns rdata, or rdata + 1 if it holds the group's
+  // event, under the mask.
+  task automatic group_response(access_t a, logic [31:0] data);
+    group_answered[a.group]++;
+    if ($isunknown(data & a.mask)) begin
+      fail($sformatf("%s: rdata %h is unknown in compared bits", access_text(current), data));
+    end else if (((data ^ (a.rdata + 32'd1)) & a.mask) == 0) begin
+      group_raised[a.group]++;
+      group_raised_member[a.group] = a.member;
+    end else if (((data ^ a.rdata) & a.mask) != 0) begin
+      fail($sformatf("%s: rdata expected %h or %h got %h (mask %h, group %0d)", access_text(current),
+                     a.rdata & a.mask, (a.rdata + 32'd1) & a.mask, data & a.mask, a.mask, a.group));
+    end
+  endtask
+
   task automatic axi_response(logic [1:0] resp, logic [31:0] data);
     access_t a;
     a = accesses[current];
     if (a.resp != RESP_FREE && resp !== 2'(a.resp))
       fail($sformatf("%s: response expected %0d got %0d", access_text(current), a.resp, resp));
+    if (refused_line >= 0 && resp !== 2'b10)
+      fail($sformatf("%s: taken at the axi_clk edge of line %0d, which saw the core reset, and answered %0d",
+                     access_text(current), refused_line, resp));
+    else if (refused_line >= 0)
+      $display("%s: taken at the axi_clk edge of line %0d, which saw the core reset, and answered SLVERR",
+               access_text(current), refused_line);
+    if (a.group >= 0 && !a.write) begin
+      group_response(a, data);
+      return;
+    end
     if (!a.write && a.resp != RESP_FREE && $isunknown(data & a.mask))
       fail($sformatf("%s: rdata %h is unknown in compared bits", access_text(current), data));
     else if (!a.write && a.resp != RESP_FREE && ((data ^ a.rdata) & a.mask) != 0)
@@ -520,6 +610,8 @@ module qsic_tb;
 
     // handshakes at this edge
     if (current >= 0) begin
+      if (core_reset_seen(k) && ((aw_open && sample_awready) || (w_open && sample_wready) || (ar_open && sample_arready)))
+        refused_line = k;
       if (aw_open && sample_awready)
         aw_open = 1'b0;
       if (w_open && sample_wready)
@@ -564,10 +656,15 @@ module qsic_tb;
     ready_wait = 0;
     if (current % 2 == 1 && (next_access >= accesses.size() || accesses[next_access].start > k + 32))
       ready_wait = 1;
+
+    // a group compares accesses by their distance from an event, so each
+    // must be raised on its own line
+    if (a.group >= 0 && k != a.start)
+      fail($sformatf("%s: raised %0d lines after its start", access_text(current), k - a.start));
     if (a.write) begin
       s_axi_awaddr = a.addr;
       s_axi_wdata = a.wdata;
-      s_axi_wstrb = 4'hF;
+      s_axi_wstrb = a.strobe;
       aw_open = 1'b1;
       w_open = 1'b1;
       b_open = 1'b1;
@@ -618,8 +715,8 @@ module qsic_tb;
   // checks
 
   function automatic string cycle_text(int k);
-    if (epochs.size() > 0 && high_edges >= RELEASE_EDGES)
-      return $sformatf("line %0d (cycle %0d)", k, high_edges - RELEASE_EDGES);
+    if (epochs.size() > 0 && running > 0)
+      return $sformatf("line %0d (cycle %0d)", k, running - 1);
     return $sformatf("line %0d (in reset)", k);
   endfunction
 
@@ -636,7 +733,7 @@ module qsic_tb;
     if (skipped[k])
       return;
     e = expected[k];
-    sample = high_edges - RELEASE_EDGES - LATENCY;
+    sample = running - 1 - LATENCY;
     compared++;
     if (e.care[3] && res_valid !== e.res_valid)
       mismatch(k, $sformatf("res_valid expected %0d got %0d", e.res_valid, res_valid));
@@ -648,23 +745,38 @@ module qsic_tb;
       mismatch(k, $sformatf("res_q expected %h got %h (sample %0d)", e.res_q, res_q, sample));
   endtask
 
+  // The slave's outputs come from registers that its own reset clears just
+  // after an axi_clk edge, and that keep their reset values through the
+  // next edge, so they are low after edge e when axi_rst_n was low at
+  // either of the two axi_clk edges before it.
+  function automatic bit axi_reset_seen();
+    return (axi_edges >= 2 && !axi_sampled[1]) || (axi_edges >= 3 && !axi_sampled[2]);
+  endfunction
+
+  // The slave retimes the core reset in one register on axi_clk, which
+  // the core reset clears at once and which is set again at an axi_clk
+  // edge. At edge e it is therefore low when the core was in reset on any
+  // of the three lines before e. The ready outputs follow it at edge e, and
+  // a transfer taken there gets SLVERR.
+  function automatic bit core_reset_seen(int e);
+    for (int k = e - 3; k < e; k++)
+      if (k >= 0 && core_in_reset[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic check_rules(int k);
     bit core_reset;
-    bit core_reset_held;
     int cycle;
+    int edge_line;
 
-    core_reset = !rst_n || high_edges < RELEASE_EDGES;
-    cycle = high_edges - RELEASE_EDGES;
-    for (int i = 4; i > 0; i--)
-      core_reset_history[i] = core_reset_history[i - 1];
-    core_reset_history[0] = core_reset;
-    core_reset_held = 1'b1;
-    foreach (core_reset_history[i])
-      core_reset_held &= core_reset_history[i];
+    core_reset = running == 0;
+    cycle = running - 1;
+    edge_line = k - k % 2;
 
     // Unknown outputs once every reset has acted. Data is held to this only
     // while it is valid, because memories start unknown in four states.
-    if (!outputs_armed && rst_n && axi_rst_n && trst_n && high_edges >= RELEASE_EDGES)
+    if (!outputs_armed && rst_n && axi_rst_n && trst_n && running > 0)
       outputs_armed = 1'b1;
     if (outputs_armed) begin
       if ($isunknown({res_valid, sym_ready}) || (res_valid === 1'b1 && $isunknown({res_i, res_q})))
@@ -681,24 +793,29 @@ module qsic_tb;
     if (!axi_armed && axi_rst_n && rst_n)
       axi_armed = 1'b1;
 
-    // no transfer while the logic behind a port is in reset
-    if (core_reset && sym_ready !== 1'b0)
+    // No transfer while the logic behind a port is in reset. The core is in
+    // reset from the second rising edge of clk after rst_n falls, and the
+    // slave from the second rising edge of axi_clk after axi_rst_n falls,
+    // each up to the second edge after its pin rises. Line 0 follows the
+    // first edge, so neither is known there.
+    if (core_reset_known && core_reset && sym_ready !== 1'b0)
       fail($sformatf("%s: sym_ready high during core reset", cycle_text(k)));
-    if (core_reset && res_valid !== 1'b0)
+    if (core_reset_known && core_reset && res_valid !== 1'b0)
       fail($sformatf("%s: res_valid high during core reset", cycle_text(k)));
-    if (!axi_rst_n && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      fail($sformatf("%s: awready, wready or arready high during axi_rst_n", cycle_text(k)));
-    if (!axi_rst_n && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-      fail($sformatf("%s: bvalid or rvalid high during axi_rst_n", cycle_text(k)));
-    if (core_reset_held && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      fail($sformatf("%s: awready, wready or arready high during core reset", cycle_text(k)));
+    if (axi_reset_seen() && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("%s: awready, wready or arready high in the AXI slave's reset", cycle_text(k)));
+    if (axi_reset_seen() && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("%s: bvalid or rvalid high in the AXI slave's reset", cycle_text(k)));
+    if (core_reset_seen(edge_line) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("%s: awready, wready or arready high after the axi_clk edge of line %0d, which saw the core reset",
+                     cycle_text(k), edge_line));
 
-    // residual timing after the release
-    if (!core_reset && cycle < LATENCY && res_valid !== 1'b0)
+    // A running core keeps its outputs up on the two lines after rst_n falls.
+    if (core_reset_known && !core_reset && cycle < LATENCY && res_valid !== 1'b0)
       fail($sformatf("%s: res_valid high before the latency has passed", cycle_text(k)));
-    if (!core_reset && cycle >= LATENCY && !hold_since_reset && res_valid !== 1'b1)
+    if (core_reset_known && !core_reset && cycle >= LATENCY && !hold_since_reset && res_valid !== 1'b1)
       fail($sformatf("%s: res_valid low in a running core", cycle_text(k)));
-    if (!core_reset && cycle >= RELEASE_EDGES && !hold_since_reset && sym_ready !== 1'b1)
+    if (core_reset_known && !core_reset && cycle >= READY_CYCLE && !hold_since_reset && sym_ready !== 1'b1)
       fail($sformatf("%s: sym_ready low in a running core", cycle_text(k)));
 
     // BIST hold
@@ -808,6 +925,43 @@ module qsic_tb;
     $display("FIGURE turnaround_cycles %0d", largest);
   endtask
 
+  // Every group must have all its reads answered and exactly one of them
+  // holding the event. Over the run the event must fall on the first read
+  // of some groups and on a later read of others, so a sweep that never
+  // crosses the point at which the access acts fails.
+  task automatic check_groups();
+    int first_read;
+    int later_read;
+    int previous;
+    first_read = 0;
+    later_read = 0;
+    previous = 0;
+    foreach (group_members[g]) begin
+      if (group_members[g] < 2) begin
+        fail($sformatf("axi.txt group %0d has %0d reads, it needs two or more", g, group_members[g]));
+      end else if (group_answered[g] != group_members[g]) begin
+        fail($sformatf("group %0d: %0d of its %0d reads answered", g, group_answered[g], group_members[g]));
+      end else if (group_raised[g] != 1) begin
+        fail($sformatf("group %0d: %0d of its %0d reads hold the event, exactly one must", g, group_raised[g],
+                       group_members[g]));
+      end else begin
+        if (group_raised_member[g] == 0)
+          first_read++;
+        else
+          later_read++;
+        if (group_raised_member[g] != previous)
+          $display("group %0d: the event moves to read %0d", g, group_raised_member[g]);
+        previous = group_raised_member[g];
+      end
+    end
+    if (group_members.num() == 0)
+      return;
+    $display("%0d groups: the event on the first read in %0d, on a later read in %0d", group_members.num(),
+             first_read, later_read);
+    if (first_read == 0 || later_read == 0)
+      fail("the groups never cross the point at which the access acts");
+  endtask
+
   // sequences on the test access port
 
   // line k runs from the rising edge of clk at (k + 0.5) periods
@@ -905,6 +1059,7 @@ module qsic_tb;
     int hold_last;
     int update_line;
     int sweep_line;
+    int window[$];
     logic [3:0] status;
     logic [31:0] unused;
 
@@ -943,6 +1098,18 @@ module qsic_tb;
       fail($sformatf("BIST reports fail_top %b fail_aon %b fail_sw %b", status[2], status[1], status[0]));
     $display("BIST done by line %0d, %0d lines after the start", line, line - update_line);
 
+    // The region went off in mid-run, and its engine ran again once it was back.
+    info_list("bist_region_off_lines", window);
+    if (window.size() != 2) begin
+      fail("info.txt gives no bist_region_off_lines");
+    end else begin
+      $display("region off on lines %0d to %0d, %0d lines after the start", window[0], window[1],
+               window[0] - update_line);
+      if (window[0] < update_line + 100 || window[0] > update_line + 2100 || line <= window[1])
+        fail($sformatf("the region went off on lines %0d to %0d, not in mid-run of BIST (start %0d, done by %0d)",
+                       window[0], window[1], update_line, line));
+    end
+
     // the hold ends, and the core must leave it within four cycles
     sweep_line = line;
     hold_expected = 1'b0;
@@ -964,6 +1131,75 @@ module qsic_tb;
     end
     if (line >= hold_last - 40)
       fail($sformatf("the BIST sequence ran to line %0d, past the hold window", line));
+
+    // release 1.1: one more request, in traffic after the core reset
+    info_list("withdrawn_lines", window);
+    if (window.size() == 2)
+      tap_withdrawn(window[0], window[1]);
+  endtask
+
+  // The clock's half period is rounded to the time precision, so over a
+  // long run line_at() drifts by a few lines. This takes the line from the
+  // edges themselves.
+  function automatic int line_of(realtime t);
+    for (int k = line_time.size() - 1; k >= 0; k--)
+      if (line_time[k] <= t)
+        return k;
+    return -1;
+  endfunction
+
+  // A BIST request in traffic, cut by trst_n in the quiet state before the
+  // engines start. The core is held for a few cycles and then runs on
+  // without a reset.
+  task automatic tap_withdrawn(int first, int last);
+    int update_line;
+    int fell;
+    int held_first;
+    int held_last;
+    logic [31:0] unused;
+
+    // the request goes out 8 to 40 lines into the model's window
+    tap.scan_ir(IR_BIST_CTRL);
+    wait (line >= first - 20);
+    hold_since_reset = 1'b1;
+    tap.scan_dr(1, 32'h1, unused);
+    update_line = line_of(tap.update_time);
+    $display("BIST requested in traffic on line %0d", update_line);
+    if (update_line < first + 8 || update_line > first + 40) begin
+      fail($sformatf("BIST start landed on line %0d, the window begins at %0d", update_line, first));
+      return;
+    end
+
+    // The hold rises about three clk cycles after Update-DR and the engines
+    // start nine cycles after that. The scan returns half a tck period (3.1
+    // clk cycles) after the update, so a cut 3.3 cycles later lands in the
+    // quiet state with about three cycles to spare.
+    #(3.3 * period_ns);
+    fell = line_of($realtime);
+    tap.reset_pulse(2);
+    tap.idle(1);
+
+    // the core must have been held, and run again as after the other cuts
+    held_first = -1;
+    held_last = -1;
+    for (int k = update_line; k < line; k++)
+      if (!seen_ready[k]) begin
+        if (held_first < 0)
+          held_first = k;
+        held_last = k;
+      end
+    if (held_first < 0) begin
+      fail($sformatf("no core hold seen after the BIST request on line %0d", update_line));
+    end else begin
+      $display("trst_n on line %0d: core held on lines %0d to %0d, %0d rising edges of clk after it", fell,
+               held_first, held_last, held_last + 1 - fell);
+      if (held_last + 1 - fell > LEAVE_EDGES)
+        fail($sformatf("core still held on line %0d, %0d rising edges of clk after trst_n", held_last,
+                       held_last + 1 - fell));
+    end
+    if (line > last)
+      fail($sformatf("the withdrawn request ran to line %0d, past the window", line));
+    tap.check_idcode("after the withdrawn request", 1'b1);
   endtask
 
   // run control
@@ -971,6 +1207,8 @@ module qsic_tb;
   initial begin : run
     int watchdog_lines;
     int model_epochs[$];
+    int start_bit[$];
+    logic [31:0] memory_start;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay = period_ns / 5.0;
@@ -978,17 +1216,32 @@ module qsic_tb;
       fail("no +test= given");
       $finish;
     end
-    case_dir = {"tests/cases/", test};
+    void'($value$plusargs("cases=%s", cases));
+    case_dir = {cases, "/", test};
     read_stim();
     read_expect();
     read_axi();
     read_info();
+
+    // A run that needs the memories to start with a bit set in every word
+    // names it. The memory model presets them from +sram_start.
+    info_list("memory_start_bit", start_bit);
+    if (start_bit.size() > 0) begin
+      if (!$value$plusargs("sram_start=%h", memory_start))
+        fail($sformatf("%s needs +sram_start with bit %0d set, and none is given", test, start_bit[0]));
+      else if (start_bit[0] > 31 || memory_start[start_bit[0]] !== 1'b1)
+        fail($sformatf("%s needs +sram_start with bit %0d set, not %h", test, start_bit[0], memory_start));
+      else
+        $display("memories start at %h, the run needs bit %0d set", memory_start, start_bit[0]);
+    end
+
     if (stim.size() == 0 || stim.size() != expected.size()) begin
       fail($sformatf("stim.txt has %0d lines and expect.txt %0d", stim.size(), expected.size()));
       $finish;
     end
     seen_valid = new[stim.size()];
     seen_ready = new[stim.size()];
+    core_in_reset = new[stim.size()];
     skipped = new[stim.size()];
     differed = new[stim.size()];
     $display("test %s: %0d lines, %0d AXI accesses, clk period %0.3f ns", test, stim.size(), accesses.size(),
@@ -1027,8 +1280,6 @@ module qsic_tb;
     s_axi_wstrb = '0;
     s_axi_araddr = '0;
     axi_close();
-    foreach (core_reset_history[i])
-      core_reset_history[i] = 1'b0;
     sample_axi_rst_n = 1'b0;
     held_b = 1'b0;
     held_r = 1'b0;
@@ -1050,20 +1301,30 @@ module qsic_tb;
     for (int k = 0; k < stim.size(); k++) begin
       @(posedge clk);
       line = k;
-      if (rst_n) begin
-        high_edges++;
-        if (high_edges == RELEASE_EDGES) begin
+      line_time.push_back($realtime);
+
+      // the synchronizers' second flops take what the first held
+      core_reset_known = k > 0;
+      if (core_reset_known && rst_n_sampled) begin
+        running++;
+        if (running == 1) begin
           epochs.push_back(k);
           hold_since_reset = 1'b0;
         end
       end else begin
-        high_edges = 0;
+        running = 0;
+      end
+      core_in_reset[k] = core_reset_known && running == 0;
+      rst_n_sampled = rst_n;
+      if (k % 2 == 0) begin
+        axi_sampled[2] = axi_sampled[1];
+        axi_sampled[1] = axi_sampled[0];
+        axi_sampled[0] = axi_rst_n;
+        axi_edges++;
       end
 
       #(drive_delay);
       apply(k);
-      if (!rst_n)
-        high_edges = 0;
       axi_drive(k);
 
       @(negedge clk);
@@ -1078,6 +1339,7 @@ module qsic_tb;
                      accesses.size() - next_access + (current >= 0 ? 1 : 0)));
     if (!tap_done)
       fail("the TAP sequence did not finish within the vectors");
+    check_groups();
 
     // the model and the bench must agree on where cycle 0 lies
     info_list("epochs", model_epochs);

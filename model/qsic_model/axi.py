@@ -23,16 +23,24 @@ def track_address(slot, upper=False):
     return TRACK_BASE + 8 * slot + (4 if upper else 0)
 
 
+# Context bit 127 holds no field and reads 0, whatever the bank holds.
+TRACK_HI_ZERO = 0x80000000
+
+
 class Unknown(Exception):
-    """A read whose value the specification does not fix."""
+    """A read whose value the specification does not fix, except in the bits of `known`."""
+
+    def __init__(self, message, value=0, known=0):
+        super().__init__(message)
+        self.value = value
+        self.known = known
 
 
 class Registers:
-    """Register map of release 1.0.1, or of release 1.1 with `counter_clear`."""
+    """Register map, plan staging and counter clear of the AXI slave."""
 
-    def __init__(self, block, counter_clear=False):
+    def __init__(self, block):
         self.block = block
-        self.counter_clear = counter_clear
         self.clear_staging()
 
     def clear_staging(self):
@@ -80,13 +88,16 @@ class Registers:
         bank = upper if kind == "plan" else 2 + upper
         value = memory.words[bank][slot]
         if value is None:
-            raise Unknown(f"read of {kind} word {upper} of slot {slot}, which holds no known value")
+            known = TRACK_HI_ZERO if bank == 3 else 0
+            raise Unknown(f"read of {kind} word {upper} of slot {slot}, which holds no known value", 0, known)
+        if bank == 3:
+            value &= ~TRACK_HI_ZERO
         return OKAY, value
 
     def clears(self, address, strobe=0xF):
-        """A write that clears a counter, from release 1.1 on."""
+        """A write that clears a counter."""
         target = self.decode(address)
-        return self.counter_clear and strobe == 0xF and target is not None and target[0] == "counter"
+        return strobe == 0xF and target is not None and target[0] == "counter"
 
     def reaches_bank(self, op, address, strobe=0xF):
         """An access that the context bank arbiter serves, which waits while the core is held."""
@@ -101,7 +112,7 @@ class Registers:
         target = self.decode(address)
         if target is None or strobe != 0xF:
             return SLVERR
-        if target[0] == "counter" and self.counter_clear:
+        if target[0] == "counter":
             self.block.control.clear(target[1])
             return OKAY
         if target[0] != "plan":

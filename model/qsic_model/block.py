@@ -18,6 +18,14 @@ STIM_FIELDS = (
 # model state are only fixed when nothing they depend on changes inside.
 AXI_SPAN = 40
 
+# Rising edges from a reset pin's change to the synchronizer's output.
+SYNC_LINES = 2
+
+# The AXI slave sees the core reset at the first axi_clk edge after the
+# reset acts, up to four lines after rst_n falls, and an access taken there
+# gets SLVERR. Its valid can rise up to two lines after rst_n falls.
+CORE_RESET_REACH = 2
+
 RESP_FREE = 0xF
 
 
@@ -58,13 +66,13 @@ class Result:
 
 
 class Block:
-    def __init__(self, lane_factory, acquire, keep_lane_samples=False, counter_clear=False):
+    def __init__(self, lane_factory, acquire, keep_lane_samples=False):
         self.lane_factory = lane_factory
         self.acquire_function = acquire
         self.memory = ContextMemory()
         self.notes = []
         self.control = Control(self.memory, self.note)
-        self.registers = Registers(self, counter_clear)
+        self.registers = Registers(self)
         self.epoch_line = None
         self.region_ready = False
         self.held = False
@@ -122,7 +130,7 @@ class Block:
         lines = len(stim["rst_n"])
         self.result = Result([], accesses, [])
         self.core_reset()
-        high_run = 0
+        running = 0
         self.held = False
         self.withdrawing = False
         pending = sorted(accesses, key=lambda a: a.start)
@@ -138,14 +146,23 @@ class Block:
                 self.registers.clear_staging()
             if not rst_n:
                 core_low_lines.append(line)
-                if high_run or self.epoch_line is not None or line == 0:
+
+            # The core reset synchronizer samples rst_n at two edges, so the
+            # core runs on for two lines after rst_n falls. Line 0 follows
+            # the first edge, where its second flop still holds its start
+            # state, so nothing there is known.
+            core_rst_n = stim["rst_n"][max(line - SYNC_LINES, 0)] if line else 0
+            if line == 0:
+                self.result.free.append(line)
+            if not core_rst_n:
+                if running or self.epoch_line is not None or line == 0:
                     self.core_reset()
-                high_run = 0
+                running = 0
                 self.held = False
                 self.result.expect.append((0, 0, 0, 0))
             else:
-                high_run += 1
-                if high_run == 3:
+                running += 1
+                if running == 1:
                     self.epoch_line = line
                     self.result.epochs.append(line)
                 if not self.held and any(first <= line <= last for first, last in hold):
@@ -157,7 +174,9 @@ class Block:
                 if self.stopped:
                     self.after_hold(line, stim)
                     self.result.expect.append((0, 0, 0, 0))
-                elif self.epoch_line is None or self.held:
+                elif self.held:
+                    # After BIST the outputs are not specified until the core reset acts.
+                    self.result.free.append(line)
                     self.result.expect.append((0, 0, 0, 0))
                 else:
                     self.cycle(line, stim)
@@ -211,8 +230,8 @@ class Block:
     def cycle(self, line, stim):
         index = (line - self.epoch_line) & INDEX_MASK
         iso = stim["iso_en"]
-        # iso_en is registered at its pin, and the region reset synchronizer
-        # takes the registered copy: region_ready rises three cycles after
+        # iso_en is registered at its pin, and the registered copy clears the
+        # region reset synchronizer: region_ready rises three cycles after
         # iso_en falls.
         ready = not any(iso[max(line - back, 0)] for back in (1, 2, 3)) if line >= 1 else True
         if self.region_ready != ready:
@@ -278,9 +297,9 @@ class Block:
             else:
                 access.resp, access.rdata = self.registers.read(access.address)
         except Unknown as error:
-            if access.mask:
+            if access.mask & ~error.known:
                 raise ValueError(f"line {access.start}: {error}") from None
-            access.resp, access.rdata = 0, 0
+            access.resp, access.rdata = 0, error.value
         if access.resp == SLVERR:
             access.rdata = 0
 
@@ -289,10 +308,12 @@ class Block:
         notes = {}
         for note_key, first, last in self.notes:
             notes.setdefault(note_key, []).append((first, last))
+        axi_falls = [l for l in axi_low_lines if l - 1 not in set(axi_low_lines)]
+        core_falls = [l for l in core_low_lines if l - 1 not in set(core_low_lines)]
         for access in accesses:
             window = (access.start, access.start + AXI_SPAN)
-            hit_reset = any(window[0] <= l <= window[1] and l - 1 not in low
-                            for low in (set(axi_low_lines), set(core_low_lines)) for l in low)
+            hit_reset = any(window[0] <= l <= window[1] for l in axi_falls) or any(
+                window[0] - CORE_RESET_REACH <= l <= window[1] for l in core_falls)
             if hit_reset:
                 access.resp = RESP_FREE
                 access.mask = 0

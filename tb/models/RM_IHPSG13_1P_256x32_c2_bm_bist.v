@@ -2,13 +2,16 @@
 // of the BIST mode switch
 //
 // The macro allows no memory operation in the cycle before and the cycle
-// after A_BIST_EN changes, and the BIST controller keeps every enable low at
-// the two rising edges on either side of the switch. A switch that follows a
-// rising edge in the same time step comes from a register, and is checked.
-// One at any other time comes from an asynchronous reset, which stops every
-// engine at once, and is not. The check starts once the macro has been
-// quiet (A_BIST_EN and every enable low) at two edges in a row, so that a
-// run from a random start state is judged only after reset has acted.
+// after A_BIST_EN changes, and a BIST engine keeps every enable low at the
+// two rising edges on either side of its own switch. A reset stops the
+// engine at once instead, just after a clock edge, and takes every BIST
+// input to 0 in that time step. Such a switch is not checked against the
+// edges before it, since BIST writes every word again before it reads it.
+// The inputs are judged at the falling edge after the switch, when the time
+// step has settled. The edges after every switch are checked. The check
+// starts once the macro has been quiet (A_BIST_EN and every enable low) at
+// two edges in a row, so that a run from a random start state is judged
+// only after reset has acted.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -52,30 +55,57 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     .A_BIST_BM   (A_BIST_BM)
   );
 
+  // +sram_start=H: every word holds H at time 0
+  reg [31:0] start_word;
+  integer word;
+
+  initial begin
+    if ($value$plusargs("sram_start=%h", start_word))
+      for (word = 0; word < 256; word = word + 1)
+        u_core.memory[word] = start_word;
+  end
+
   // enables at the last two rising edges, newest in bit 0
   reg [1:0] busy = 2'b00;
   reg [1:0] quiet = 2'b00;
   reg armed = 1'b0;
   reg [1:0] checks_after = 2'd0;
-  time edge_time = 0;
+
+  // a switch waiting for its inputs to settle before the edges ahead of it
+  // are judged
+  reg switched = 1'b0;
+  reg switched_to;
+  reg [1:0] busy_before;
+
+  wire bist_cleared = A_BIST_MEN === 1'b0 && A_BIST_WEN === 1'b0 && A_BIST_REN === 1'b0
+                      && A_BIST_ADDR === 8'd0 && A_BIST_DIN === 32'd0;
+
+  always @(A_BIST_EN) begin
+    if (armed && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
+      switched = 1'b1;
+      switched_to = A_BIST_EN;
+      busy_before = busy;
+      checks_after = 2'd2;
+    end
+  end
+
+  always @(negedge A_CLK) begin
+    if (switched) begin
+      switched = 1'b0;
+      if (busy_before != 2'b00 && !(switched_to === 1'b0 && A_BIST_EN === 1'b0 && bist_cleared))
+        $error("%m: A_BIST_EN changed to %b with a memory enable high at the edges before (%b)", switched_to,
+               busy_before);
+    end
+  end
 
   always @(posedge A_CLK) begin
     busy = {busy[0], (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0)};
     quiet = {quiet[0], !busy[0] && A_BIST_EN === 1'b0};
     armed = armed || quiet == 2'b11;
-    edge_time = $time;
     if (checks_after != 2'd0) begin
       if (busy[0])
         $error("%m: memory enable high %0d edges after A_BIST_EN changed", 3 - checks_after);
       checks_after = checks_after - 2'd1;
-    end
-  end
-
-  always @(A_BIST_EN) begin
-    if (armed && $time == edge_time && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
-      if (busy != 2'b00)
-        $error("%m: A_BIST_EN changed to %b with a memory enable high at the edges before (%b)", A_BIST_EN, busy);
-      checks_after = 2'd2;
     end
   end
 

@@ -1,3 +1,5 @@
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/qsic_pkg.sv
 rtl/qsic_reset_sync.sv
 rtl/qsic_sram_256x32.sv

@@ -50,6 +50,7 @@ module tb_control;
   qsic_reset_sync u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear_n    (1'b1),
     .test_mode  (1'b0),
     .rst_sync_n (core_rst_n)
   );
@@ -691,7 +692,8 @@ module tb_control;
     expect_read("unmapped 0x1800", 16'h1800, 2'b10, 32'h0);
     expect_read("unmapped 0x3000", 16'h3000, 2'b10, 32'h0);
     expect_write("ID is read-only", 16'h0000, 32'h1, 4'hF, 2'b10);
-    expect_write("counter is read-only", 16'h0010, 32'h1, 4'hF, 2'b10);
+    expect_write("counter write clears it", 16'h0010, 32'h1, 4'hF, 2'b00);
+    expect_write("counter write with strobe 0x7", 16'h0010, 32'h1, 4'h7, 2'b10);
     expect_write("TRACK is read-only", 16'h2000, 32'h1, 4'hF, 2'b10);
     expect_write("unmapped write", 16'h4000, 32'h1, 4'hF, 2'b10);
     expect_read("unaligned read", 16'h0002, 2'b10, 32'h0);
@@ -749,13 +751,30 @@ module tb_control;
     expect_write("upper after core reset", 16'h102C, 32'hDDDD_0005, 4'hF, 2'b00);
     expect_read("lower after core reset", 16'h1028, 2'b00, 32'h2222_0005);
 
-    // read held through a core reset alone goes in the first allowed cycle
+    // The core reset acts at the second clk edge after rst_n falls, and
+    // arready falls at the next axi_clk edge. A read raised then is held
+    // through the reset and goes in the first allowed cycle.
     @(posedge axi_clk);
     #1;
+    rst_n = 1'b0;
+    begin
+      int edges;
+
+      edges = 0;
+      while (core_rst_n) begin
+        @(posedge clk);
+        edges++;
+        #1;
+      end
+      check("core reset acts at the second clk edge after rst_n falls", 32'(edges), 32'd2);
+    end
+    check("arready high until the next axi_clk edge", 32'(s_axi_arready), 32'd1);
+    @(posedge axi_clk);
+    #1;
+    check("arready low from the next axi_clk edge", 32'(s_axi_arready), 32'd0);
     s_axi_araddr = 16'h0004;
     s_axi_arvalid = 1'b1;
-    rst_n = 1'b0;
-    clocks(8);
+    clocks(6);
     #1;
     rst_n = 1'b1;
     forever begin

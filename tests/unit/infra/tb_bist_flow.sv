@@ -29,6 +29,7 @@ module tb_bist_flow #(
   qsic_reset_sync u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear_n    (1'b1),
     .test_mode  (1'b0),
     .rst_sync_n (core_rst_n)
   );

@@ -40,6 +40,7 @@ module tb_delay_combiner;
   qsic_reset_sync u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear_n    (1'b1),
     .test_mode  (1'b0),
     .rst_sync_n (core_rst_n)
   );
