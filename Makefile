@@ -17,11 +17,11 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := qsic_lane_group qsic
 
-# Configurations. release is release 1.1 with two lanes a group, built in
+# Configurations. release is release 1.2 with two lanes a group, built in
 # build/. qsic8 is the eight-lane derivative with four lanes a group, built
-# in build/qsic8 with the same level names. Its top is built from release
-# 1.1's sources (the patched copy of mk/eco.mk), and its layout settings add
-# to release 1.1's. make signoff builds both configurations.
+# in build/qsic8 with the same level names from the same sources, and its
+# layout settings add to the release's. make signoff builds both
+# configurations.
 CONFIG ?= release
 SETTINGS_qsic_lane_group := flow/settings_qsic_lane_group.tcl
 SETTINGS_qsic := flow/settings_qsic.tcl
@@ -74,11 +74,7 @@ SDC_FILES_qsic = $(SDC_qsic) $(filter-out constraints/qsic_lane_group_%,$(wildca
 # sources: every file of rtl/, with the top chosen by name
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 RTL_qsic_lane_group ?= $(RTL_FILES)
-ifeq ($(CONFIG),qsic8)
-RTL_qsic ?= $(addprefix $(BUILD)/qsic_eco/src/,$(RTL_FILES))
-else
 RTL_qsic ?= $(RTL_FILES)
-endif
 
 # The group as the top sees it: its routed views (GROUP_HANDOFF=views), or
 # for an early top the views of its global route (GROUP_HANDOFF=abstract).
@@ -189,9 +185,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 # The top is built on the group's abstract and timing views, and on the
 # length of its scan chains, so the group goes first.
 qsic-synth: qsic_lane_group-$(GROUP_HANDOFF)
-ifeq ($(CONFIG),qsic8)
-qsic-synth: qsic_eco-src
-endif
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))

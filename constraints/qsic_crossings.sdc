@@ -1,10 +1,10 @@
 # Asynchronous inputs and clock crossings of qsic
 
 # resets
-# rst_n, axi_rst_n and trst_n are asynchronous. The first two are released
-# through reset synchronizers and trst_n while tms holds the TAP in
-# Test-Logic-Reset, so each gets a bound of one core period to the reset pins
-# in place of recovery and removal against a clock.
+# rst_n, axi_rst_n and trst_n are asynchronous. The first two are sampled
+# by reset synchronizers, and trst_n is released while tms holds the TAP in
+# Test-Logic-Reset, so each gets a bound of one core period to the pins that
+# take it in place of setup, recovery and removal against a clock.
 set resets [get_ports {rst_n axi_rst_n trst_n}]
 set_max_delay 6.451 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

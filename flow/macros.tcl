@@ -207,12 +207,16 @@ if {![info exists group_master] && [info exists bank_layout] && $bank_layout eq 
   # no cells in the corner of the strip east of u_lanes_sw at the notch's
   # inner corner, where the wires between the channel and the strip turn
   if {[info exists notch_corner_keepout]} {
-    lassign $notch_corner_keepout keepout_width keepout_height
+    lassign $notch_corner_keepout keepout_width keepout_height keepout_depth
+    if {$keepout_depth eq ""} {
+      set keepout_depth 0.0
+    }
     set x1 [expr {$die_width * (1.0 - $notch_width_share)}]
     set y0 [expr {$die_height * (1.0 - $notch_height_share)}]
-    create_blockage -region [list [expr {$x1 - $keepout_width}] $y0 $x1 [expr {$y0 + $keepout_height}]]
-    puts [format "macros: no cells in %.1f x %.1f um north-west of the notch's inner corner" \
-      $keepout_width $keepout_height]
+    create_blockage -region [list [expr {$x1 - $keepout_width}] [expr {$y0 - $keepout_depth}] \
+      $x1 [expr {$y0 + $keepout_height}]]
+    puts [format "macros: no cells in %.1f x %.1f um west of the notch's inner corner, %.1f um of it below" \
+      $keepout_width [expr {$keepout_height + $keepout_depth}] $keepout_depth]
   }
 
   # thin placement in the gaps of the SRAM stack and in the gap to

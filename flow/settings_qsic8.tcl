@@ -28,8 +28,11 @@ set channel_east_density 5
 # edge above the keep-out, so the keep-out runs 400 um up the edge. Holding
 # back a tenth of TopMetal1 instead put two edges over the context banks
 # over, where it is the only upright layer, and 150 rounds of the router in
-# place of 50 did not clear the edge.
-set notch_corner_keepout {100.0 400.0}
+# place of 50 did not clear the edge. After the reset repair the placer put
+# correlator gates right under the corner, fed from the correlator north of
+# it, and three upright wires ran over the real tracks of the halved gcell,
+# so the keep-out also reaches 50 um below the corner.
+set notch_corner_keepout {100.0 400.0 50.0}
 
 # The first routed derivative left 142 cells east of the notch's inner
 # corner in the row right under the notch without VSS, whose rail ends at

@@ -10,7 +10,7 @@ ci:
 # which carry the lane count, in its own build folder.
 ifeq ($(CONFIG),qsic8)
 EQUIV_ENV_qsic_lane_group := EQUIV_DESIGN=designs/qsic8_lane_group.json EQUIV_WORK=$(BUILD)/equiv/qsic_lane_group
-EQUIV_ENV_qsic := EQUIV_DESIGN=$(BUILD)/qsic_eco/design.json EQUIV_WORK=$(BUILD)/equiv/qsic
+EQUIV_ENV_qsic := EQUIV_DESIGN=designs/qsic8.json EQUIV_WORK=$(BUILD)/equiv/qsic
 endif
 
 qsic_lane_group-equiv: qsic_lane_group-synth

@@ -9,20 +9,17 @@ ISO_BIST_GROUP ?= $(BUILD)/qsic_lane_group/final.v
 ISO_BIST_DIR ?= $(BUILD)/iso_bist_sims
 ISO_BIST_THREADS ?= 4
 
-# Bench, vectors and memory count of the configuration. The release runs
-# release 1.0.1's bench on tests/cases. The derivative runs release 1.1's
-# bench from the patched copy on its own vectors, and its BIST covers 8
-# memories at the top and 8 in each group.
+# Bench, vectors and memory count of the configuration. The derivative runs
+# on its own vectors, and its BIST covers 8 memories at the top and 8 in
+# each group.
 ISO_BIST_BENCH := tb
 ISO_BIST_CASES := tests/cases
 ISO_BIST_ARGS :=
 BIST_MEMORIES := 16
 ifeq ($(CONFIG),qsic8)
-ISO_BIST_BENCH := $(BUILD)/qsic_eco/src/tb
 ISO_BIST_CASES := tests/cases/qsic8
 ISO_BIST_ARGS := +cases=$(ISO_BIST_CASES)
 BIST_MEMORIES := 24
-iso-sim bist-sim: qsic_eco-src
 endif
 
 ISO_BIST_SIM = BENCH_FILES='$(addprefix $(ISO_BIST_BENCH)/,qsic_tb_pkg.sv qsic_tb_tap.sv qsic_tb.sv)' \

@@ -1,15 +1,15 @@
-# Sign-off of release 1.0.1 and of its ECO, release 1.1, and of the
-# eight-lane derivative, from the layouts up: the sign-off command on every
+# Sign-off of release 1.2 and of the eight-lane derivative, from the
+# layouts up: the sign-off command on every
 # level, and the project's own checks of the routed netlists and databases
 # of each top. Every step runs before the verdict, and only a SIGNOFF PASS
 # of every level and a pass of every own check signs off.
 
 OWN_CHECKS := scan-sim reset-sim iso-sim bist-sim iso-check flat-timing handoff-check
-SIGNOFF_CONFIGS := qsic_lane_group qsic qsic_eco
+SIGNOFF_CONFIGS := qsic_lane_group qsic
 QSIC8_SIGNOFF_CONFIGS := qsic8_lane_group qsic8
 
-# Configurations that make signoff builds and signs off: release 1.1 with
-# its ECO, and the eight-lane derivative. SIGNOFF_SET=release or qsic8
+# Configurations that make signoff builds and signs off: release 1.2 and
+# the eight-lane derivative. SIGNOFF_SET=release or qsic8
 # picks one for a working run.
 SIGNOFF_SET ?= release qsic8
 
@@ -21,7 +21,7 @@ LAYOUT_CHECKS := $(filter-out handoff-check,$(OWN_CHECKS))
 views: $(addsuffix -views,$(LEVELS))
 
 # everything that the sign-off of one configuration reads
-signoff-inputs-release: views handoff qsic_eco-synth eco-handoff
+signoff-inputs-release: views handoff
 signoff-inputs-qsic8: views handoff
 
 # Both configurations are built side by side, each on its pinned thread
@@ -51,11 +51,9 @@ signoff-release: signoff-inputs-release
 	for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks ECO_OWN_CHECKS="$(LAYOUT_CHECKS)" || status=1; \
 	wait $$runs_job || status=1; \
 	cat build/signoff/runs.log; \
 	$(MAKE) --no-print-directory handoff-check || { echo "own check handoff-check: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory eco-checks ECO_OWN_CHECKS=handoff-check || status=1; \
 	exit $$status
 
 signoff-qsic8: signoff-inputs-qsic8

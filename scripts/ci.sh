@@ -110,8 +110,7 @@ chain_jobs=()
 chain_names=()
 
 # The checks of the sources run beside the flow and the layout checks, in
-# two chains on 4 cores each: the released sources, and the ECO's patched
-# copy of them with its bench and mutants.
+# chains on 4 cores each, one for each configuration.
 release_sources() {
   step top_bench signoff_step top_bench signoff/qsic.toml --only lock,design,bench
   step group_bench signoff_step group_bench signoff/qsic_lane_group.toml --only lock,design,bench
@@ -121,16 +120,11 @@ release_sources() {
   step unit_correlator make unit-correlator
   step unit_control make unit-control
   step unit_infra make unit-infra
+  step unit_reset_split make unit-reset-split
 }
 
-eco_sources() {
-  step eco_source make THREADS=$THREADS qsic_eco-src
-  step eco_bench signoff_step eco_bench signoff/qsic_eco.toml --only lock,design,bench
-  step eco_mutants signoff_step eco_mutants signoff/qsic_eco.toml --only coverage,mutants
-}
-
-# The eight-lane derivative: its top's sources are release 1.1's patched
-# copy at four lanes a group, in build/qsic8.
+# The eight-lane derivative: the same sources at four lanes a group, in
+# build/qsic8.
 qsic8_sources() {
   step qsic8_group_bench signoff_step qsic8_group_bench signoff/qsic8_lane_group.toml --only lock,design,bench
   step qsic8_top_bench signoff_step qsic8_top_bench signoff/qsic8.toml --only lock,design,bench
@@ -140,23 +134,18 @@ qsic8_sources() {
 
 # flow at full size, every level of both configurations to GDS, side by
 # side on pinned thread counts
-step qsic8_source make CONFIG=qsic8 THREADS=$THREADS qsic_eco-src
 SIGNOFF_CORES=4 start_chain release_sources release_sources
-SIGNOFF_CORES=4 start_chain eco_sources eco_sources
 SIGNOFF_CORES=4 start_chain qsic8_sources qsic8_sources
 side_by_side \
   "flow make THREADS=$THREADS final" \
   "qsic8_flow make CONFIG=qsic8 THREADS=$THREADS final"
 
 # The floorplan and scan check, the constraints and taps on the placed
-# databases and the equivalence of both levels, beside the ECO on the routed
-# top. The ECO is no level of its own and has no placed stage: its
-# constraints are the top's, and its layout is checked routed below.
+# databases and the equivalence of both levels.
 side_by_side \
   "floorplan_check make THREADS=$THREADS check" \
   "group_early signoff_step group_early signoff/qsic_lane_group.toml --early build/qsic_lane_group/place.def" \
   "top_early signoff_step top_early signoff/qsic.toml --early build/qsic/place.def" \
-  "eco_flow make THREADS=$THREADS qsic_eco-final" \
   "group_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic_lane_group-equiv" \
   "top_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic-equiv" \
   "qsic8_floorplan_check make CONFIG=qsic8 THREADS=$THREADS check" \
@@ -190,15 +179,12 @@ own_checks() {
   step flat_timing own_step flat_timing make THREADS=4 flat-timing
 }
 
-# Router DRC and slack of the routed levels and of the ECO, against the open
-# items, beside the own checks and the ECO's equivalence. The routing check
-# runs mostly on one core.
+# Router DRC and slack of the routed levels, against the open items, beside
+# the own checks. The routing check runs mostly on one core.
 start_chain own_checks own_checks
 SIGNOFF_CORES=4 side_by_side \
   "group_routed signoff_step group_routed signoff/qsic_lane_group.toml --only slack,routing" \
   "top_routed signoff_step top_routed signoff/qsic.toml --only slack,routing" \
-  "eco_routed signoff_step eco_routed signoff/qsic_eco.toml --only slack,routing,frozen" \
-  "eco_equiv make THREADS=$THREADS EQUIV_THREADS=2 qsic_eco-equiv" \
   "qsic8_group_routed signoff_step qsic8_group_routed signoff/qsic8_lane_group.toml --only slack,routing" \
   "qsic8_top_routed signoff_step qsic8_top_routed signoff/qsic8.toml --only slack,routing"
 

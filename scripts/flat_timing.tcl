@@ -178,6 +178,104 @@ foreach side {max min} label {setup hold} {
     [dict size $failing] $excused]
 }
 
+# Reset clears across domains
+# Each reset synchronizer asserts just after a clock edge of its own domain.
+# What another reset domain takes from the registers that it clears must
+# then settle inside that cycle and after the hold time: the registers of
+# the AXI slave for the core reset, and the core's registers for the AXI
+# reset. We time those paths through the flops' clear arcs like any data
+# path. The context memories keep their words through a core reset because
+# the core reset itself gates their memory enables, so that path, without
+# the clear arcs, must meet the macros' setup and hold. In shift the tester
+# holds every reset released.
+proc cleared_cells {pin} {
+  set cells [dict create]
+  foreach end [get_fanout -from $pin -flat -endpoints_only] {
+    if {[get_property $end lib_pin_name] in {RESET_B SET_B}} {
+      dict set cells [get_full_name [get_cells -of_objects $end]] 1
+    }
+  }
+  return $cells
+}
+
+if {$mode ne "shift"} {
+  # synchronizer flop, and the endpoints that take its clear
+  set sources {
+    *u_core_rst_sync.released* {*u_axi_slave.*}
+    *u_axi_rst_sync.released* {*}
+  }
+  set checks {}
+  foreach {pattern receivers} $sources {
+    set cell [get_cells -quiet -hierarchical $pattern]
+    if {[llength $cell] != 1} {
+      stop "[llength $cell] reset synchronizer flops match $pattern"
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    lappend checks $cell $receivers [cleared_cells $pin]
+  }
+
+  # enable gates of the context memories
+  set core_cell [lindex $checks 0]
+  set enables [get_pins -quiet -hierarchical *u_ctx_mgr.u_banks.g_bank*u_macro/A_MEN]
+  if {[llength $enables] != 4} {
+    stop "[llength $enables] context memory enables found, not 4"
+  }
+  foreach side {max min} label {setup hold} {
+    set ends [ends_by_slack [find_timing_paths -from $core_cell -to $enables -path_delay $side \
+      -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]]
+    if {[llength $ends] != 4} {
+      stop "[llength $ends] of 4 context memory enables are reached by the core reset ($label)"
+    }
+    lassign [lindex $ends 0] slack startpoint endpoint
+    puts [format "flat_timing: gate  %-5s %8.3f  %s -> %s" $label $slack $startpoint $endpoint]
+    if {$slack < 0} {
+      incr failures
+    }
+    lappend summary [format "gate %s %.3f ns" $label $slack]
+  }
+  set ::sta_preset_clear_arcs_enabled 1
+  foreach {cell receivers cleared} $checks {
+    set name [get_full_name $cell]
+    foreach side {max min} label {setup hold} {
+      set ends {}
+      foreach row [ends_by_slack [find_timing_paths -from $cell -path_delay $side \
+          -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]] {
+        set end_pin [get_pins -quiet [lindex $row 2]]
+        if {$end_pin eq ""} {
+          continue
+        }
+        set end_cell [get_full_name [get_cells -of_objects $end_pin]]
+        if {[dict exists $cleared $end_cell]} {
+          continue
+        }
+        foreach receiver $receivers {
+          if {[string match $receiver [lindex $row 2]]} {
+            lappend ends $row
+            break
+          }
+        }
+      }
+      if {[llength $ends] == 0} {
+        stop "no $label path from $name through the clear arcs to a register or pin that takes it"
+      }
+      lassign [lindex $ends 0] slack startpoint endpoint
+      set misses 0
+      foreach row $ends {
+        if {[lindex $row 0] < 0} {
+          incr misses
+        }
+      }
+      report_checks -from $cell -to $endpoint -path_delay $side -format full_clock_expanded \
+        > $reports/clear_[string map {/ _ . _ $ _} $name]_$label.rpt
+      puts [format "flat_timing: clear %-5s %8.3f  %s -> %s, %d endpoints, %d miss" \
+        $label $slack $startpoint $endpoint [llength $ends] $misses]
+      incr failures $misses
+      lappend summary [format "clear %s %.3f ns" $label $slack]
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+}
+
 set unused [lmap endpoint [dict keys $allowed] {
   expr {[llength [get_pins -quiet $endpoint]] + [llength [get_ports -quiet $endpoint]] ? [continue] : $endpoint}
 }]

@@ -1,8 +1,8 @@
 include = ["signoff/qsic8.limits.toml", "signoff/qsic_top.toml"]
-design = "build/qsic8/qsic_eco/design.json"
+design = "designs/qsic8.json"
 
-# The derivative's top is built from release 1.1's sources at four lanes a
-# group (make CONFIG=qsic8), in build/qsic8.
+# The derivative's top is built from the release's sources at four lanes
+# a group (make CONFIG=qsic8), in build/qsic8.
 [vars]
 group_views = "build/qsic8/qsic_lane_group/final"
 

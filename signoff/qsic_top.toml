@@ -59,13 +59,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "func_off"]
 gated_by = ["iso_en_q"]
-reason = "core reset pin, asserted at once and released through u_core_rst_sync, u_group_rst_sync for the always-on group, and u_region_rst_sync for the switched region, where the registered iso_en also holds it"
+reason = "core reset pin, sampled by two flops in u_core_rst_sync, in u_group_rst_sync for the always-on group and in u_region_rst_sync for the switched region, which the registered iso_en also clears; each internal reset asserts and releases at the second clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func", "func_off"]
-reason = "AXI slave reset pin, asserted at once and released through u_axi_slave.u_axi_rst_sync"
+reason = "AXI slave reset pin, sampled by two flops in u_axi_slave.u_axi_rst_sync; the slave's reset asserts and releases at the second axi_clk edge"
 
 [[crossing]]
 scheme = "other"
@@ -86,7 +86,7 @@ reason = "BIST done flag from the core clock into tck through u_tap.u_sync_bist_
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.bist_fail*"]
-reason = "BIST fail bits, held stable from before done rises, are captured into the status register only together with the synchronized done flag"
+reason = "BIST fail bits, set a cycle before done rises and kept through a core reset until the next BIST start, are captured into the status register only together with the synchronized done flag"
 
 # scan
 [[inserted]]
