@@ -26,8 +26,8 @@ mkdir -p "$work/in" "$work/hints"
 # reference
 lib=$LIB_SLOW
 sram_lib=$SRAM_LIB_SLOW
-# EQUIV_DESIGN names another design description of the top, such as the
-# ECO's, whose RTL is a patched copy. EQUIV_THREADS sets the checker's
+# EQUIV_DESIGN names another design description of a level, such as the
+# derivative's, which carries its lane count. EQUIV_THREADS sets the checker's
 # threads apart from the synthesis's, whose count its netlists follow.
 boxes=()
 if [ "$level" = qsic_lane_group ]; then
