@@ -217,8 +217,11 @@ lane is dropped and counted in ``DROP_REGION``, whatever its progress, and a
 load or arm on its way for one is not given. The switched lanes lose their
 started bursts, their lane state and their queued saves, and their channels
 are cancelled. Since the router finds no record for their slots, later words
-of those slots are counted in ``DROP_SYMBOL``. A burst already started on a
-switched lane is not counted again, since ``CANCELLED`` took it at its start.
+of those slots are counted in ``DROP_SYMBOL``. A switched record is started,
+and counted in ``CANCELLED``, only when ``region_ready`` is high in cycle
+``S + START - 1``. Otherwise it is dropped in ``DROP_REGION``. A burst
+already started on a switched lane is not counted again, since
+``CANCELLED`` took it at its start.
 
 Core hold
 ---------
@@ -226,8 +229,10 @@ Core hold
 While ``core_hold`` is high the control units stop. Records do not age, no
 memory is accessed, no load, start, arm or symbol write is given, and
 ``sym_ready`` is low. Words and announcements that reach the units during
-hold are discarded without a count. BIST is followed by a core reset, so
-nothing resumes from the held state.
+hold are discarded without a count. When the hold falls the units go on
+from where they stopped. After a BIST run a core reset follows, and after a
+request withdrawn before the engines start the specification (memory BIST)
+gives what holds until the next core reset.
 
 Symbol router
 -------------
@@ -268,8 +273,14 @@ handover.
      - ``bank_req`` is held with its address and data until ``bank_done``,
        which comes with the read data.
    * - handover, AXI slave to registers
-     - ``req`` with the decoded access, held until ``ack`` is seen, and
-       ``ack`` with the read data, held until ``req`` falls. ``req`` is
-       raised only while ``ack`` is low.
+     - ``req`` with the decoded access, held until ``ack`` is seen, and ``ack``
+       with the read data, held until ``req`` falls. ``req`` is raised only
+       while ``ack`` is low. The handover registers of both sides change
+       only at edges of their own clock, also in reset. The slave withdraws
+       ``req`` at the first ``axi_clk`` edge after the core reset asserts
+       and raises none until the core reset is released, and the AXI reset
+       clears ``req`` and its fields at the third ``axi_clk`` edge after
+       ``axi_rst_n`` falls. The registers take the core reset as data and
+       clear ``ack`` at the first ``clk`` edge after it asserts.
    * - counter events, to the registers
      - The number of events of each counter in the cycle.

@@ -24,7 +24,7 @@ Ports
      - Function
    * - ``clk``, ``rst_n``
      - in
-     - Core clock and reset, asynchronous assertion.
+     - Core clock and the synchronized core reset.
    * - ``hold``
      - in
      - Core hold. No arm is taken, no channel is granted to the estimator
@@ -278,13 +278,14 @@ below (``round(atan(2^-i) * 2^16 / (2 * pi))``). The vectoring input is the
 sum shifted left by 2. When ``x < 0`` the vector is first turned by a
 quarter (to ``(y, -x)`` with angle 16,384 for ``y >= 0``, else to ``(-y, x)``
 with angle -16,384). Iteration ``i`` moves towards ``y = 0``:
-``x += y >> i``, ``y -= x >> i``, angle ``+= atan_i`` for ``y >= 0``, and the
-opposite otherwise. The rotation first takes out the quarter
+``x += y >> i`` and ``y -= x >> i``, both from ``x`` and ``y`` before the
+iteration, and angle ``+= atan_i`` for ``y >= 0``, and the opposite
+otherwise. The rotation first takes out the quarter
 ``((phase + 8192) >> 14) & 3`` by starting from ``(g, 0)`` turned by
 ``j ** quarter``. Iteration ``i`` then moves the remaining angle towards 0:
-``x -= y >> i``, ``y += x >> i``, angle ``-= atan_i`` for an angle of 0 or
-more, and the opposite otherwise. The CORDIC gain ``K = 1.64676`` is folded
-into ``G``.
+``x -= y >> i`` and ``y += x >> i``, both from ``x`` and ``y`` before the
+iteration, and angle ``-= atan_i`` for an angle of 0 or more, and the
+opposite otherwise. The CORDIC gain ``K = 1.64676`` is folded into ``G``.
 
 .. list-table:: CORDIC angles
    :header-rows: 1

@@ -7,38 +7,35 @@ clock. It contains two copies of the hardened partition ``qsic_lane_group``.
 The upper one (``u_lanes_sw``) sits on the switched rail ``VDD_SW``, and every
 one of its outputs passes a clamp in always-on logic before it reaches the
 rest of the block. The ports and their functions are specified in the
-interface page and the behaviour in the specification. Figures below that
-come from a layout are marked with its run (``top-36`` for the top and
-``group-11`` for the group, the release layouts), since they will change
-with the next layout.
+interface page and the behaviour in the specification.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0.1 with one change: a write to a counter's
-address clears that counter (interface page, counter clear). The change was
-made as a functional ECO on the routed top of release 1.0.1, so the block
-is the same for chip integration in every respect but these:
+These notes describe release 1.2. Release 1.1 was release 1.0.1 with one
+functional change, the counter clear (interface page, counter clear), made
+as an ECO on release 1.0.1's routed top. Release 1.2 has the counter clear
+in its RTL and is laid out anew on the same fixed die. For chip integration
+it differs from release 1.1 in these points:
 
-* ``make eco-handoff`` gathers release 1.1's views in
-  ``build/qsic_eco/handoff``, in the layout of the table below. The group's
-  views are release 1.0.1's. The top's GDS, netlist, SPEF, timing models
-  and constraints of each mode and corner are written again from the ECO
-  layout.
-* The top's abstract equals release 1.0.1's line for line, pins and
-  antenna figures included, and ``make eco-handoff`` fails where it does
-  not. A floorplan built on the abstract of release 1.0.1 stays valid.
-* The ECO added 269 cells (the clear logic, buffers for its signals and
-  hold buffers) and widened three buffers on the path to ``sym_ready``. No
-  cell of release 1.0.1 moved, and the clock tree is unchanged, so the
-  clock insertion delays below hold for release 1.1. ``sym_ready`` now
-  keeps 0.538 ns after its 3.5 ns budget in sign-off (0.370 ns in release
-  1.0.1), and 0.288 ns in the slow timing model (0.121 ns).
-* Power at the workload is 216.19 mW, against 216.18 mW (``release-1.1-2``).
+* Every reset synchronizer samples its reset pin, so the core and the AXI
+  slave run on for two edges of their clocks after ``rst_n`` or
+  ``axi_rst_n`` falls (section Resets below).
+* The AXI ready outputs fall at the first ``axi_clk`` edge after the core
+  reset asserts, and every ``s_axi_*`` output changes only at ``axi_clk``
+  edges while ``axi_rst_n`` is high (interface page, AXI behaviour).
+* ``TRACK_HI`` bit 31 reads 0 in every slot, also in one never written since
+  power-up.
+* Every view of the hand-off set comes from the new layout.
 
-Figures in the rest of these notes are release 1.0.1's unless they say
-otherwise, from the layouts ``top-36`` and ``group-11``. The ECO's layout
-is ``eco-1``, and ``runs/release-1.1-2.rst`` holds its sign-off.
+The eight-lane derivative ``qsic8`` is built from the same sources with
+``LANES_PER_GROUP`` = 4 and is not a release.
+
+Figures below that come from a layout name its run, since they change with
+each layout, and none of them comes from release 1.2's layout yet.
+``top-36`` and ``group-11`` are release 1.0.1's layouts, which release 1.1
+kept for the group and as the start of its ECO, and ``eco-1`` is release
+1.1's ECO layout of the top.
 
 Hand-off views
 --------------
@@ -577,7 +574,7 @@ Clocks
 
    * - Clock
      - Frequency
-     - Insertion delay, slow / fast (``top-36``)
+     - Insertion delay, slow / fast (``top-36``, release 1.0.1)
      - Notes
    * - ``clk``
      - 155 MHz
@@ -630,12 +627,13 @@ with the same waveform, holds ``scan_en`` and ``test_mode`` high and
 Resets
 ------
 
-Every reset is asserted asynchronously. ``rst_n`` is released through
-``u_core_rst_sync``, so the core leaves reset two ``clk`` edges after
-``rst_n`` rises. The cycle after that release is cycle 0 of the core time
-base, and the first valid residual leaves in cycle 1032. The resets are
-constrained to reach their flops within one core period (6.451 ns) of the
-pin, with no hold check.
+``rst_n`` and ``axi_rst_n`` are sampled by two-flop reset synchronizers on
+their own clocks, so each internal reset asserts and is released at the
+second rising edge of its clock after the pin changes (specification,
+resets). The cycle after the core's release is cycle 0 of the core time
+base, and the first valid residual leaves in cycle 1032. ``trst_n`` clears
+the test access port at once. The reset pins are constrained to reach the
+flops that take them within one core period (6.451 ns), with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -648,29 +646,35 @@ pin, with no hold check.
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
-     - Core and both groups. The context banks keep their contents.
+     - Core and both groups. The context banks keep their contents and
+       take no access after the ``clk`` edge at which the core reset
+       asserts.
    * - ``axi_rst_n``
      - ``axi_clk``
      - 4 ``axi_clk`` cycles
-     - The AXI slave alone.
+     - The AXI slave alone, through ``u_axi_slave.u_axi_rst_sync``.
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles
-     - The test access port. A BIST request falls, and the hold ends two
-       ``clk`` cycles later. If the engines are still running, the hold
-       lasts until they have left BIST mode, about 12 ``clk`` cycles in
-       all. The host holds ``tms`` high while it releases ``trst_n``.
+     - The test access port, with the BIST request. The hold ends at the
+       third ``clk`` edge after ``trst_n`` falls, or at the twelfth if the
+       engines are running, once they have left BIST mode. The host holds
+       ``tms`` high while it releases ``trst_n``.
    * - region
      - ``clk``
      - 8 ``clk`` cycles of ``iso_en``
      - ``u_lanes_sw``, see the power sequence below.
 
-The switched region has a reset of its own, made in always-on logic from
-``rst_n`` and the registered copy of ``iso_en``. It goes through
-``u_region_rst_sync``, whose output is both the reset of ``u_lanes_sw`` and
-the status ``region_ready``. In test mode every reset synchronizer passes
-its input straight through, so the reset pins control every flop during
-scan.
+Three synchronizers sample ``rst_n`` and act on the same edges:
+``u_core_rst_sync`` for the core, ``u_group_rst_sync`` at the pins of
+``u_lanes_aon``, since the core's lies a die's width away, and
+``u_region_rst_sync`` for the switched region. The registered copy of
+``iso_en`` clears the region's synchronizer at once, and its output is both
+the reset of ``u_lanes_sw`` and the status ``region_ready``. In test mode
+every reset synchronizer passes its reset pin through one multiplexer cell
+of the kit, so the reset pins control every flop during scan. In functional
+mode that cell keeps the pin off the reset net, and the pin reaches no flop
+but the first of each synchronizer.
 
 Port budgets
 ------------
@@ -678,8 +682,9 @@ Port budgets
 The chip takes the budget below outside the block, counted from the mean
 clock arrival at the block's registers. The block keeps the rest of the
 period less 0.195 ns of uncertainty. The margin is what the slow timing
-model of ``top-36`` leaves after its own setup or delay and the budget,
-with 0.1 ns slews and a 10 fF load, for the worst bit of each group.
+model of release 1.0.1's ``top-36`` leaves after its own setup or delay and
+the budget, with 0.1 ns slews and a 10 fF load, for the worst bit of each
+group.
 
 .. list-table::
    :header-rows: 1
@@ -793,20 +798,19 @@ The chip turns ``VDD_SW`` off when the carrier plan needs at most
    clamps act, the region reset is asserted and ``region_ready`` falls.
 #. Turn ``VDD_SW`` off, and later on again.
 #. Once the rail is stable, lower ``iso_en``. One cycle later the clamps
-   open and the region reset is released, ``region_ready`` rises two cycles
-   after that through ``u_region_rst_sync``, and switched lanes take slots
-   announced from then on.
+   open and ``u_region_rst_sync`` samples ``rst_n`` again, so
+   ``region_ready`` rises two cycles after that, and switched lanes take
+   slots announced from then on.
 
 ``iso_en`` must stay high for at least 8 ``clk`` cycles. It is registered
-twice at its pin. ``iso_en_q`` is cleared by the core reset and feeds the
-reset input of ``u_region_rst_sync``, which is ``rst_n & ~iso_en_q``.
-``clamp_q`` is set by the core reset and drives the clamps, so they stay
-closed through a core reset and in the first cycle after it, even when the
-region is off. A chip that leaves reset with ``VDD_SW`` off holds
-``iso_en`` high from before ``rst_n`` rises. Both registers are forced
-inactive in test mode so that the scan chains can shift through the
-clamps. Only the registers at the pin see the port's budget of 3.2 ns, and
-the clamps and the reset get a whole cycle from them.
+twice at its pin. ``iso_en_q`` is cleared by the core reset and, while it is
+high, holds ``u_region_rst_sync`` cleared. ``clamp_q`` is set by the core
+reset and drives the clamps, so they stay closed through a core reset and in
+the first cycle after it, even when the region is off. A chip that leaves
+reset with ``VDD_SW`` off holds ``iso_en`` high from before ``rst_n`` rises.
+Both registers are forced inactive in test mode so that the scan chains can
+shift through the clamps. Only the registers at the pin see the port's
+budget of 3.2 ns, and the clamps and the reset get a whole cycle from them.
 
 Traffic for the switched lanes (lanes 2 and 3) is handled as follows
 across a power-down. The block never stalls the ports for it.
@@ -911,7 +915,8 @@ register, because the block has no pads of its own.
      - 0x9
      - 4
      - ``{done, fail_top, fail_aon, fail_sw}``, bit 0 shifted out first is
-       ``fail_sw``. Capture only. The fail bits read 0 until ``done`` is 1.
+       ``fail_sw``. Capture only. The fail bits read 0 whenever ``done``
+       reads 0.
    * - ``BYPASS``
      - 0xF and every other code
      - 1
@@ -922,29 +927,37 @@ A run goes as follows:
 #. Scan ``BIST_CTRL`` and write 1. The request passes
    ``u_bist_ctrl.u_sync_bist_req``, and the core is held: the delay line,
    context manager, router, correlator and lanes stop, ``sym_ready`` and
-   ``res_valid`` fall and no functional memory access is made.
+   ``res_valid`` fall and no functional memory access is made. The hold
+   begins at the third ``clk`` edge after the falling edge of ``tck`` in
+   Update-DR.
 #. Eight cycles later the three engines start together (the top engine over
    the four context and four delay-line banks, and one in each group over
-   its four symbol banks, eight in the derivative). Each keeps the memory enables low for two
-   cycles on either side of every change of ``A_BIST_EN``, runs March C-
-   with solid backgrounds and returns its macros to functional mode before
-   it reports done. A run takes 2,693 ``clk`` cycles (17.4 us) in the
-   gate-level run of ``top-36``.
-#. Scan ``BIST_STATUS`` until ``done`` reads 1. The status is held in
-   ``clk`` registers and sampled only after the done flag has passed
-   ``u_tap.u_sync_bist_done``, so it is stable when it is read. The
-   switched group reports pass while its region is off.
+   its four symbol banks, eight in the derivative). Each keeps the memory
+   enables low for two cycles on either side of every change of
+   ``A_BIST_EN``, runs March C- with solid backgrounds and returns its
+   macros to functional mode before it reports done. A core or region reset
+   stops the engines that it clears at once, without this guard, and BIST
+   writes every macro again before it reads it. A run takes 2,693 ``clk``
+   cycles (17.4 us) in the gate-level run of ``top-36``.
+#. Scan ``BIST_STATUS`` until ``done`` reads 1. The fail bits are held in
+   ``clk`` registers, which the start of a run clears and a core reset
+   leaves as they are. The TAP shows them only while the done flag, after
+   ``u_tap.u_sync_bist_done``, is high, and the core reset clears done, so
+   the fail bits are stable whenever they are read. The switched group
+   reports pass while its region is off.
 #. Scan ``BIST_CTRL`` and write 0. The macros are already back in
-   functional mode, so the hold ends about two ``clk`` cycles after the
+   functional mode, so the hold ends at the third ``clk`` edge after the
    falling edge of ``tck`` in Update-DR. A request that falls while the
    engines run (a new write of 0, Test-Logic-Reset or ``trst_n``) stops
-   them, and the hold falls once they have left BIST mode with the same
-   guards.
+   them, and the hold falls at the twelfth ``clk`` edge after the request
+   falls, once they have left BIST mode with the same guards.
 #. BIST overwrites every memory, the context banks and delay line
    included. Hold the traffic, assert ``rst_n`` for at least 8 cycles and
    reload the carrier plan over AXI before traffic starts again. Plan and
-   tracked-state accesses wait while the core is held, and the core reset
-   ends them with SLVERR.
+   tracked-state accesses wait while the core is held. A waiting access is
+   served when the hold falls, or ends with SLVERR if a core reset comes
+   first, and a read served after the hold returns what BIST left in the
+   bank.
 
 A request that is withdrawn before the engines start, for example by
 ``trst_n`` a few cycles after the Update-DR, holds the core for a few
@@ -994,8 +1007,9 @@ registers of ``iso_en`` are bypassed.
 Open items and known weaknesses
 -------------------------------
 
-The items below stand against the RTL of the release and the views of
-``top-36`` and ``group-11``. After the verdict, the table lists what was
+The items below stand against release 1.1, its RTL and the views of
+``top-36``, ``group-11`` and ``eco-1``, since release 1.2's layout has not
+yet given its own figures. After the verdict, the table lists what was
 settled after the RTL freeze and then the weaknesses that remain.
 
 .. list-table::
@@ -1024,9 +1038,10 @@ settled after the RTL freeze and then the weaknesses that remain.
        left free, and the rtl check passes with no register exception.
      - sign-off configuration
    * - Mutants
-     - 27 of 30 caught at both levels, and in control logic 18 of 20 in
-       the group, 19 of 20 at the release top and 20 of 20 at the ECO top.
-       The survivors are read in "Mutants of the top-level testbench".
+     - 27 of 30 caught at both levels, and in control logic 18 of 20 in the
+       group, 19 of 20 at release 1.0.1's top and 20 of 20 at release 1.1's
+       ECO top. The survivors are read in "Mutants of the top-level
+       testbench".
      - sign-off, top and group benches
    * - Hold and slew repair
      - The ECO stage repairs hold and slew on parasitics scaled as the

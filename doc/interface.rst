@@ -34,11 +34,13 @@ port is active high unless its name ends in ``_n``.
    * - ``rst_n``
      - in
      - async
-     - Core reset, asserted asynchronously, released through a synchronizer.
+     - Core reset, sampled on ``clk`` by two-flop synchronizers
+       (specification, resets).
    * - ``axi_rst_n``
      - in
      - async
-     - AXI slave reset.
+     - AXI slave reset, sampled on ``axi_clk`` by a two-flop synchronizer
+       (specification, resets).
    * - ``trst_n``
      - in
      - async
@@ -111,8 +113,9 @@ port is active high unless its name ends in ``_n``.
    * - ``iso_en``
      - in
      - ``clk``
-     - Isolation enable of the switched region. While it is high the
-       outputs of ``u_lanes_sw`` are clamped and the region is held in reset.
+     - Isolation enable of the switched region. One cycle after it rises
+       the outputs of ``u_lanes_sw`` are clamped and the region is held in
+       reset (specification, region power).
    * - ``tms``, ``tdi``, ``tdo``
      - in, in, out
      - ``tck``
@@ -124,8 +127,9 @@ port is active high unless its name ends in ``_n``.
    * - ``test_mode``
      - in
      - static
-     - Test mode. Clock gates pass the clock and asynchronous resets come
-       straight from ``rst_n``.
+     - Test mode. Clock gates pass the clock, and every reset synchronizer
+       passes its reset pin to the flops through one multiplexer cell,
+       which keeps the pin off the reset net in functional mode.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - all
@@ -143,15 +147,16 @@ Both configurations have the same 24 chains. Chains 0 to 7 of ``scan_in``
 pass a chain of ``u_lanes_aon`` and then top flops, chains 8 to 15 hold top
 flops only, and the eight chains of ``u_lanes_sw`` have ports of their own.
 Only the lengths follow the lane count. The table gives the longest chain of
-each kind in the scan stitching reports of release 1.1's layouts and of the
-first placed derivative, ``qsic8-top-01``.
+each kind in the scan stitching reports of ``top-36`` and ``group-11``
+(release 1.0.1's layouts, which release 1.1 kept) and of the first placed
+derivative, ``qsic8-top-01``.
 
 .. list-table:: Longest scan chains, in flops
    :header-rows: 1
    :widths: 40 30 30
 
    * - Chains
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
    * - ``scan_in[15:0]`` to ``scan_out[15:0]``
      - 976
@@ -249,7 +254,7 @@ with data 0. Unused bits read 0.
    :widths: 30 35 35
 
    * - Bits
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
    * - Lanes of ``u_lanes_aon``
      - 9:8
@@ -270,15 +275,16 @@ Counter clear
 ~~~~~~~~~~~~~
 
 A write to a counter's address with ``s_axi_wstrb`` = 0xF clears that
-counter and gets OKAY. The written data is ignored. Release 1.0.1 answered
-such a write with SLVERR, and the clear came in release 1.1 as a functional
-ECO. The other counters are not touched, and every other rule above still
-holds, so a counter write with another strobe, or one that meets either
-reset, gets SLVERR and leaves the counter as it was.
+counter and gets OKAY. The written data is ignored, and the other counters
+are not touched. A counter write with another strobe gets SLVERR and leaves
+the counter as it was, and one that meets a reset ends as the AXI behaviour
+below gives.
 
 A clear acts in the ``clk`` cycle in which the core clock registers take the
 write from the slave, which is the cycle in which they take the value of a
-read. Events of the counter in that cycle are kept, so after the clear the
+read. A counter write whose address and data transfer at one ``axi_clk`` edge
+reaches that cycle together with a read whose address transfers at that
+edge. Events of the counter in that cycle are kept, so after the clear the
 counter holds exactly the events of that cycle (0 if there were none). An
 event is therefore either in the value that a read at that point of an access
 returns, or in the counter after a clear at that point, and never lost or
@@ -334,22 +340,60 @@ the context bank arbiter. The response of a ``PLAN_HI`` write is given after
 the bank write, so an announcement made after ``s_axi_bvalid`` rises copies
 the new plan.
 
-The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-low while its own reset is active and while the core reset is active. After
-the core reset is released they rise at the second rising edge of
-``axi_clk``, and an access whose valid is already high is taken there. An access that
-was taken before the core reset, or whose address or data was taken and whose
-response had not yet been raised when the core reset was asserted, gets
-SLVERR (with data 0 for a read). A ``PLAN_HI`` write that had already reached
-the bank can have taken effect although it gets SLVERR. A response that was
-already raised stays as it was. ``axi_rst_n`` alone loses the access in
-progress without a response, clears the staging register and leaves the
-core running. A plan access that had reached the bank arbiter is still
-finished there.
+Every ``s_axi_*`` output changes only at rising edges of ``axi_clk`` while
+``axi_rst_n`` is high, also around a core reset. The ready outputs
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the
+slave's own reset is active.
+
+No register of the slave is cleared by the core reset, which it takes as
+data at rising edges of ``axi_clk``. The core reset asserts just after a
+``clk`` edge, which is either an ``axi_clk`` edge or the ``clk`` edge midway
+between two. From the first rising edge of ``axi_clk`` after it up to the
+first after the core reset is released, the slave counts the core as down.
+At that first edge the ready outputs fall, an access that the slave has
+handed to the core clock registers ends with SLVERR (with data 0 for a
+read) whether or not they have acknowledged it, and its request is
+withdrawn. While the core is down the slave hands no access to the core
+clock registers, clears the staging flag and answers every access that it
+holds with SLVERR.
+
+So a response raised at or before the last ``axi_clk`` edge before the core
+reset asserts is the usual one, and every access whose address or data has
+transferred and whose response comes later gets SLVERR. This includes a
+transfer taken at the first edge, where the ready outputs were still high,
+and a write whose other half transfers only after the core reset. A
+``PLAN_HI`` write that gets SLVERR is written whole if the context banks
+took it by the ``clk`` edge at which the core reset asserts, and not at all
+otherwise. After the core reset is released the ready outputs rise at the
+second rising edge of ``axi_clk``, or later while a response waits to be
+taken, so an access whose valid is already high transfers at the third.
+
+For example, the core reset asserts just after a ``clk`` edge that lies
+midway between ``axi_clk`` edges. A ``STATUS`` read that the core clock
+registers acknowledged at that ``clk`` edge gets SLVERR at the next
+``axi_clk`` edge, where the ready outputs fall, because the slave only sees
+the acknowledge there. Had the registers acknowledged the read one ``clk``
+cycle earlier, it would have got OKAY at the ``axi_clk`` edge before the
+core reset asserts.
+
+``axi_rst_n`` alone leaves the core running. The slave's own reset asserts
+at the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls. Every
+``s_axi_*`` output then takes its reset value (0, which is OKAY for the
+responses) and keeps it while that reset is active, the access in progress
+is lost without a response, and the staging register is cleared. The
+request to the core clock registers and its fields are cleared at the next
+rising edge of ``axi_clk``, the third after ``axi_rst_n`` falls, and never
+between edges, so the core clock registers take either the whole request or
+none of it. A request that they take is carried out with the host's own
+words, without a response, and no other slot or counter is written. After
+the AXI reset is released, the ready outputs rise at the next rising edge
+of ``axi_clk``, the third after ``axi_rst_n`` rises, unless the core is in
+reset.
 
 While the core is held for memory BIST, status and counter accesses are
-served and plan and tracked-state accesses wait. BIST is followed by a core reset,
-which ends a waiting access with SLVERR.
+served and plan and tracked-state accesses wait, and every access behind a
+waiting one waits with it. A waiting access is served when the hold falls,
+or ends with SLVERR if a core reset comes first.
 
 Shared resources
 ----------------
@@ -431,8 +475,9 @@ register inside it, so paths across the boundary are register to register.
      - Core clock.
    * - ``rst_n``
      - in
-     - Group reset, already synchronized (core reset for ``u_lanes_aon``,
-       region reset for ``u_lanes_sw``).
+     - Group reset, already synchronized (for ``u_lanes_aon`` from its own
+       synchronizer, which acts with the core's, and for ``u_lanes_sw`` the
+       region reset).
    * - ``hold``
      - in
      - Core hold during memory BIST. Lanes stop and issue no memory access.
@@ -497,7 +542,7 @@ samples exactly.
    :widths: 30 35 35
 
    * - Port
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
    * - ``ctx_lane``, ``sym_wr_lane``, ``save_lane``
      - ``[0:0]``
@@ -530,7 +575,7 @@ changed it.
      - A burst whose last sample is in the sum in cycle ``t`` puts its save
        on ``save_valid`` in cycle ``t + 11``. Saves that are due in the same
        cycle leave one a cycle in consecutive cycles, in any order. That is
-       two at most in release 1.1 and four in ``qsic8``.
+       two at most in release 1.2 and four in ``qsic8``.
    * - ``hold`` high from cycle ``h`` to ``f``
      - The sum carries no sample of a burst in play from cycle ``h + 12`` on,
        and such a burst makes no save. ``save_valid`` is low from ``h + 2``

@@ -36,8 +36,8 @@ otherwise, and the runs place their bursts on the lanes that it gives.
        saves with their suppression, and cancellation when the region goes
        off. It also holds the four context banks.
    * - ``axi.py``
-     - The register map, the plan staging register, the SLVERR rules and
-       the counter clear of release 1.1.
+     - The register map, the plan staging register, the SLVERR rules, the
+       counter clear and ``TRACK_HI`` bit 31, which reads 0.
    * - ``lane.py``
      - The lane datapath (documented in the lane datapath page).
    * - ``correlator.py``
@@ -78,25 +78,33 @@ of an announcement of the same slot. Each access is allowed 40 cycles.
 A counter read returns the counter as it was before the events of its own
 line, and a clear keeps exactly those events, which is the rule of the
 interface page. A clear is kept away from the events of its counter in the
-same way as a read. There are two exceptions in the ``axi`` run of
-release 1.1. The accesses of a read group meet their event on purpose. The
-testbench judges a group as a whole, and the generator only checks that the
-model's own outcome holds the event exactly once. A steady access (``steady``
-of ``Access``) lies inside a stream of one event of its counter a cycle, so
-every cycle in which it may act gives the same value.
+same way as a read. There are two exceptions in the ``axi`` run. The accesses
+of a read group meet their event on purpose. The testbench judges a group as
+a whole, and the generator only checks that the model's own outcome holds the
+event exactly once. A steady access (``steady`` of ``Access``) lies inside a
+stream of one event of its counter a cycle, so every cycle in which it may
+act gives the same value.
 
 A few outcomes cannot be fixed at all, and the vectors then leave them open:
 
 - An AXI access during which a reset is asserted may complete, get SLVERR,
   or be lost to ``axi_rst_n``. Its expected response is written as ``f`` and
   its data mask as 0. Such writes only write the value that the register
-  already holds.
+  already holds. An access whose valid rises up to two lines after ``rst_n``
+  falls is written as ``f`` as well, since the AXI slave can take it before
+  it sees the core reset.
+- The core reset synchronizer samples ``rst_n``, so the core runs on for two
+  lines after ``rst_n`` falls. Line 0 follows the first edge, while the
+  synchronizer's second flop still holds its power-up state, so it is
+  written as ``x``.
 - The tracked state of a slot whose burst was dropped or cancelled before its
   acquisition was due, or was in flight at a core reset, is unknown. The
   model marks it so, and the generator fails if a run reads it.
 - The residual and ``sym_ready`` during a BIST run depend on when the bench
-  starts it through the TAP. The lines between ``bist_first_line`` and
-  ``bist_last_line`` of the ``bist`` run are written as ``x``.
+  starts it through the TAP. The lines from ``bist_first_line`` to
+  ``bist_last_line`` of the ``bist`` run are written as ``x``, and so are
+  the held lines after them until the core reset acts, since the outputs
+  are not specified after BIST until then.
 - A withdrawn request (``withdrawn_hold`` of the scenario) holds the core
   for a few cycles somewhere in its window. The model stops every burst in
   play there without a save and keeps the memories, the counters and the
@@ -115,41 +123,33 @@ The cases are generated, never edited. From the top of the checkout:
 
    python3 model/gen_cases.py
 
-writes all twelve runs into ``tests/cases`` (about 15 seconds on two
-processes). ``--seed`` changes the seed of every run, ``--out`` the folder, and
-run names on the command line select runs. ``--release`` chooses the
-register map. With the default, ``1.0.1``, a counter write gets SLVERR and
-the runs are the released ones, byte for byte. With ``1.1`` a write to a
-counter with a full strobe clears it (``counter_clear`` of ``Block`` and
-``Registers``). Only the ``axi`` and ``bist`` runs differ between the two.
-In 1.1 the two counter writes of ``axi`` get OKAY, and it goes on with the
-tests of the clear, which take it from 9,102 to 168,700 lines and about 5
-seconds to generate. ``bist`` adds counter events before the hold and
-counter accesses inside it, and after its last traffic a burst on every
-lane across a withdrawn request, the reads after it and a last core reset,
-which take it from 17,026 to 23,184 lines. An
-access carries a write strobe, 0xF unless the run gives another, and a write
-with any other strobe gets SLVERR in both releases.
+writes all thirteen runs into ``tests/cases`` (about 13 seconds on two
+processes). ``--seed`` changes the seed of every run, ``--out`` the folder,
+and run names on the command line select runs. The longest runs are
+``axi``, with 178,940 lines because it goes on with the tests of the counter
+clear, and ``bist``, with 23,184. An access carries a write strobe, 0xF
+unless the run gives another, and a write with any other strobe gets
+SLVERR.
 
 The eight-lane derivative
 -------------------------
 
 The package reads the lane count of ``qsic8`` from the define
 ``QSIC_LANES_PER_GROUP``, which the model cannot see, so its regular
-expression finds the 2 of release 1.1. Both generators therefore take
+expression finds the 2 of release 1.2. Both generators therefore take
 ``--lanes-per-group 4``, which sets the environment variable before the
-model is imported. Without the option they write release 1.1's vectors
+model is imported. Without the option they write the four-lane vectors
 byte for byte. The derivative's runs are written into ``tests/cases/qsic8``:
 
 .. code-block:: sh
 
-   python3 model/gen_cases.py --release 1.1 --lanes-per-group 4 --out tests/cases/qsic8 \
-     workload turnaround resets reset_min slots plan overbook region doppler axi bist window
+   python3 model/gen_cases.py --lanes-per-group 4 --out tests/cases/qsic8 \
+     workload turnaround resets reset_min slots plan overbook region doppler axi bist window isolation
    python3 model/gen_group_cases.py --lanes-per-group 4 --out tests/cases/qsic8
 
 The runs are the same functions at eight lanes. Where a run loops over the
 lanes it now covers all eight, and a switched lane is named by its place in
-the switched group, so lane 3 of release 1.1 becomes lane 5. Four runs
+the switched group, so lane 3 of the four-lane runs becomes lane 5. Four runs
 needed more than that:
 
 - ``window`` repeats its eight bursts without the unique word on lanes 4
@@ -175,7 +175,7 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
    :widths: 20 20 20 40
 
    * - Run
-     - Release 1.1
+     - Release 1.2
      - ``qsic8``
      - Change
    * - ``workload``
@@ -195,8 +195,8 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
      - 8,550
      - eight lanes
    * - ``axi``
-     - 168,700
-     - 169,340
+     - 178,940
+     - 179,580
      - eight lanes of tracked state
    * - ``bist``
      - 23,184
@@ -207,8 +207,8 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
      - 14,142
      - lanes 4 to 7 at start symbols 1 and 2, last word at ``S + 960``
 
-Counts are in lines. ``turnaround``, ``resets``, ``reset_min``, ``plan``
-and ``overbook`` keep their length.
+Counts are in lines. ``turnaround``, ``resets``, ``reset_min``, ``plan``,
+``overbook`` and ``isolation`` keep their length.
 
 Each run checks its own intent while it is built: for example the
 ``overbook`` run fails to generate if the model's counters differ from the
@@ -233,7 +233,9 @@ drops that the run sets out to cause.
        announcement in the first cycle after each reset.
    * - ``reset_min``
      - Each reset at its minimum length alone and together, then ``rst_n``
-       and ``axi_rst_n`` in each of twelve cycles of an AXI transfer.
+       and ``axi_rst_n`` falling in each cycle from two lines before an
+       access's valid rises to eleven lines after it (offsets -2 to 11 in
+       ``transfer_trials``).
    * - ``slots``
      - Three rounds of one slot a lane, all starting in one cycle and
        announced in consecutive cycles, with leads near 900, down to 32, and
@@ -256,15 +258,18 @@ drops that the run sets out to cause.
        100 kHz, whose tracked state is read back. ``info.txt`` gives the true
        and the acquired gain, Doppler and delay.
    * - ``axi``
-     - Every register, SLVERR cases, plan layouts with each field at its
-       limits, the staging rules, and tracked-state layouts after
-       acquisition and after the save. In release 1.1 also the counter
-       clear, as the top-level testbench page gives it under counter
-       clear.
+     - Reads of ``TRACK_HI`` of all 256 slots before anything writes them,
+       from a start state with bit 31 set in every memory word
+       (``memory_start_bit`` in ``info.txt``, which the bench sets with
+       ``+sram_start``). Then every register, SLVERR cases, plan layouts
+       with each field at its limits, the staging rules, tracked-state
+       layouts after acquisition and after the save, and the counter clear,
+       as the top-level testbench page gives it under counter clear.
    * - ``bist``
-     - Traffic, a quiet stretch for BIST, then a core reset, a plan reload
-       and traffic again. In release 1.1 also counter reads, a clear and a
-       write with a wrong strobe in the hold, and then a request withdrawn
+     - Traffic and a quiet stretch for BIST, in which ``iso_en`` is high
+       for 19 cycles in mid-run (``bist_region_off_lines``) and the hold
+       sees counter reads, a clear and a write with a wrong strobe. Then a
+       core reset, a plan reload and traffic again, and a request withdrawn
        while every lane plays, followed by reads of the stopped slots'
        tracked state, ``STATUS``, the counters and a plan word, and a core
        reset.

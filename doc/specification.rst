@@ -12,7 +12,7 @@ cycle, so the number of lanes sets how many bursts can be cancelled at once.
 The lanes sit in two copies of the hardened partition ``qsic_lane_group``.
 ``u_lanes_aon`` is on ``VDD``, and ``u_lanes_sw`` is on the switched rail
 ``VDD_SW``, which the chip turns off when the carrier plan needs fewer
-concurrent bursts. Release 1.1 has two lanes a group (``LANES_PER_GROUP`` = 2
+concurrent bursts. Release 1.2 has two lanes a group (``LANES_PER_GROUP`` = 2
 in ``qsic_pkg``, chosen from the first synthesis as the run records explain).
 The eight-lane derivative ``qsic8`` is built from the same RTL with four lanes
 a group, set by the define ``QSIC_LANES_PER_GROUP=4``, which only ``qsic_pkg``
@@ -25,7 +25,7 @@ field is split into the group and the lane in the group as the table gives.
    :widths: 28 36 36
 
    * -
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
    * - Lanes
      - 4
@@ -121,9 +121,9 @@ when any of these holds:
 
 An announcement that meets more than one condition is counted once, in the
 first of them in the table. Every counter is 16 bits wide and stops at
-0xFFFF. The core reset clears all of them, and from release 1.1 an AXI write
-to a counter clears that counter alone and keeps the events of the clear's
-cycle, as the interface page gives under counter clear.
+0xFFFF. The core reset clears all of them, and an AXI write to a counter
+clears that counter alone and keeps the events of the clear's cycle, as the
+interface page gives under counter clear.
 
 Contexts
 --------
@@ -200,8 +200,8 @@ bank of the burst. All signed fields are two's complement.
      - Set by every correlator write and lane save.
    * - 127
      - (bank)
-     - 0 in the context banks. On the lane bus, the symbol bank of the
-       burst.
+     - No field in the context banks, and ``TRACK_HI`` reads it as 0. On
+       the lane bus, the symbol bank of the burst.
 
 Burst waveform
 --------------
@@ -298,7 +298,7 @@ way. The clamps of ``u_lanes_sw`` are gates and add no stage.
    :widths: 40 30 30
 
    * - Path
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
    * - Group's ``sum_i`` and ``sum_q`` pins to ``res_i`` and ``res_q``
      - 4 (the combiner's input register, the add of the two groups, the
@@ -318,10 +318,11 @@ derivative).
 Region power
 ------------
 
-``iso_en`` is registered at its pin. The registered copy drives the clamps
-and holds the switched region in reset, together with ``rst_n``. The region
-reset is released through a synchronizer in always-on logic, and its output
-is ``region_ready``. The chip's power sequence is:
+``iso_en`` is registered at its pin, and the registered copy drives the
+clamps and holds the switched region in reset. The region reset comes from a
+synchronizer in always-on logic, which samples ``rst_n`` beside the core's
+and which the registered ``iso_en`` clears at once. Its output is
+``region_ready``. The chip's power sequence is:
 
 #. Raise ``iso_en``. One cycle later the region's outputs are clamped and
    ``region_ready`` falls.
@@ -331,8 +332,10 @@ is ``region_ready``. The chip's power sequence is:
 
 The clamps are also closed while the core is in reset and in the first
 cycle after it, whatever ``iso_en`` holds, so a region that is off when the
-chip leaves reset never drives always-on logic. The region reset itself is
-released with the core's when ``iso_en`` is low.
+chip leaves reset never drives always-on logic. The region reset is
+released with the core's whatever ``iso_en`` held, and ``iso_en`` acts from
+cycle 0, so with ``iso_en`` high in cycle 0 ``region_ready`` is high in that
+cycle only.
 
 ``iso_en`` must stay high for at least 8 cycles. When ``region_ready`` falls,
 the context manager cancels every in-flight record of a switched lane, with
@@ -359,34 +362,77 @@ Resets
 
    * - Reset
      - Domain
-     - What it clears
+     - Behaviour
      - Minimum length
    * - ``rst_n``
      - ``clk``
-     - Core, both groups, the AXI slave's ready outputs (through a retimed
-       copy), counters and in-flight records. Context memories keep their
-       contents.
+     - The core reset asserts at the second rising edge of ``clk`` after
+       ``rst_n`` falls and is released at the second after it rises. It
+       clears the core, the counters and the in-flight records, and both
+       groups through synchronizers of their own that act on the same
+       edges. Context memories keep their contents, and from the next
+       ``clk`` edge no context access is made.
      - 8 ``clk`` cycles
    * - ``axi_rst_n``
      - ``axi_clk``
-     - The AXI slave alone, with its staging register. An access in progress
-       is lost. The core keeps running.
+     - The AXI reset asserts at the second rising edge of ``axi_clk`` after
+       ``axi_rst_n`` falls and is released at the second after it rises. It
+       clears the AXI slave alone, with its staging register. An access in
+       progress is lost. The core keeps running.
      - 4 ``axi_clk`` cycles
    * - ``trst_n``
      - ``tck``
-     - The TAP and its data registers. A BIST request falls, and the core
-       leaves hold two ``clk`` cycles later.
+     - Clears the TAP and its data registers at once, the BIST request
+       with them. The core leaves hold at the third rising edge of ``clk``
+       after ``trst_n`` falls, or at the twelfth if the engines are running.
      - 2 ``tck`` cycles
    * - region
      - ``clk``
-     - ``u_lanes_sw``.
+     - Clears ``u_lanes_sw``. It asserts with the core reset, and one cycle
+       after ``iso_en`` rises (region power above).
      - 8 ``clk`` cycles of ``iso_en``
 
-No port accepts a transfer while the logic behind it is in reset.
-``sym_ready`` is low during core reset, ``s_axi_awready`` and ``s_axi_arready``
-are low while ``axi_rst_n`` or the retimed core reset is active, and a slot
-announcement during core reset is ignored. An AXI access that was accepted
-before a core reset hits it gets a SLVERR response.
+``rst_n`` and ``axi_rst_n`` are sampled by two-flop synchronizers, and the
+logic behind each runs as usual until its internal reset asserts. The core,
+AXI and region resets therefore change only just after a rising edge of
+their own clock. Most registers take them as an asynchronous clear, which
+needs a good part of a ``clk`` cycle to reach every register through the
+reset's buffer tree, and logic behind a cleared register settles later
+still. Where a register or a macro takes data from another reset domain,
+the reset is therefore taken at a clock edge:
+
+* The core clock registers that answer the AXI slave take the core reset as
+  data. They reach their reset values at the first ``clk`` edge after the
+  core reset asserts, so ``ack`` and its read data change only at ``clk``
+  edges.
+* No register of the AXI slave is cleared by the core reset. The slave
+  samples it at ``axi_clk`` edges (interface page, AXI behaviour).
+* The slave's request to the core clock registers, with its address and
+  data, is cleared by the AXI reset at the first ``axi_clk`` edge after that
+  reset asserts, the third after ``axi_rst_n`` falls. The slave's other
+  registers and its outputs are cleared when its reset asserts.
+* The core reset gates the memory enables of the context macros, timed as
+  data, so the last context access is made at the ``clk`` edge at which the
+  core reset asserts. From the next edge on none is made, and none is ever
+  made in part.
+
+A pin that is low for ``n`` cycles of its clock gives an internal reset of
+at least ``n - 1`` cycles, since the sampling edge at either end may miss
+it. The core reset must last until the AXI slave has withdrawn a request
+to the core clock registers, which it does at the first ``axi_clk`` edge
+after the core reset asserts, two ``clk`` cycles later at most. The minimum
+lengths give at least 7 ``clk`` cycles of core reset and 3 ``axi_clk``
+cycles of AXI reset.
+
+No port accepts a transfer while the logic behind it is in reset, except
+that the AXI slave can take one at the first ``axi_clk`` edge after the core
+reset asserts, and answers it with SLVERR. ``sym_ready`` and ``res_valid``
+fall at the edge at which the core reset asserts and stay low during it, and
+a slot announcement during core reset is ignored. The AXI slave, which has
+its own reset, holds its ready outputs low while that reset is active, and
+from the first ``axi_clk`` edge after the core reset asserts until after its
+release. The interface page (AXI behaviour) gives which access gets SLVERR
+around a core reset.
 
 Memory BIST
 -----------
@@ -405,7 +451,7 @@ region is off.
    :widths: 28 24 24 24
 
    * - Engine
-     - Release 1.1 (LANES_PER_GROUP = 2)
+     - Release 1.2 (LANES_PER_GROUP = 2)
      - qsic8 (LANES_PER_GROUP = 4)
      - ``BIST_STATUS`` bit
    * - Top, ``u_mbist``
