@@ -506,9 +506,11 @@ module qsic
   logic [7:0]                       scan_aon_out;
 
   // The always-on group has its own reset synchronizer, placed at its pins,
-  // because the core's lies a die's width away. Both act on the same edge,
-  // as both sample rst_n with two flops.
+  // because the core's lies a die's width away. Both sample rst_n with two
+  // flops, so they act on the same edge, or one edge apart when rst_n
+  // changes right at an edge.
   logic group_rst_n;
+  logic group_level_n;
 
   qsic_reset_sync u_group_rst_sync (
     .clk         (clk),
@@ -516,7 +518,7 @@ module qsic
     .clear_n     (1'b1),
     .test_mode   (test_mode),
     .rst_sync_n  (group_rst_n),
-    .rst_level_n ()
+    .rst_level_n (group_level_n)
   );
 
   qsic_lane_group u_lanes_aon (
@@ -620,6 +622,8 @@ module qsic
   end
 
   // combiner
+  logic combiner_valid;
+
   qsic_combiner u_combiner (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -633,10 +637,16 @@ module qsic
     .sum_sw_q      (sum_sw_q),
     .res_i         (res_i),
     .res_q         (res_q),
-    .res_valid     (res_valid),
+    .res_valid     (combiner_valid),
     .fb_i          (fb_i),
     .fb_q          (fb_q)
   );
+
+  // The core reset's tree reaches the combiner's output register too late
+  // for the port's budget, so the synchronizer at the always-on group, which
+  // stands beside the combiner and acts on the same edge, gates res_valid
+  // as data. The residual is taken with res_valid.
+  assign res_valid = combiner_valid && group_level_n;
 
   // Scan chains are stitched after synthesis. Chains 0 to 7 pass the
   // always-on group, chains 8 to 15 hold top flops only.

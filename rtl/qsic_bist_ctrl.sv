@@ -130,10 +130,12 @@ module qsic_bist_ctrl (
   // The fail bits keep their value through a core reset, so the test access
   // port never samples them while a reset clears them. It shows them only
   // while its synchronized done flag is high, and the reset clears that.
+  // The core reset also gates their update as data, since the state that
+  // selects it settles late behind the reset's buffer tree.
   always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
+    if (rst_n && state == IDLE && request) begin
       bist_fail <= '0;
-    end else if (state == RUNNING && request && all_done) begin
+    end else if (rst_n && state == RUNNING && request && all_done) begin
       bist_fail <= {top_fail, aon_fail, sw_fail & region_ready};
     end
   end
