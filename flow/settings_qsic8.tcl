@@ -90,3 +90,10 @@ set supply_taps {
 # data pins, and those registers were left where they stood. The buffers go
 # and every register comes to its pin, as in the group.
 set read_register_buffers 1
+
+# eco
+# On the repaired RTL sign-off read the accumulators of correlator channel 6
+# 0.17 ns short behind a wide fan-out of its filtered sample, after the ECO
+# stage had stopped its setup repair at 0.3 ns in hand on its own timer with
+# room left. The derivative repairs to 0.45 ns.
+set eco_setup_margin 0.45

@@ -182,11 +182,13 @@ foreach side {max min} label {setup hold} {
 # Each reset synchronizer asserts just after a clock edge of its own domain.
 # What another reset domain takes from the registers that it clears must
 # then settle inside that cycle and after the hold time: the registers of
-# the AXI slave for the core reset, and the core's registers for the AXI
-# reset. We time those paths through the flops' clear arcs like any data
-# path. The context memories keep their words through a core reset because
-# the core reset itself gates their memory enables, so that path, without
-# the clear arcs, must meet the macros' setup and hold. In shift the tester
+# the AXI slave and the BIST fail bits for the core reset, the core's
+# registers for the AXI reset, and the output ports for both. We time those
+# paths through the flops' clear arcs like any data path. Where a reset
+# itself gates a receiver as data, that gate path, without the clear arcs,
+# must meet setup and hold in their place, and the last
+# context access before the reset must hold its address and data. The
+# residual is taken with res_valid, which is timed. In shift the tester
 # holds every reset released.
 proc cleared_cells {pin} {
   set cells [dict create]
@@ -199,53 +201,77 @@ proc cleared_cells {pin} {
 }
 
 if {$mode ne "shift"} {
-  # synchronizer flop, and the endpoints that take its clear
+  # synchronizer flop, the endpoints that take its clear, and those timed
+  # for hold alone
   set sources {
-    *u_core_rst_sync.released* {*u_axi_slave.*}
-    *u_axi_rst_sync.released* {*}
+    *u_core_rst_sync.released* {*u_axi_slave.* *u_bist_ctrl.bist_fail*} {*u_ctx_mgr.u_banks.g_bank*u_macro/A_*}
+    *u_axi_rst_sync.released* {*} {}
   }
   set checks {}
-  foreach {pattern receivers} $sources {
+  foreach {pattern receivers hold_receivers} $sources {
     set cell [get_cells -quiet -hierarchical $pattern]
     if {[llength $cell] != 1} {
       stop "[llength $cell] reset synchronizer flops match $pattern"
     }
     set pin [get_pins -of_objects $cell -filter "direction == output"]
-    lappend checks $cell $receivers [cleared_cells $pin]
+    lappend checks $cell [list $receivers [concat $receivers $hold_receivers]] [cleared_cells $pin]
   }
 
-  # enable gates of the context memories
-  set core_cell [lindex $checks 0]
-  set enables [get_pins -quiet -hierarchical *u_ctx_mgr.u_banks.g_bank*u_macro/A_MEN]
-  if {[llength $enables] != 4} {
-    stop "[llength $enables] context memory enables found, not 4"
-  }
-  foreach side {max min} label {setup hold} {
-    set ends [ends_by_slack [find_timing_paths -from $core_cell -to $enables -path_delay $side \
-      -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]]
-    if {[llength $ends] != 4} {
-      stop "[llength $ends] of 4 context memory enables are reached by the core reset ($label)"
+  # receivers that a reset gates as data: the context memory enables,
+  # sym_ready and the fail bits' update by the core reset, res_valid by the
+  # always-on group's synchronizer beside the combiner
+  set gates [list \
+    *u_core_rst_sync.released* [concat \
+      [get_pins -quiet -hierarchical *u_ctx_mgr.u_banks.g_bank*u_macro/A_MEN] \
+      [get_ports -quiet sym_ready] [get_pins -quiet -hierarchical *u_bist_ctrl.bist_fail*/D]] \
+    *u_group_rst_sync.released* [get_ports -quiet res_valid]]
+  set gated_names {}
+  foreach {pattern gated} $gates {
+    set gate_cell [get_cells -quiet -hierarchical $pattern]
+    if {[llength $gate_cell] != 1 || [llength $gated] == 0} {
+      stop "[llength $gate_cell] flops match $pattern, with [llength $gated] gated receivers"
     }
-    lassign [lindex $ends 0] slack startpoint endpoint
-    puts [format "flat_timing: gate  %-5s %8.3f  %s -> %s" $label $slack $startpoint $endpoint]
-    if {$slack < 0} {
-      incr failures
+    lappend gated_names {*}[lmap object $gated {get_full_name $object}]
+    foreach side {max min} label {setup hold} {
+      set ends [ends_by_slack [find_timing_paths -from $gate_cell -to $gated -path_delay $side \
+        -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]]
+      if {[llength $ends] != [llength $gated]} {
+        stop "[llength $ends] of [llength $gated] receivers gated by $pattern are reached ($label)"
+      }
+      lassign [lindex $ends 0] slack startpoint endpoint
+      puts [format "flat_timing: gate  %-5s %8.3f  %s -> %s" $label $slack $startpoint $endpoint]
+      if {$slack < 0} {
+        incr failures
+      }
+      lappend summary [format "gate %s %.3f ns" $label $slack]
     }
-    lappend summary [format "gate %s %.3f ns" $label $slack]
   }
   set ::sta_preset_clear_arcs_enabled 1
-  foreach {cell receivers cleared} $checks {
+  foreach {cell side_receivers cleared} $checks {
     set name [get_full_name $cell]
-    foreach side {max min} label {setup hold} {
+    foreach side {max min} label {setup hold} receivers $side_receivers {
       set ends {}
       foreach row [ends_by_slack [find_timing_paths -from $cell -path_delay $side \
           -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]] {
+        # An output port is outside every reset of the block. The scan
+        # outputs are read by the tester in shift alone.
+        if {[lindex $row 2] in $gated_names} {
+          continue
+        }
+        set end_port [get_ports -quiet [lindex $row 2]]
+        if {$end_port ne ""} {
+          if {![string match scan* [get_full_name $end_port]] && ![string match res_\[iq\]* [get_full_name $end_port]]} {
+            lappend ends $row
+          }
+          continue
+        }
         set end_pin [get_pins -quiet [lindex $row 2]]
         if {$end_pin eq ""} {
           continue
         }
+        # a scan flop's scan input takes nothing while scan_en is low
         set end_cell [get_full_name [get_cells -of_objects $end_pin]]
-        if {[dict exists $cleared $end_cell]} {
+        if {[dict exists $cleared $end_cell] || [get_property $end_pin lib_pin_name] eq "SCD"} {
           continue
         }
         foreach receiver $receivers {
@@ -263,6 +289,9 @@ if {$mode ne "shift"} {
       foreach row $ends {
         if {[lindex $row 0] < 0} {
           incr misses
+          if {$misses <= 5} {
+            puts [format "flat_timing: clear miss %-5s %8.3f  %s" $label [lindex $row 0] [lindex $row 2]]
+          }
         }
       }
       report_checks -from $cell -to $endpoint -path_delay $side -format full_clock_expanded \
