@@ -228,3 +228,89 @@ the derivative's own layouts and benches.
      - low
      - The wording is corrected. One delay cell a pin covers both.
      - hold at the slow and fast corners in sign-off
+
+Reset scheme of release 1.2
+---------------------------
+
+Release 1.2 changed how each reset asserts (the synchronizers sample their
+pins, and the handover, the AXI slave and the context memories take the
+core reset at clock edges), so the change was reviewed in the same way by
+a reviewer with no part in it, who worked reset phases, corners and power-up
+through the RTL and timed the paths in OpenSTA on the routed top. Its rows
+are S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core reset asserts just after the ``clk`` edge midway between
+       ``axi_clk`` edges. The ready outputs were registered high at the
+       ``axi_clk`` edge before, so with the valids high a write transfers
+       at the next ``axi_clk`` edge, while the core is already in reset.
+       It gets SLVERR, but the port has taken a transfer while the logic
+       behind it is in reset.
+     - medium
+     - Not taken in release 1.2. Dropping the readies ahead of the core
+       reset needs a longer chain in the core's synchronizer (four
+       stages, the slave taking the second), which moves every reset
+       figure of the pages, the model and the benches. The specification
+       gives this transfer as the one exception.
+     - ``make unit-reset-split`` (SLVERR for every access that the core
+       reset meets); open
+   * - S2
+     - At power-up with ``clk`` not yet running, ``rst_n`` low and
+       ``iso_en`` high, the clamps are undefined, since the core reset that
+       closes them needs two ``clk`` edges. Release 1.1 closed them from the
+       pin at once.
+     - medium
+     - The integration notes require ``clk`` to run for two cycles with
+       ``rst_n`` low before ``VDD_SW`` is first turned off. Closing the
+       clamps from the pin at once was not taken, since a clamp that
+       closes between edges would let a mixed save reach the context
+       banks before the core reset asserts.
+     - not covered by a run; open
+   * - S3
+     - The three synchronizers of ``rst_n`` sample the pin each on its own,
+       at 2.44 ns and 2.80 ns after the clock at the slow corner, so a pin
+       that rises within about 0.2 ns of an edge releases the core and the
+       region one edge apart. An announcement in cycle 0 for a switched
+       lane is then dropped.
+     - low
+     - The pages and the RTL comment give the one-edge uncertainty.
+       Sharing the first stage was not taken.
+     - not covered by a run; open
+   * - S4
+     - The slave runs on for two ``axi_clk`` edges after ``axi_rst_n``
+       falls, so a response valid can rise while ARESETn is low, which
+       AXI4 asks not to happen.
+     - low
+     - The interface page states it. A master in reset takes no response,
+       so the response is lost like any access that ``axi_rst_n`` meets.
+     - the top bench's ``resets`` and ``reset_min`` runs (outputs at their
+       reset values from the second edge)
+   * - S5
+     - The interface page's example said that an acknowledge one ``clk``
+       cycle before the core reset gets OKAY. The slave sees it only at
+       the next ``axi_clk`` edge, where the core already counts as down.
+     - low
+     - The example now gives two ``clk`` cycles.
+     - the interface page
+   * - S6
+     - The project's timing check of reset clears left out the output
+       ports, the BIST fail bits and the hold of the last context access.
+       With the fail bits added it showed -1.19 ns at their update: the
+       state that selects it settles late behind the core reset's tree.
+     - low
+     - The core reset gates the fail bits' update as data. The check times
+       the output ports (the residual through ``res_valid``), the fail
+       bits' and ``sym_ready``'s gates and the context pins' hold. The
+       region's synchronizer is not a source, since its outputs pass the
+       clamps, which close at the same edge.
+     - ``make flat-timing``, func and func_off at the slow and fast
+       corners

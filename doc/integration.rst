@@ -665,10 +665,14 @@ flops that take them within one core period (6.451 ns), with no hold check.
      - 8 ``clk`` cycles of ``iso_en``
      - ``u_lanes_sw``, see the power sequence below.
 
-Three synchronizers sample ``rst_n`` and act on the same edges:
+Three synchronizers sample ``rst_n``:
 ``u_core_rst_sync`` for the core, ``u_group_rst_sync`` at the pins of
 ``u_lanes_aon``, since the core's lies a die's width away, and
-``u_region_rst_sync`` for the switched region. The registered copy of
+``u_region_rst_sync`` for the switched region. They act on the same edge,
+or one edge apart when ``rst_n`` changes within about 0.2 ns of an edge,
+since each samples the pin on its own. A slot announced in cycle 0 for a
+switched lane is then dropped, since ``region_ready`` is not yet high. The
+registered copy of
 ``iso_en`` clears the region's synchronizer at once, and its output is both
 the reset of ``u_lanes_sw`` and the status ``region_ready``. In test mode
 every reset synchronizer passes its reset pin through one multiplexer cell
@@ -790,6 +794,11 @@ core periods of setup.
 
 Power sequence of the switched region
 -------------------------------------
+
+Every reset synchronizer samples its pin, so the block needs ``clk``
+running while ``rst_n`` is low. At power-up and before ``VDD_SW`` is first
+turned off, ``clk`` must run for at least two cycles with ``rst_n`` low;
+until then the clamps, which the core reset closes, are not defined.
 
 The chip turns ``VDD_SW`` off when the carrier plan needs at most
 ``LANES_PER_GROUP`` concurrent bursts. The sequence is:

@@ -372,9 +372,9 @@ For example, the core reset asserts just after a ``clk`` edge that lies
 midway between ``axi_clk`` edges. A ``STATUS`` read that the core clock
 registers acknowledged at that ``clk`` edge gets SLVERR at the next
 ``axi_clk`` edge, where the ready outputs fall, because the slave only sees
-the acknowledge there. Had the registers acknowledged the read one ``clk``
-cycle earlier, it would have got OKAY at the ``axi_clk`` edge before the
-core reset asserts.
+the acknowledge there. Had the registers acknowledged the read two ``clk``
+cycles (one ``axi_clk`` cycle) earlier, it would have got OKAY at the
+``axi_clk`` edge before the core reset asserts.
 
 ``axi_rst_n`` alone leaves the core running. The slave's own reset asserts
 at the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls. Every
@@ -389,6 +389,13 @@ words, without a response, and no other slot or counter is written. After
 the AXI reset is released, the ready outputs rise at the next rising edge
 of ``axi_clk``, the third after ``axi_rst_n`` rises, unless the core is in
 reset.
+
+Note that the slave runs on for the first two ``axi_clk`` edges after
+``axi_rst_n`` falls, so a ready output can still be high and a response
+valid can still rise there, although AXI4 asks for the valids to be low
+during reset. A master in reset drives its own valids low and takes no
+response, so such a response is lost like any access that ``axi_rst_n``
+meets.
 
 While the core is held for memory BIST, status and counter accesses are
 served and plan and tracked-state accesses wait, and every access behind a

@@ -370,7 +370,7 @@ Resets
        ``rst_n`` falls and is released at the second after it rises. It
        clears the core, the counters and the in-flight records, and both
        groups through synchronizers of their own that act on the same
-       edges. Context memories keep their contents, and from the next
+       edge, or one edge apart when ``rst_n`` changes right at an edge. Context memories keep their contents, and from the next
        ``clk`` edge no context access is made.
      - 8 ``clk`` cycles
    * - ``axi_rst_n``
