@@ -95,5 +95,6 @@ set read_register_buffers 1
 # On the repaired RTL sign-off read the accumulators of correlator channel 6
 # 0.17 ns short behind a wide fan-out of its filtered sample, after the ECO
 # stage had stopped its setup repair at 0.3 ns in hand on its own timer with
-# room left. The derivative repairs to 0.45 ns.
+# room left. The derivative repairs to 0.45 ns, which left one endpoint
+# 0.05 ns short; 0.6 ns left 37 endpoints 0.13 ns short.
 set eco_setup_margin 0.45

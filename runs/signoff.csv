@@ -2,19 +2,19 @@ name,figure,value
 qsic,bench_latency_cycles,1032
 qsic,bench_residual_per_kcycle,1000
 qsic,bench_turnaround_cycles,1
-qsic,cell_area_um2,1.4074e+06
+qsic,cell_area_um2,1.40495e+06
 qsic,core_area_um2,7.65985e+06
 qsic,die_area_um2,7.7083e+06
-qsic,excepted_endpoints,298
+qsic,excepted_endpoints,278
 qsic,exceptions,15
-qsic,hold_slack_ns,0.08177
+qsic,hold_slack_ns,0.077114
 qsic,max_delays_ns,6.451
 qsic,period_ns,6.451
-qsic,power_mw,216.181
-qsic,setup_slack_ns,0.302034
-qsic,synth_cells,61301
-qsic,timed_endpoints,100595
-qsic,wire_length_um,5.64966e+06
+qsic,power_mw,214.234
+qsic,setup_slack_ns,0.259588
+qsic,synth_cells,61315
+qsic,timed_endpoints,99940
+qsic,wire_length_um,5.56781e+06
 qsic-eco,bench_latency_cycles,1032
 qsic-eco,bench_residual_per_kcycle,1000
 qsic-eco,bench_turnaround_cycles,1
@@ -34,19 +34,19 @@ qsic-eco,wire_length_um,5.67283e+06
 qsic8,bench_latency_cycles,1032
 qsic8,bench_residual_per_kcycle,1000
 qsic8,bench_turnaround_cycles,1
-qsic8,cell_area_um2,2.31777e+06
+qsic8,cell_area_um2,2.30712e+06
 qsic8,core_area_um2,1.31735e+07
 qsic8,die_area_um2,1.32371e+07
-qsic8,excepted_endpoints,298
+qsic8,excepted_endpoints,278
 qsic8,exceptions,15
-qsic8,hold_slack_ns,0.079395
+qsic8,hold_slack_ns,0.040107
 qsic8,max_delays_ns,6.451
 qsic8,period_ns,6.451
-qsic8,power_mw,382.817
-qsic8,setup_slack_ns,0.148031
-qsic8,synth_cells,99161
-qsic8,timed_endpoints,156867
-qsic8,wire_length_um,1.03326e+07
+qsic8,power_mw,382.552
+qsic8,setup_slack_ns,-0.047477
+qsic8,synth_cells,99436
+qsic8,timed_endpoints,156212
+qsic8,wire_length_um,1.03946e+07
 qsic8_lane_group,bench_cycles,17208
 qsic8_lane_group,cell_area_um2,952014
 qsic8_lane_group,core_area_um2,2.06114e+06
