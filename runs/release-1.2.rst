@@ -196,6 +196,13 @@ margin with room left. At 0.45 ns one endpoint stayed short (-0.047 ns), at
 before the last two gates, read +0.230 ns in sign-off, so the miss comes
 from placement and repair, not from the repair's logic.
 
+The floorplan and scan check then failed on ``top-37``: ``15 of 16 chains
+traced: {8 broken after 37 flops at u_mbist.bist_din[28]}``. Placement had
+put a hold delay cell (``sg13g2_dlygate4sd3_1``) between that flop and the
+next one's scan input, and the check followed buffers and inverters only.
+It now takes a delay cell as a buffer, and both tops pass; the scan shift
+run had passed through all 24 chains.
+
 Not run or not done
 -------------------
 

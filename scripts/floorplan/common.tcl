@@ -25,8 +25,10 @@ proc to_dbu {box {offset 0}} {
   return [lmap value $box {expr {round($value * $::dbu) + $offset}}]
 }
 
+# A hold delay cell passes its input as a buffer does.
 proc is_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
 }
 
 proc is_inverter {inst} {
