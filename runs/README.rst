@@ -479,6 +479,14 @@ tree, where repair gives back some of the area that placement took.
      - none (only changed nets)
      - 0
      - top-36 + 2,870 (sign-off cell area)
+   * - ``top-37``
+     - -0.19
+     - +0.02
+     - +0.27 / 0
+     - +0.09
+     - 0
+     - 0
+     - 1,404,004
 
 Eight-lane derivative
 ---------------------
@@ -632,6 +640,14 @@ the cell area after placement, SRAMs and groups not included.
      - 1 / 0
      - 1, then 0 after the ECO stage
      - 2,595,588
+   * - ``qsic8-top-12``
+     - GDS
+     - +0.18, routed +0.13
+     - 0, routed 0
+     - +0.07, routed +0.09
+     - 6 / 0
+     - 0
+     - 2,600,155
 
 Records of the derivative's runs:
 
@@ -646,6 +662,9 @@ Records of the derivative's runs:
   build the derivative, to the same hashes.
 - "ci-f6ee2f9", the whole CI with the derivative added, beside a sign-off
   run.
+- "release-1.2", the reset crossings mended in the RTL, the tests of a
+  reset split across a capture edge on the old and the new RTL, the timing
+  of the reset clears, and ``top-37`` and ``qsic8-top-12`` laid out on it.
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -700,8 +719,16 @@ Records of the runs that decided something:
 Sign-off figures
 ----------------
 
-Whole runs of the sign-off command. The release run ``release-1.1-2`` is
-the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit
+Release 1.2's whole runs were made one level at a time on the working
+build (``runs/release-1.2.rst``): ``group-11`` SIGNOFF PASS (30 checks),
+``top-37`` SIGNOFF PASS (31 checks, setup +0.260 ns, hold +0.077 ns, IR
+VDD 0.59%, VSS 0.54%, VDD_SW 0.51%, power 214.2 mW, DRC clean in 3,387 s,
+coverage 97.6% and 95.7%, mutants 27 of 30 and 20 of 20),
+``qsic8-group-06`` SIGNOFF PASS (29 checks) and ``qsic8-top-12``
+with its setup miss open, in a whole run that the machine's memory limit stopped after 22 checks (16:18 UTC), a second one being under way at this commit. Release 1.1's figures follow.
+
+Whole runs of the sign-off command of release 1.1. The release run
+``release-1.1-2`` is the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit
 ``a95daab``, and its record holds the verdict lines and the report
 excerpts. ``release-1.1`` on commit ``98ae9cd`` built the same layouts and
 gave the same figures but one: its ECO bench caught 19 of the 20 control

@@ -203,6 +203,30 @@ next one's scan input, and the check followed buffers and inverters only.
 It now takes a delay cell as a buffer, and both tops pass; the scan shift
 run had passed through all 24 chains.
 
+A clean clone of commit ``1f3501c`` with an empty build folder rebuilt
+all four layouts at 8 threads to the same ``final.def`` and ``final.v``
+hashes (16:29 to 16:42 UTC).
+
+Whole sign-off runs
+-------------------
+
+One at a time on the working build: ``group-11`` SIGNOFF PASS (30 checks,
+13:32 to 13:48 UTC), ``qsic8-group-06`` SIGNOFF PASS (29 checks, 14:22 to
+14:55), ``top-37`` SIGNOFF PASS (31 checks, 14:55 to 15:53; record 18 of
+18, DRC clean in 3,387 s). During the top's DRC a floorplan check started
+at 4 threads rebuilt the group and the top in the build folder (the stage
+stamps hold the thread count); they were rebuilt at 8 threads to the same
+DEF and netlist hashes by 15:51, before the run's last checks, and its DRC
+read its own copy of the GDS. The hand-off read-back of release 1.2 passed
+23 of 23 rules, its flat timing within 0.001 ns of sign-off.
+
+``qsic8-top-12``'s whole run from 15:56 passed 21 checks with ``slack``
+open, and was then stopped at 16:18 by the machine's memory limit (the
+kernel's out-of-memory killer took the command's own process, 13 GB),
+while the unit tests and a clone's layout ran beside it; ``drc``, ``lvs``,
+``mutants``, ``rtl``, ``ir``, ``routing`` and the project checks had not
+reported. A second whole run started at 16:43.
+
 Not run or not done
 -------------------
 
