@@ -4,6 +4,7 @@
     "rtl/qsic_pkg.sv",
     "rtl/qsic_corr_tables_pkg.sv",
     "rtl/qsic_reset_sync.sv",
+    "rtl/qsic_async_reset_sync.sv",
     "rtl/qsic_axi_slave.sv",
     "rtl/qsic_sync2.sv",
     "rtl/qsic_bist_ctrl.sv",

@@ -67,24 +67,32 @@ module qsic
   localparam int CLAMP_BITS = 2 * GROUP_SUM_BITS + 1 + GROUP_LANE_BITS + 64 + 2 + 8;
 
   // resets
+  // The core reset asserts three edges after its sampled pin, which the AXI
+  // slave takes, so the slave's ready outputs are low before the core goes
+  // into reset. The group and region synchronizers lag alike, so that every
+  // part of the core enters and leaves reset on the same edge.
   logic core_rst_n;
   logic core_level_n;
+  logic core_early_n;
   logic region_clear_n;
   logic region_ready;
 
-  qsic_reset_sync u_core_rst_sync (
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_core_rst_sync (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear_n     (1'b1),
     .test_mode   (test_mode),
     .rst_sync_n  (core_rst_n),
-    .rst_level_n (core_level_n)
+    .rst_level_n (core_level_n),
+    .rst_early_n (core_early_n)
   );
 
   // iso_en is registered at its pin, and the clamps and the region reset both
   // take the registered copy. The port then keeps its whole budget, and the
   // wide clamp fan-out gets a full cycle. Clamps and reset act one cycle
-  // after iso_en rises, and region_ready rises three cycles after it falls.
+  // after iso_en rises, and region_ready rises four cycles after it falls.
   logic iso_en_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -122,13 +130,16 @@ module qsic
 
   assign clamp_en = clamp_q & ~test_mode;
 
-  qsic_reset_sync u_region_rst_sync (
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_region_rst_sync (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear_n     (region_clear_n),
     .test_mode   (test_mode),
     .rst_sync_n  (region_ready),
-    .rst_level_n ()
+    .rst_level_n (),
+    .rst_early_n ()
   );
 
   // composite input
@@ -437,6 +448,7 @@ module qsic
     .axi_rst_n     (axi_rst_n),
     .test_mode     (test_mode),
     .core_rst_n    (core_level_n),
+    .core_early_n  (core_early_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -512,13 +524,16 @@ module qsic
   logic group_rst_n;
   logic group_level_n;
 
-  qsic_reset_sync u_group_rst_sync (
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_group_rst_sync (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear_n     (1'b1),
     .test_mode   (test_mode),
     .rst_sync_n  (group_rst_n),
-    .rst_level_n (group_level_n)
+    .rst_level_n (group_level_n),
+    .rst_early_n ()
   );
 
   qsic_lane_group u_lanes_aon (

@@ -3,14 +3,16 @@
 // The slave takes one access at a time and decodes it here. Errors and lower
 // plan words are answered at once, and every other access is handed to the
 // registers on the core clock by a four-phase request and acknowledge. Every
-// output comes straight from an AXI clock register. From the first AXI clock
-// edge after a core reset asserts the ready outputs stay low, and every
-// access that the slave holds ends with SLVERR.
+// output comes straight from an AXI clock register, and the readies and
+// valids are low from the fall of axi_rst_n. The ready outputs fall ahead of
+// a core reset and stay low through it, and every access that the slave
+// holds when it asserts ends with SLVERR.
 module qsic_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        test_mode,
   input  logic        core_rst_n,
+  input  logic        core_early_n,
 
   // AXI4-Lite
   input  logic [15:0] s_axi_awaddr,
@@ -48,8 +50,10 @@ module qsic_axi_slave (
   // resets
 
   logic axi_reset_n;
+  logic port_rst_n;
   logic core_ready;
   logic core_up;
+  logic core_open;
 
   qsic_reset_sync u_axi_rst_sync (
     .clk         (axi_clk),
@@ -57,7 +61,19 @@ module qsic_axi_slave (
     .clear_n     (1'b1),
     .test_mode   (test_mode),
     .rst_sync_n  (axi_reset_n),
-    .rst_level_n ()
+    .rst_level_n (),
+    .rst_early_n ()
+  );
+
+  // The ready and valid outputs are cleared from the fall of axi_rst_n, as
+  // AXI4 wants the valids low during reset. Each has a twin on the sampled
+  // reset that the slave itself reads, so that this clear, which comes
+  // between edges, reaches nothing but the pins.
+  qsic_async_reset_sync u_port_rst_sync (
+    .clk        (axi_clk),
+    .rst_n      (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_rst_n)
   );
 
   // core_rst_n is the core reset's synchronizer flop, which switches just
@@ -66,12 +82,15 @@ module qsic_axi_slave (
   // clock is cleared by it, so the core reset never changes a register of
   // the slave between edges. The core counts as up from the second axi_clk
   // edge after the core reset is released, and as down from the first after
-  // it asserts.
+  // it asserts. core_early_n is the core synchronizer's sampled pin, which
+  // falls three clk edges before the core reset asserts, so the ready
+  // outputs registered from it are low at every axi_clk edge of the reset.
   always_ff @(posedge axi_clk) begin
     core_ready <= core_rst_n;
   end
 
   assign core_up = core_ready && core_rst_n;
+  assign core_open = core_up && core_early_n && axi_reset_n;
 
   // address and data channels
 
@@ -104,11 +123,17 @@ module qsic_axi_slave (
   logic        b_take;
   logic        r_take;
 
-  assign aw_take = s_axi_awvalid && s_axi_awready;
-  assign w_take = s_axi_wvalid && s_axi_wready;
-  assign ar_take = s_axi_arvalid && s_axi_arready;
-  assign b_take = s_axi_bvalid && s_axi_bready;
-  assign r_take = s_axi_rvalid && s_axi_rready;
+  logic awready;
+  logic wready;
+  logic arready;
+  logic bvalid;
+  logic rvalid;
+
+  assign aw_take = s_axi_awvalid && awready;
+  assign w_take = s_axi_wvalid && wready;
+  assign ar_take = s_axi_arvalid && arready;
+  assign b_take = bvalid && s_axi_bready;
+  assign r_take = rvalid && s_axi_rready;
 
   assign write_served = (state == CORE && req_write) || state == WRITE_RESP;
   assign read_served = (state == CORE && !req_write) || state == READ_RESP;
@@ -117,15 +142,37 @@ module qsic_axi_slave (
   assign write_go = state == IDLE && aw_held && w_held && !(ar_held && last_write) && !req && !ack;
   assign read_go = state == IDLE && ar_held && !write_go && !req && !ack;
 
+  logic awready_next;
+  logic wready_next;
+  logic arready_next;
+
+  assign awready_next = core_open && !(aw_held || aw_take) && state == IDLE;
+  assign wready_next = core_open && !(w_held || w_take) && state == IDLE;
+  assign arready_next = core_open && !(ar_held || ar_take) && state == IDLE;
+
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
+    end else begin
+      awready <= awready_next;
+      wready <= wready_next;
+      arready <= arready_next;
+    end
+  end
+
+  // The sampled reset gates the readies as data, since the two reset
+  // synchronizers can release one edge apart.
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= core_up && !(aw_held || aw_take) && state == IDLE;
-      s_axi_wready <= core_up && !(w_held || w_take) && state == IDLE;
-      s_axi_arready <= core_up && !(ar_held || ar_take) && state == IDLE;
+      s_axi_awready <= awready_next;
+      s_axi_wready <= wready_next;
+      s_axi_arready <= arready_next;
     end
   end
 
@@ -189,6 +236,11 @@ module qsic_axi_slave (
   logic        stage_valid;
   logic [7:0]  stage_slot;
   logic [31:0] stage_data;
+  logic        write_ok;
+  logic        read_ok;
+
+  assign write_ok = !write_failed && core_up && write_wstrb_ok;
+  assign read_ok = !read_failed && core_up;
 
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
@@ -199,19 +251,7 @@ module qsic_axi_slave (
       stage_valid <= 1'b0;
       stage_slot <= '0;
       stage_data <= '0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
-      s_axi_rdata <= '0;
     end else begin
-      if (b_take) begin
-        s_axi_bvalid <= 1'b0;
-      end
-      if (r_take) begin
-        s_axi_rvalid <= 1'b0;
-      end
-
       // an access taken before or during a core reset fails, unless it is
       // already being answered
       if (!core_up && (aw_held || w_held || aw_take || w_take) && !write_served) begin
@@ -229,67 +269,38 @@ module qsic_axi_slave (
           if (write_go) begin
             last_write <= 1'b1;
             state <= WRITE_RESP;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= SLVERR;
             write_failed <= 1'b0;
-            if (write_failed || !core_up || !write_wstrb_ok) begin
-              s_axi_bresp <= SLVERR;
-            end else if (write_plan_low) begin
+            if (write_ok && write_plan_low) begin
               stage_valid <= 1'b1;
               stage_slot <= write_slot;
               stage_data <= w_data;
-              s_axi_bresp <= OKAY;
-            end else if (write_plan_high) begin
-              s_axi_bvalid <= 1'b0;
+            end else if (write_ok && write_plan_high) begin
               if (stage_slot == write_slot) begin
                 stage_valid <= 1'b0;
               end
               state <= CORE;
-            end else if (write_counter) begin
-              s_axi_bvalid <= 1'b0;
+            end else if (write_ok && write_counter) begin
               state <= CORE;
             end
           end else if (read_go) begin
             last_write <= 1'b0;
             state <= READ_RESP;
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= SLVERR;
-            s_axi_rdata <= '0;
             read_failed <= 1'b0;
-            if (read_failed || !core_up) begin
-              s_axi_rresp <= SLVERR;
-            end else if (read_mapped) begin
-              s_axi_rvalid <= 1'b0;
+            if (read_ok && read_mapped) begin
               state <= CORE;
             end
           end
         end
 
         CORE: begin
-          if (!core_up) begin
-            if (req_write) begin
-              write_failed <= 1'b0;
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= SLVERR;
-              state <= WRITE_RESP;
-            end else begin
-              read_failed <= 1'b0;
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= SLVERR;
-              s_axi_rdata <= '0;
-              state <= READ_RESP;
-            end
-          end else if (ack) begin
-            if (req_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= OKAY;
-              state <= WRITE_RESP;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= OKAY;
-              s_axi_rdata <= ack_data;
-              state <= READ_RESP;
-            end
+          if (!core_up || ack) begin
+            state <= req_write ? WRITE_RESP : READ_RESP;
+          end
+          if (!core_up && req_write) begin
+            write_failed <= 1'b0;
+          end
+          if (!core_up && !req_write) begin
+            read_failed <= 1'b0;
           end
         end
 
@@ -308,6 +319,60 @@ module qsic_axi_slave (
     end
   end
 
+  // responses
+  // An access is answered at once when it fails, is unmapped or writes the
+  // lower plan word, and otherwise when the core registers acknowledge it or
+  // the core reset cuts it off.
+  logic       write_answer;
+  logic [1:0] write_code;
+  logic       read_answer;
+  logic [1:0] read_code;
+  logic       core_done;
+
+  assign core_done = state == CORE && (!core_up || ack);
+  assign write_answer = (write_go && !(write_ok && (write_plan_high || write_counter)))
+                     || (core_done && req_write);
+  assign write_code = (write_go ? write_ok && write_plan_low : core_up) ? OKAY : SLVERR;
+  assign read_answer = (read_go && !(read_ok && read_mapped))
+                    || (core_done && !req_write);
+  assign read_code = (state == CORE && core_up) ? OKAY : SLVERR;
+
+  logic bvalid_next;
+  logic rvalid_next;
+
+  assign bvalid_next = write_answer || (bvalid && !b_take);
+  assign rvalid_next = read_answer || (rvalid && !r_take);
+
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+      rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      bvalid <= bvalid_next;
+      rvalid <= rvalid_next;
+      if (write_answer) begin
+        s_axi_bresp <= write_code;
+      end
+      if (read_answer) begin
+        s_axi_rresp <= read_code;
+        s_axi_rdata <= read_code == OKAY ? ack_data : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= bvalid_next;
+      s_axi_rvalid <= rvalid_next;
+    end
+  end
+
   // request to the core registers
   // The request and its fields are cleared by the AXI reset at a clock edge,
   // never between edges, so the core registers on clk take either the whole
@@ -315,11 +380,7 @@ module qsic_axi_slave (
   logic issue_write;
   logic issue_counter;
   logic issue_read;
-  logic write_ok;
-  logic read_ok;
 
-  assign write_ok = !write_failed && core_up && write_wstrb_ok;
-  assign read_ok = !read_failed && core_up;
   assign issue_write = write_go && write_ok && write_plan_high;
   assign issue_counter = write_go && write_ok && !write_plan_low && !write_plan_high && write_counter;
   assign issue_read = read_go && read_ok && read_mapped;
