@@ -3,9 +3,20 @@
 #
 #   make scan-sim | reset-sim
 #   make scan-sim NETLIST_TOP=build/snapshot/qsic/final.v
+#   make reset-sim NETLIST_SOURCE=rtl
 
 NETLIST_TOP ?= $(BUILD)/qsic/final.v
 NETLIST_GROUP ?= $(BUILD)/qsic_lane_group/final.v
+
+# The reset bench also runs on the RTL, before there is a netlist. The two
+# packages then take the places of the netlists, so that they are read
+# ahead of the other sources.
+ifeq ($(NETLIST_SOURCE),rtl)
+NETLIST_GROUP := rtl/qsic_pkg.sv
+NETLIST_TOP := rtl/qsic_corr_tables_pkg.sv
+export BENCH_FILES := $(filter-out $(NETLIST_GROUP) $(NETLIST_TOP),$(sort $(wildcard rtl/*.sv)))
+NETLIST_SIMS ?= $(BUILD)/rtl_sims
+endif
 CHAINS_TOP ?= $(dir $(NETLIST_TOP))reports/scan_chains.rpt
 CHAINS_GROUP ?= $(dir $(NETLIST_GROUP))reports/scan_chains.rpt
 NETLIST_SIMS ?= $(BUILD)/netlist_sims

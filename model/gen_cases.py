@@ -126,6 +126,8 @@ def write_run(run, result, directory):
                 extra += f" strb={access.strobe:x}"
             if access.group is not None:
                 extra += f" one={access.group}"
+            if access.ready:
+                extra += f" ready={access.ready}"
             out.write(f"{access.start:x} {access.op:x} {access.address:04x} {access.wdata:08x} "
                       f"{access.resp:x} {rdata & mask:08x} {mask:08x}{extra}\n")
     with open(os.path.join(folder, "info.txt"), "w") as out:
@@ -1125,6 +1127,12 @@ def run_resets(seed):
     return run, result
 
 
+# The response of the access is up well before axi_rst_n falls, and the
+# bench holds its ready low past the fall.
+RESPONSE_DROP_LINES = 30
+RESPONSE_HELD_LINES = 64
+
+
 def run_reset_min(seed):
     run = Scenario("reset_min", MAX_LINES, seed, datapath()[2])
     run.reset(0, 8)
@@ -1165,7 +1173,49 @@ def run_reset_min(seed):
             trials.append(f"{which}:{line}{offset:+d}")
             line += 96
     run.info.append(("transfer_trials", " ".join(trials)))
-    first = line + 100 - run.epoch
+
+    # An access whose valid rises just after the last axi_clk edge before the
+    # core reset asserts waits for the release and is served as usual. rst_n
+    # falls four lines ahead for a reset that asserts between axi_clk edges,
+    # and three lines ahead for one that asserts at an edge.
+    trials = []
+    for offset in (4, 3):
+        slot = 86 - offset
+        word = make_plan(freq=offset * 1000 - 3000, length=100 + offset, step=1 << 22, lane=offset - 3, mu=offset)
+        for kind in ("status", "counter", "plan", "lower"):
+            run.reset(line - offset, 8)
+            if kind == "status":
+                run.read(STATUS, at=line, note="STATUS after the core reset")
+            elif kind == "counter":
+                run.access(0, COUNTER_ADDRESS["DROP_LATE"], 0xFFFFFFFF, at=line, note="clear after the core reset")
+            elif kind == "plan":
+                run.access(0, plan_address(slot), word & 0xFFFFFFFF, at=line, note="lower plan word after the core reset")
+                run.access(0, plan_address(slot, True), word >> 32)
+                run.read(plan_address(slot))
+                run.read(plan_address(slot, True))
+            else:
+                run.read(plan_address(80), at=line, note="lower plan word read after the core reset")
+            trials.append(f"{kind}:{line}-{offset}")
+            line += 200
+    run.info.append(("core_wait_trials", " ".join(trials)))
+
+    # axi_rst_n while a response is up and its ready held low
+    trials = []
+    for op in (1, 0):
+        if op:
+            access = run.read(STATUS, at=line, note="read response dropped by axi_rst_n")
+        else:
+            access = run.access(0, COUNTER_ADDRESS["DROP_PLAN"], 0xFFFFFFFF, at=line,
+                                note="write response dropped by axi_rst_n")
+        access.ready = RESPONSE_HELD_LINES
+        run.reset(line + RESPONSE_DROP_LINES, 8, "axi_rst_n")
+        run.read(plan_address(80), at=line + 64)
+        trials.append(f"{'read' if op else 'write'}:{line}+{RESPONSE_DROP_LINES}")
+        line += 200
+    run.info.append(("response_drop_trials", " ".join(trials)))
+
+    # announcements lead their bursts by up to 900 cycles
+    first = max(line + 100 - run.epoch, 1000)
     traffic(run, plans, {0: [80], switched(1): [81]}, first, 4)
     reads = read_counters(run, at=run.line(first + 3 * 1100 + 2000), note="reset_min")
     block, result = simulate(run)

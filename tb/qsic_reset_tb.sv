@@ -174,15 +174,29 @@ module qsic_reset_tb;
     end
   end
 
-  // The core and AXI synchronizers sample their pins at the rising edges of
-  // their clocks and act at the second, so from then until the pin rises
-  // every output behind them must hold its reset value.
+  // The core reset asserts at the fifth rising edge of clk after rst_n
+  // falls and is released at the third after it rises, and in between
+  // every core output must hold its reset value. The ready outputs are low
+  // by then, as they fall ahead of the core reset. The AXI outputs are
+  // cleared as axi_rst_n falls and stay low while it is low.
+  localparam int CORE_ASSERT_EDGES = 5;
+  localparam int CORE_RELEASE_EDGES = 3;
+
   int core_low_edges = 0;
+  int core_high_edges = 0;
   int axi_low_edges = 0;
   int low_samples = 0;
 
-  always @(posedge clk)
-    core_low_edges = rst_n === 1'b0 ? core_low_edges + 1 : 0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      if (core_high_edges >= CORE_RELEASE_EDGES)
+        core_low_edges = 0;
+    end
+  end
 
   always @(posedge axi_clk)
     axi_low_edges = axi_rst_n === 1'b0 ? axi_low_edges + 1 : 0;
@@ -195,19 +209,25 @@ module qsic_reset_tb;
       $display("RESET FAIL %s is %b at %0.3f ns, in reset", name, value, $realtime);
   endtask
 
+  task automatic check_axi_low();
+    check_low("s_axi_awready", s_axi_awready);
+    check_low("s_axi_wready", s_axi_wready);
+    check_low("s_axi_arready", s_axi_arready);
+    check_low("s_axi_bvalid", s_axi_bvalid);
+    check_low("s_axi_rvalid", s_axi_rvalid);
+  endtask
+
   always @(negedge clk) begin
-    if (checking && core_low_edges >= 2) begin
+    if (checking && core_low_edges >= CORE_ASSERT_EDGES) begin
       low_samples++;
       check_low("sym_ready", sym_ready);
       check_low("res_valid", res_valid);
-    end
-    if (checking && axi_low_edges >= 2) begin
       check_low("s_axi_awready", s_axi_awready);
       check_low("s_axi_wready", s_axi_wready);
       check_low("s_axi_arready", s_axi_arready);
-      check_low("s_axi_bvalid", s_axi_bvalid);
-      check_low("s_axi_rvalid", s_axi_rvalid);
     end
+    if (checking && axi_rst_n === 1'b0)
+      check_axi_low();
   end
 
   // data outputs outside their valid, for the record only
@@ -269,11 +289,12 @@ module qsic_reset_tb;
     if (region_power == "off")
       region_power_off();
 
-    // With the clocks stopped the TAP reset alone must take tdo out of X.
-    // The core and AXI resets need two edges of their clocks, so their
-    // outputs are judged from the second rising edge after the clocks start,
-    // with the resets still low. A flop without reset behind an output then
-    // still holds what it took from the unknown state at that edge.
+    // With the clocks stopped the TAP and AXI resets alone must take tdo
+    // and the AXI outputs out of X. The core reset needs five edges of clk,
+    // so the core outputs are judged from the fifth rising edge after the
+    // clocks start, with the resets still low. A flop without reset behind
+    // an output then still holds what it took from the unknown state at
+    // that edge.
     if (clocks_stopped) begin
       #(4.0 * PERIOD);
       rst_n = 1'b0;
@@ -282,21 +303,23 @@ module qsic_reset_tb;
       #(PERIOD / 2.0);
       for (int sample = 0; sample < 8; sample++) begin
         check("tdo", tdo, 1);
+        check_axi();
+        check_axi_low();
         #(PERIOD);
       end
-      $display("RESET tdo sampled 8 times with the resets low and no clock edge");
+      $display("RESET tdo and AXI outputs sampled 8 times with the resets low and no clock edge");
       clocks_running = 1'b1;
-      repeat (2) @(posedge clk);
+      repeat (CORE_ASSERT_EDGES) @(posedge clk);
       for (int sample = 0; sample < 8; sample++) begin
         @(negedge clk);
         check_core();
-        if (axi_low_edges >= 2)
-          check_axi();
+        check_axi();
       end
       #(PERIOD / 4.0);
-      $display("RESET %0d samples from the second rising edge of clk, %0d in reset", samples, low_samples);
+      $display("RESET %0d samples from rising edge %0d of clk, %0d in reset", samples, CORE_ASSERT_EDGES,
+               low_samples);
       if (low_samples != 8 || axi_low_edges < 2)
-        $fatal(1, "RESET FAIL the resets were not seen at the second edge of their clocks");
+        $fatal(1, "RESET FAIL the resets were not seen at their edges");
       finish_run();
     end
 
@@ -336,8 +359,9 @@ module qsic_reset_tb;
     checking = 1'b0;
     $display("RESET %0d samples of the core outputs, the last %0d clk cycles after the last release",
              samples, window);
-    $display("RESET %0d samples in core reset, from the second rising edge of clk after rst_n fell", low_samples);
-    if (low_samples < RST_CYCLES - 2)
+    $display("RESET %0d samples in core reset, from rising edge %0d of clk after rst_n fell", low_samples,
+             CORE_ASSERT_EDGES);
+    if (low_samples < RST_CYCLES - CORE_ASSERT_EDGES + CORE_RELEASE_EDGES)
       $fatal(1, "RESET FAIL only %0d samples in core reset", low_samples);
     if (first_valid_edge >= 0)
       $display("RESET res_valid first high after rising edge %0d of clk with rst_n high", first_valid_edge);

@@ -11,6 +11,9 @@ module qsic_tb;
   localparam int WATCHDOG_MARGIN_LINES = 4000;
   localparam int RESP_FREE = 'hF;
   localparam int LEAVE_EDGES = 4;
+  localparam int CORE_RELEASE_LINES = 3;
+  localparam int CORE_ASSERT_LINES = 5;
+  localparam int CORE_UNKNOWN_LINES = 4;
 
   typedef struct packed {
     logic rst_n;
@@ -47,6 +50,7 @@ module qsic_tb;
     logic [3:0] strobe;
     int group;
     int member;
+    int ready;
     int file_line;
   } access_t;
 
@@ -182,13 +186,10 @@ module qsic_tb;
   bit seen_ready[];
   realtime line_time[$];
 
-  // Resets as their synchronizers see them. Each samples its pin at the
-  // rising edges of its clock and acts at the second, so the core is in
-  // reset on line k when rst_n was low at edge k - 1. running counts the
-  // lines since the core left reset (cycle 0 is 1), 0 while it is in reset.
-  // axi_sampled holds axi_rst_n at the last three edges of axi_clk, and
-  // axi_edges how many of them there have been.
-  bit rst_n_sampled = 1'b0;
+  // Resets as their synchronizers see them. running counts the lines since
+  // the core left reset (cycle 0 is 1), 0 while it is in reset. axi_sampled
+  // holds axi_rst_n at the last three edges of axi_clk, and axi_edges how
+  // many of them there have been.
   bit core_reset_known = 1'b0;
   int running = 0;
   bit core_in_reset[];
@@ -356,7 +357,8 @@ module qsic_tb;
   endfunction
 
   // optional fields after the seven columns: strb=H on a write, one=N on
-  // the reads of a group and on the writes between them
+  // the reads of a group and on the writes between them, ready=N on an
+  // access whose bready or rready waits N lines from its start
   function automatic void read_options(string text, int number, ref access_t a);
     string words[$];
     string value;
@@ -364,9 +366,15 @@ module qsic_tb;
     a.strobe = 4'hF;
     a.group = -1;
     a.member = 0;
+    a.ready = 0;
     for (int j = 7; j < words.size(); j++) begin
       if (words[j].len() == 6 && words[j].substr(0, 4) == "strb=" && is_hex(words[j].substr(5, 5)) && a.write) begin
         a.strobe = 4'(words[j].substr(5, 5).atohex());
+      end else if (words[j].len() > 6 && words[j].substr(0, 5) == "ready=") begin
+        value = words[j].substr(6, words[j].len() - 1);
+        if (!is_decimal(value))
+          bad_line("axi.txt", number, text);
+        a.ready = value.atoi();
       end else if (words[j].len() > 4 && words[j].substr(0, 3) == "one=" && a.resp == 0 && (a.write || a.mask != 0)) begin
         value = words[j].substr(4, words[j].len() - 1);
         if (!is_decimal(value))
@@ -509,6 +517,7 @@ module qsic_tb;
   bit b_open;
   bit ar_open;
   bit r_open;
+  bit response_seen;
   int ready_wait;
   bit sample_awready;
   bit sample_wready;
@@ -555,6 +564,7 @@ module qsic_tb;
     b_open = 1'b0;
     ar_open = 1'b0;
     r_open = 1'b0;
+    response_seen = 1'b0;
     axi_idle();
   endtask
 
@@ -604,6 +614,10 @@ module qsic_tb;
     if (!axi_rst_n) begin
       if (current >= 0 && accesses[current].resp != RESP_FREE)
         fail($sformatf("%s: lost to axi_rst_n although a response is expected", access_text(current)));
+      if (current >= 0 && accesses[current].ready > 0 && !response_seen)
+        fail($sformatf("%s: no response up when axi_rst_n fell, the run needs one held", access_text(current)));
+      else if (current >= 0 && accesses[current].ready > 0)
+        $display("%s: response up and not taken when axi_rst_n fell on line %0d", access_text(current), k);
       axi_close();
       return;
     end
@@ -618,6 +632,8 @@ module qsic_tb;
         w_open = 1'b0;
       if (ar_open && sample_arready)
         ar_open = 1'b0;
+      if ((b_open && sample_bvalid) || (r_open && sample_rvalid))
+        response_seen = 1'b1;
       if (b_open && sample_bvalid && sample_bready) begin
         axi_response(sample_bresp, 32'h0);
         axi_close();
@@ -638,8 +654,8 @@ module qsic_tb;
       s_axi_arvalid = ar_open;
       if (ready_wait > 0 && ((b_open && sample_bvalid) || (r_open && sample_rvalid)))
         ready_wait--;
-      s_axi_bready = b_open && ready_wait == 0;
-      s_axi_rready = r_open && ready_wait == 0;
+      s_axi_bready = b_open && ready_wait == 0 && k >= accesses[current].start + accesses[current].ready;
+      s_axi_rready = r_open && ready_wait == 0 && k >= accesses[current].start + accesses[current].ready;
       return;
     end
 
@@ -676,8 +692,8 @@ module qsic_tb;
     s_axi_awvalid = aw_open;
     s_axi_wvalid = w_open;
     s_axi_arvalid = ar_open;
-    s_axi_bready = b_open && ready_wait == 0;
-    s_axi_rready = r_open && ready_wait == 0;
+    s_axi_bready = b_open && ready_wait == 0 && a.ready == 0;
+    s_axi_rready = r_open && ready_wait == 0 && a.ready == 0;
   endtask
 
   // protocol rules on the slave side, checked once per axi_clk cycle
@@ -745,10 +761,33 @@ module qsic_tb;
       mismatch(k, $sformatf("res_q expected %h got %h (sample %0d)", e.res_q, res_q, sample));
   endtask
 
-  // The slave's outputs come from registers that its own reset clears just
-  // after an axi_clk edge, and that keep their reset values through the
-  // next edge, so they are low after edge e when axi_rst_n was low at
-  // either of the two axi_clk edges before it.
+  // The core is in reset on line k when rst_n was low on lines k - 5 to
+  // k - 3, that is from the fifth rising edge of clk after rst_n falls to
+  // the third after it rises. Before the first edge rst_n holds its value
+  // of line 0.
+  function automatic bit core_reset_at(int k);
+    for (int back = CORE_RELEASE_LINES; back <= CORE_ASSERT_LINES; back++)
+      if (stim[k < back ? 0 : k - back].rst_n)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The slave's outputs at rising edge e of axi_clk, as they stand just
+  // before it. Every valid and ready is low while axi_rst_n is low, and no
+  // ready is high while the core is in reset.
+  task automatic check_axi_edge(int e);
+    if (axi_rst_n !== 1'b1 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+      fail($sformatf("line %0d: AXI output not low at the axi_clk edge with axi_rst_n low (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     e, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    if (e >= CORE_UNKNOWN_LINES && core_reset_at(e) && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+      fail($sformatf("line %0d: ready not low at the axi_clk edge in core reset (awready %b wready %b arready %b)",
+                     e, s_axi_awready, s_axi_wready, s_axi_arready));
+  endtask
+
+  // The slave's output registers are cleared from the fall of axi_rst_n
+  // and released at the second axi_clk edge after it rises, so they are
+  // low after edge e when axi_rst_n was low at either of the two axi_clk
+  // edges before it.
   function automatic bit axi_reset_seen();
     return (axi_edges >= 2 && !axi_sampled[1]) || (axi_edges >= 3 && !axi_sampled[2]);
   endfunction
@@ -793,11 +832,8 @@ module qsic_tb;
     if (!axi_armed && axi_rst_n && rst_n)
       axi_armed = 1'b1;
 
-    // No transfer while the logic behind a port is in reset. The core is in
-    // reset from the second rising edge of clk after rst_n falls, and the
-    // slave from the second rising edge of axi_clk after axi_rst_n falls,
-    // each up to the second edge after its pin rises. Line 0 follows the
-    // first edge, so neither is known there.
+    // No transfer while the logic behind a port is in reset. The lines
+    // before the core reset's flop has sampled the pin are not judged.
     if (core_reset_known && core_reset && sym_ready !== 1'b0)
       fail($sformatf("%s: sym_ready high during core reset", cycle_text(k)));
     if (core_reset_known && core_reset && res_valid !== 1'b0)
@@ -810,7 +846,7 @@ module qsic_tb;
       fail($sformatf("%s: awready, wready or arready high after the axi_clk edge of line %0d, which saw the core reset",
                      cycle_text(k), edge_line));
 
-    // A running core keeps its outputs up on the two lines after rst_n falls.
+    // A running core keeps its outputs up on the four lines after rst_n falls.
     if (core_reset_known && !core_reset && cycle < LATENCY && res_valid !== 1'b0)
       fail($sformatf("%s: res_valid high before the latency has passed", cycle_text(k)));
     if (core_reset_known && !core_reset && cycle >= LATENCY && !hold_since_reset && res_valid !== 1'b1)
@@ -1298,14 +1334,17 @@ module qsic_tb;
       join_none
     end
 
+    // first edge of axi_clk, with the resets as line 0 has them
+    #(period_ns / 4.0);
+    check_axi_edge(0);
+
     for (int k = 0; k < stim.size(); k++) begin
       @(posedge clk);
       line = k;
       line_time.push_back($realtime);
 
-      // the synchronizers' second flops take what the first held
-      core_reset_known = k > 0;
-      if (core_reset_known && rst_n_sampled) begin
+      core_reset_known = k >= CORE_UNKNOWN_LINES;
+      if (core_reset_known && !core_reset_at(k)) begin
         running++;
         if (running == 1) begin
           epochs.push_back(k);
@@ -1315,7 +1354,6 @@ module qsic_tb;
         running = 0;
       end
       core_in_reset[k] = core_reset_known && running == 0;
-      rst_n_sampled = rst_n;
       if (k % 2 == 0) begin
         axi_sampled[2] = axi_sampled[1];
         axi_sampled[1] = axi_sampled[0];
@@ -1331,6 +1369,8 @@ module qsic_tb;
       check_rules(k);
       check_expect(k);
       observe(k);
+      if (k % 2 == 1)
+        check_axi_edge(k + 1);
       axi_sample(k);
     end
 

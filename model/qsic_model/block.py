@@ -18,12 +18,24 @@ STIM_FIELDS = (
 # model state are only fixed when nothing they depend on changes inside.
 AXI_SPAN = 40
 
-# Rising edges from a reset pin's change to the synchronizer's output.
-SYNC_LINES = 2
+# The core reset synchronizer samples rst_n into a flop that is low once
+# three samples in a row were low, so the core is in reset on line k when
+# rst_n was low on lines k - 5 to k - 3. It asserts five lines after rst_n
+# falls and is released three lines after it rises. Lines before line 4
+# depend on the flops' power-up state.
+CORE_RELEASE_LINES = 3
+CORE_ASSERT_LINES = 5
+CORE_UNKNOWN_LINES = 4
 
-# The AXI slave sees the core reset at the first axi_clk edge after the
-# reset acts, up to four lines after rst_n falls, and an access taken there
-# gets SLVERR. Its valid can rise up to two lines after rst_n falls.
+# iso_en is registered and clears the region synchronizer, whose flop is
+# set again at the third edge after the registered copy falls, four lines
+# after iso_en falls.
+REGION_READY_LINES = 4
+
+# The AXI slave closes its ready outputs at the first axi_clk edge after its
+# early copy of the core reset falls, three or four lines after rst_n falls.
+# An access whose valid rises up to two lines after the fall can transfer
+# there and meet the core reset. One that rises later waits for the release.
 CORE_RESET_REACH = 2
 
 RESP_FREE = 0xF
@@ -48,6 +60,7 @@ class Access:
     strobe: int = 0xF
     group: int = None
     steady: bool = False
+    ready: int = 0
 
 
 @dataclass
@@ -147,12 +160,11 @@ class Block:
             if not rst_n:
                 core_low_lines.append(line)
 
-            # The core reset synchronizer samples rst_n at two edges, so the
-            # core runs on for two lines after rst_n falls. Line 0 follows
-            # the first edge, where its second flop still holds its start
-            # state, so nothing there is known.
-            core_rst_n = stim["rst_n"][max(line - SYNC_LINES, 0)] if line else 0
-            if line == 0:
+            # The core runs on for four lines after rst_n falls. Before the
+            # bench's first edge rst_n holds its value of line 0.
+            core_rst_n = line >= CORE_UNKNOWN_LINES and any(
+                stim["rst_n"][max(line - back, 0)] for back in range(CORE_RELEASE_LINES, CORE_ASSERT_LINES + 1))
+            if line < CORE_UNKNOWN_LINES:
                 self.result.free.append(line)
             if not core_rst_n:
                 if running or self.epoch_line is not None or line == 0:
@@ -230,11 +242,10 @@ class Block:
     def cycle(self, line, stim):
         index = (line - self.epoch_line) & INDEX_MASK
         iso = stim["iso_en"]
-        # iso_en is registered at its pin, and the registered copy clears the
-        # region reset synchronizer: region_ready rises three cycles after
-        # iso_en falls.
-        ready = not any(iso[max(line - back, 0)] for back in (1, 2, 3)) if line >= 1 else True
-        if self.region_ready != ready:
+        ready = not any(iso[max(line - back, 0)] for back in range(1, REGION_READY_LINES + 1)) if line >= 1 else True
+        # Out of a core reset the region is ready with the core, before any
+        # access can reach the registers.
+        if self.region_ready != ready and index:
             self.note(("region",), index, index + 8)
         if self.region_ready and not ready:
             for record in self.control.region_off(index):

@@ -5,7 +5,7 @@ import math
 import numpy as np
 
 from .axi import plan_address
-from .block import Access, STIM_FIELDS
+from .block import Access, CORE_RELEASE_LINES, STIM_FIELDS
 from .control import Plan, make_plan
 
 CLOCK_HZ = 155e6
@@ -75,7 +75,7 @@ class Scenario:
     def reset(self, first, length, which="rst_n"):
         self.stim[which][first:first + length] = 0
         if which == "rst_n":
-            self.epoch = first + length + 2
+            self.epoch = first + length + CORE_RELEASE_LINES
 
     def iso(self, first, length):
         self.stim["iso_en"][first:first + length] = 1

@@ -10,5 +10,6 @@ rtl/qsic_ctx_announce.sv
 rtl/qsic_ctx_mgr.sv
 rtl/qsic_sym_router.sv
 rtl/qsic_regs.sv
+rtl/qsic_async_reset_sync.sv
 rtl/qsic_axi_slave.sv
 tests/unit/control/tb_control.sv

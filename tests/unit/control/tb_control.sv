@@ -22,6 +22,8 @@ module tb_control;
   logic rst_n;
   logic axi_rst_n;
   logic core_rst_n;
+  logic core_level_n;
+  logic core_early_n;
   logic core_hold;
   logic region_ready;
 
@@ -47,12 +49,16 @@ module tb_control;
     end
   end
 
-  qsic_reset_sync u_core_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear_n    (1'b1),
-    .test_mode  (1'b0),
-    .rst_sync_n (core_rst_n)
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_core_rst_sync (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (1'b0),
+    .rst_sync_n  (core_rst_n),
+    .rst_level_n (core_level_n),
+    .rst_early_n (core_early_n)
   );
 
   logic [INDEX_BITS-1:0] now_index;
@@ -291,7 +297,8 @@ module tb_control;
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .test_mode     (1'b0),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_level_n),
+    .core_early_n  (core_early_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -751,27 +758,40 @@ module tb_control;
     expect_write("upper after core reset", 16'h102C, 32'hDDDD_0005, 4'hF, 2'b00);
     expect_read("lower after core reset", 16'h1028, 2'b00, 32'h2222_0005);
 
-    // The core reset acts at the second clk edge after rst_n falls, and
-    // arready falls at the next axi_clk edge. A read raised then is held
+    // The sampled pin falls at the second clk edge after rst_n falls and the
+    // core reset at the fifth. arready falls at the first axi_clk edge after
+    // the sampled pin, ahead of the core reset. A read raised then is held
     // through the reset and goes in the first allowed cycle.
     @(posedge axi_clk);
     #1;
     rst_n = 1'b0;
-    begin
-      int edges;
+    fork
+      begin
+        int edges;
+        int early_edges;
 
-      edges = 0;
-      while (core_rst_n) begin
-        @(posedge clk);
-        edges++;
-        #1;
+        edges = 0;
+        early_edges = -1;
+        while (core_rst_n) begin
+          @(posedge clk);
+          edges++;
+          #1;
+          if (!core_early_n && early_edges < 0) begin
+            early_edges = edges;
+          end
+        end
+        check("sampled pin falls at the second clk edge after rst_n falls", 32'(early_edges), 32'd2);
+        check("core reset acts at the fifth clk edge after rst_n falls", 32'(edges), 32'd5);
+        check("arready low when the core reset acts", 32'(s_axi_arready), 32'd0);
       end
-      check("core reset acts at the second clk edge after rst_n falls", 32'(edges), 32'd2);
-    end
-    check("arready high until the next axi_clk edge", 32'(s_axi_arready), 32'd1);
-    @(posedge axi_clk);
-    #1;
-    check("arready low from the next axi_clk edge", 32'(s_axi_arready), 32'd0);
+      begin
+        @(negedge core_early_n);
+        check("arready high until the sampled pin falls", 32'(s_axi_arready), 32'd1);
+        @(posedge axi_clk);
+        #1;
+        check("arready low from the next axi_clk edge", 32'(s_axi_arready), 32'd0);
+      end
+    join
     s_axi_araddr = 16'h0004;
     s_axi_arvalid = 1'b1;
     clocks(6);
@@ -796,11 +816,12 @@ module tb_control;
 
     // --- resets in mid-access
     // core reset just after a read was taken: SLVERR with data 0
+    // The pin falls as the read is raised. The read is taken at the next
+    // axi_clk edge, the last before arready falls, and the core reset acts
+    // before the bank answers it.
     fork
       axi_read(16'h1028, resp, data);
       begin
-        @(posedge axi_clk);
-        @(posedge axi_clk);
         @(posedge axi_clk);
         #2;
         rst_n = 1'b0;
@@ -813,6 +834,8 @@ module tb_control;
     check("read hit by core reset rdata", data, 32'd0);
 
     // core reset while a write waits for its bank: SLVERR
+    // The hold ends only once the core reset acts, five clk edges after the
+    // pin, so that the write cannot reach its bank in between.
     core_hold = 1'b1;
     fork
       axi_write(16'h102C, 32'hEEEE_0005, 4'hF, resp);
@@ -820,8 +843,9 @@ module tb_control;
         clocks(30);
         #2;
         rst_n = 1'b0;
+        clocks(5);
         core_hold = 1'b0;
-        clocks(8);
+        clocks(3);
         #1;
         rst_n = 1'b1;
       end

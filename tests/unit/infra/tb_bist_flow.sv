@@ -26,12 +26,16 @@ module tb_bist_flow #(
   // core side
   logic core_rst_n;
 
-  qsic_reset_sync u_core_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear_n    (1'b1),
-    .test_mode  (1'b0),
-    .rst_sync_n (core_rst_n)
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_core_rst_sync (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (1'b0),
+    .rst_sync_n  (core_rst_n),
+    .rst_level_n (),
+    .rst_early_n ()
   );
 
   logic       tdo;

@@ -10,9 +10,9 @@ module tb_bist_guard;
 
   always #3.2255 clk = ~clk;
 
-  // The engine's reset comes through a synchronizer as in the core: rst_n
-  // is sampled at two edges, and a registered iso_en clears it at once as
-  // it clears the region's.
+  // The engine's reset comes through a synchronizer as the region's does:
+  // it asserts at the fifth edge after rst_n falls and is released at the
+  // third after it rises, and a registered iso_en clears it at once.
   logic iso_en_q;
   logic engine_rst_n;
 
@@ -20,12 +20,16 @@ module tb_bist_guard;
     iso_en_q <= iso_en;
   end
 
-  qsic_reset_sync u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear_n    (!iso_en_q),
-    .test_mode  (1'b0),
-    .rst_sync_n (engine_rst_n)
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (!iso_en_q),
+    .test_mode   (1'b0),
+    .rst_sync_n  (engine_rst_n),
+    .rst_level_n (),
+    .rst_early_n ()
   );
 
   logic                      done;

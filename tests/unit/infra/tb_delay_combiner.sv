@@ -37,12 +37,16 @@ module tb_delay_combiner;
   logic signed [11:0] fb_q;
   logic [31:0] bist_rdata [4];
 
-  qsic_reset_sync u_core_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear_n    (1'b1),
-    .test_mode  (1'b0),
-    .rst_sync_n (core_rst_n)
+  qsic_reset_sync #(
+    .ASSERT_LAG (2)
+  ) u_core_rst_sync (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear_n     (1'b1),
+    .test_mode   (1'b0),
+    .rst_sync_n  (core_rst_n),
+    .rst_level_n (),
+    .rst_early_n ()
   );
 
   qsic_cmp_in u_cmp_in (
@@ -133,8 +137,9 @@ module tb_delay_combiner;
     return sat12(cmp_i_hist[index] - aon_i_hist[index] - sw_i_hist[index]);
   endfunction
 
-  // cycle 0 is the first cycle after the synchronizer releases the core
-  int cycle = -2;
+  // Cycle 0 is the first cycle after the synchronizer releases the core,
+  // which it does at the third clk edge after rst_n rises.
+  int cycle = -3;
   int latency = LATENCY;
 
   always @(posedge clk) begin
