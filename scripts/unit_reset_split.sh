@@ -1,11 +1,11 @@
 #!/bin/bash
-# Unit tests of each reset asserted across a capture edge
+# Unit tests of each reset asserted across a capture edge, and of short AXI reset pulses
 set -euo pipefail
 : "${VERILATE:?run the test through make}"
 
 usage="usage: $0 [--rtl DIR] [--build DIR] [--seed N] [--bad]"
 RTL=rtl
-BUILD=build/unit_reset_split
+BUILD=build/unit/reset_split
 SEED=1
 BAD=0
 while [ $# -gt 0 ]; do
@@ -26,14 +26,34 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 T=tests/unit/reset_split
 mkdir -p "$BUILD"
-sed "s|^rtl/|$RTL/|" $T/files.f > "$BUILD/files.f"
+
+# An older RTL lacks the port reset synchronizer and the lag parameter.
+: > "$BUILD/files.f"
+while read -r file; do
+  case $file in
+    rtl/*)
+      if [ -f "$RTL/${file#rtl/}" ]; then
+        echo "$RTL/${file#rtl/}" >> "$BUILD/files.f"
+      else
+        echo "note: $RTL has no ${file#rtl/}"
+      fi ;;
+    *) echo "$file" >> "$BUILD/files.f" ;;
+  esac
+done < $T/files.f
+DEFINES=
+if grep -q ASSERT_LAG "$RTL/qsic_reset_sync.sv"; then
+  DEFINES=-DSYNC_HAS_LAG
+fi
+if grep -qE "^ *logic +bvalid;" "$RTL/qsic_axi_slave.sv"; then
+  DEFINES="$DEFINES -DSLAVE_HAS_TWINS"
+fi
 
 passed=0
 failed=0
-for bench in axi core ctx; do
+for bench in axi core ctx pulse; do
   top=tb_${bench}_reset_split
   echo "== $top on $RTL"
-  if ! $VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 2 \
+  if ! $VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $DEFINES --timescale 1ns/1ps -j 2 \
       --top-module $top -Mdir "$BUILD/$bench" -f "$BUILD/files.f" \
       tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
       $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v $T/$top.sv > "$BUILD/$bench-build.log" 2>&1; then
@@ -49,15 +69,16 @@ for bench in axi core ctx; do
     else
       failed=$((failed + 1))
     fi
-    grep -E "^(FAIL|TEST|[0-9]+ points|slot 0x5A took|first write|writes in flight)|points fail$" "$BUILD/$bench.log" | cut -c1-200 | head -40 || true
+    grep -E "^(FAIL|TEST|[0-9]+ points|slot 0x5A took|first write|writes in flight|sampled|handshakes|slowest)|points fail$|lost at [0-9]+$" "$BUILD/$bench.log" | cut -c1-200 | head -40 || true
     continue
   fi
 
   # every bad input must be caught by the check that it aims at
   case $bench in
-    axi) count=3 step=50 ;;
-    core) count=7 step=50 ;;
+    axi) count=4 step=50 ;;
+    core) count=8 step=50 ;;
     ctx) count=2 step=100 ;;
+    pulse) count=2 step=1000 ;;
   esac
   for n in $(seq 1 $count); do
     "$BUILD/$bench/V$top" +seed=$SEED +bad=$n +step=$step +rounds=1 > "$BUILD/$bench-bad$n.log" 2>&1 || true

@@ -7,6 +7,7 @@ rtl/qsic_save_queue.sv
 rtl/qsic_ctx_announce.sv
 rtl/qsic_ctx_mgr.sv
 rtl/qsic_regs.sv
+rtl/qsic_async_reset_sync.sv
 rtl/qsic_axi_slave.sv
 +incdir+tests/unit/reset_split
 tests/unit/reset_split/plan_bank_model.sv

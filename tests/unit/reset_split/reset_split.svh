@@ -48,6 +48,21 @@ function automatic longint axi_rise_after(input longint t);
   return k * CLK_PS;
 endfunction
 
+// core synchronizer as the top builds it
+// The script defines SYNC_HAS_LAG for an RTL whose synchronizer has
+// ASSERT_LAG, so that the benches still build with release 1.2 and before.
+// The bench signal rst_early_n takes the sampled pin through .* where the
+// port exists.
+`ifdef SYNC_HAS_LAG
+  `define CORE_RST_SYNC qsic_reset_sync #(.ASSERT_LAG (2))
+`else
+  `define CORE_RST_SYNC qsic_reset_sync
+`endif
+
+// Extra clk cycles from the pin to the core reset over the plain
+// synchronizer. The sweeps start this much earlier for either RTL.
+localparam int LAG_PS = 3 * CLK_PS;
+
 // model settings
 
 int unsigned split_seed;
@@ -153,6 +168,50 @@ endfunction
         end \
         release REG; \
         held_now[ID] = 1'b0; \
+      end \
+    end \
+  end
+
+// Port outputs at every axi_clk edge from the fall of the swept pin. No
+// ready output may be high at an edge at which the core reset is asserted,
+// or at which it asserts, and no ready or valid output at an edge while
+// axi_rst_n is low. The outputs and both resets are taken as they stand
+// before the edge, and the core reset once more 1 ps after it. The resets
+// of the bring-up are not judged.
+int     ready_in_core_reset;
+int     output_in_axi_reset;
+string  port_note;
+
+task automatic clear_port_counts();
+  ready_in_core_reset = 0;
+  output_in_axi_reset = 0;
+  port_note = "";
+endtask
+
+`define PORT_RESET_MONITOR \
+  always @(posedge axi_clk) begin : port_reset_monitor \
+    logic [2:0] readies; \
+    logic [1:0] valids; \
+    logic       core_before; \
+    logic       axi_before; \
+    longint     edge_ps; \
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready}; \
+    valids = {s_axi_bvalid, s_axi_rvalid}; \
+    core_before = core_rst_n; \
+    axi_before = axi_rst_n; \
+    edge_ps = now_ps(); \
+    #0.001; \
+    if (split_on && readies != 3'b000 && !(core_before && core_rst_n)) begin \
+      ready_in_core_reset++; \
+      if (ready_in_core_reset <= 2) begin \
+        port_note = {port_note, $sformatf(" readies %b at %0d ps in the core reset;", readies, edge_ps)}; \
+      end \
+    end \
+    if (split_on && (readies != 3'b000 || valids != 2'b00) && !axi_before) begin \
+      output_in_axi_reset++; \
+      if (output_in_axi_reset <= 2) begin \
+        port_note = {port_note, $sformatf(" readies %b, bvalid and rvalid %b at %0d ps in the AXI reset;", \
+                                          readies, valids, edge_ps)}; \
       end \
     end \
   end

@@ -14,8 +14,9 @@ module tb_axi_reset_split;
   localparam int LOST = -1;
   localparam int SILENT = -2;
 
-  // +bad=1 turns the slot of the request, +bad=2 its upper word, and +bad=3
-  // holds rvalid low, each to see one check fail
+  // +bad=1 turns the slot of the request, +bad=2 its upper word, +bad=3
+  // holds rvalid low and +bad=4 holds arready high at the fall of
+  // axi_rst_n, each to see one check fail
   int bad;
   int step_ps;
   int rounds;
@@ -28,13 +29,18 @@ module tb_axi_reset_split;
   logic core_rst_n;
   logic clear_n;
   logic rst_level_n;
+  logic rst_early_n;
+  logic core_early_n;
 
-  // Only the repaired synchronizer has clear_n and rst_level_n, which .*
-  // ties to the bench's signals. The same bench then builds with either
-  // release of the RTL. Without delays rst_level_n equals core_rst_n.
+  // .* ties the ports that older releases lack to the bench's signals:
+  // clear_n and rst_level_n, which the synchronizer has since release 1.2,
+  // and rst_early_n and the slave's core_early_n, which came with the
+  // lagging synchronizer. The same bench then builds with each release of
+  // the RTL. Without delays rst_level_n equals core_rst_n.
   assign clear_n = 1'b1;
+  assign core_early_n = rst_early_n;
 
-  qsic_reset_sync u_core_rst_sync (
+  `CORE_RST_SYNC u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
@@ -109,7 +115,8 @@ module tb_axi_reset_split;
     .req_wdata_lo  (req_wdata_lo),
     .req_wdata_hi  (req_wdata_hi),
     .ack           (ack),
-    .ack_data      (ack_data)
+    .ack_data      (ack_data),
+    .*
   );
 
   qsic_regs u_regs (
@@ -179,14 +186,16 @@ module tb_axi_reset_split;
   localparam int OTHER_SLOTS = 0;
   localparam int OWN_SLOT = 1;
   localparam int ANSWERED = 2;
+  localparam int OUTPUT_IN_AXI_RESET = 3;
 
-  string check_name [3] = '{
+  string check_name [4] = '{
     "other slots unchanged",
     "slot 0x5A keeps its words or takes both host words",
-    "next access answered"
+    "next access answered",
+    "no ready or valid output high at an axi_clk edge of the AXI reset"
   };
-  int    check_runs [3];
-  int    check_fails [3];
+  int    check_runs [4];
+  int    check_fails [4];
   longint point_offset;
   int    points;
   int    slot_written;
@@ -197,7 +206,7 @@ module tb_axi_reset_split;
   int    only_offset;
 
   // +list prints every point with a failed check
-  int point_fails [3];
+  int point_fails [4];
 
   task automatic note_point();
     string names;
@@ -261,6 +270,8 @@ module tb_axi_reset_split;
                       || (own[0] == HOST_LO && own[1] == HOST_HI),
             $sformatf("words %h %h, writes:%s", own[0], own[1], write_log()));
   endtask
+
+  `PORT_RESET_MONITOR
 
   // -------------------------------------------------------------------------
   // AXI master
@@ -390,6 +401,15 @@ module tb_axi_reset_split;
     end
   end
 
+  always @(negedge axi_rst_n) begin
+    if (bad == 4 && split_on) begin
+      force u_slave.s_axi_arready = 1'b1;
+      @(posedge axi_clk);
+      #1;
+      release u_slave.s_axi_arready;
+    end
+  end
+
   task automatic clear_bad();
     release u_slave.req_addr;
     release u_slave.req_wdata_hi;
@@ -407,6 +427,7 @@ module tb_axi_reset_split;
 
   task automatic bring_up();
     split_on = 1'b0;
+    clear_port_counts();
     master_idle();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -527,6 +548,7 @@ module tb_axi_reset_split;
                 $sformatf("ID read result %0d, data %h", read_result, read_data));
         repeat (4) @(posedge clk);
         check_slots();
+        verdict(OUTPUT_IN_AXI_RESET, output_in_axi_reset == 0, port_note);
         clear_bad();
         points++;
         note_point();

@@ -17,7 +17,7 @@ module tb_core_reset_split;
   localparam int WRITES = 0;
   localparam int READS = 1;
 
-  // +bad=N, 1 to 7, puts in a fault for one check to find (bad inputs below)
+  // +bad=N, 1 to 8, puts in a fault for one check to find (bad inputs below)
   int bad;
   int step_ps;
   int rounds;
@@ -30,13 +30,18 @@ module tb_core_reset_split;
   logic core_rst_n;
   logic clear_n;
   logic rst_level_n;
+  logic rst_early_n;
+  logic core_early_n;
 
-  // Only the repaired synchronizer has clear_n and rst_level_n, which .*
-  // ties to the bench's signals. The same bench then builds with either
-  // release of the RTL. Without delays rst_level_n equals core_rst_n.
+  // .* ties the ports that older releases lack to the bench's signals:
+  // clear_n and rst_level_n, which the synchronizer has since release 1.2,
+  // and rst_early_n and the slaves' core_early_n, which came with the
+  // lagging synchronizer. The same bench then builds with each release of
+  // the RTL. Without delays rst_level_n equals core_rst_n.
   assign clear_n = 1'b1;
+  assign core_early_n = rst_early_n;
 
-  qsic_reset_sync u_core_rst_sync (
+  `CORE_RST_SYNC u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
@@ -111,7 +116,8 @@ module tb_core_reset_split;
     .req_wdata_lo  (req_wdata_lo),
     .req_wdata_hi  (req_wdata_hi),
     .ack           (ack),
-    .ack_data      (ack_data)
+    .ack_data      (ack_data),
+    .*
   );
 
   qsic_regs u_regs (
@@ -219,7 +225,8 @@ module tb_core_reset_split;
     .req_wdata_lo  (shadow_req_wdata_lo),
     .req_wdata_hi  (shadow_req_wdata_hi),
     .ack           (shadow_ack),
-    .ack_data      (shadow_ack_data)
+    .ack_data      (shadow_ack_data),
+    .*
   );
 
   // -------------------------------------------------------------------------
@@ -396,19 +403,22 @@ module tb_core_reset_split;
   localparam int ON_EDGES = 4;
   localparam int READ_DATA = 5;
   localparam int IN_STEP = 6;
+  localparam int READY_IN_CORE_RESET = 7;
 
-  string check_name [7] = '{
+  string check_name [8] = '{
     "one response per access",
     "SLVERR for an access that the core reset meets",
     "no plan write after its access's SLVERR",
     "next access answered",
     "s_axi outputs change at axi_clk rising edges only",
     "read data matches the response",
-    "shadow slave in step at the reset"
+    "shadow slave in step at the reset",
+    "no ready output high at an axi_clk edge of the core reset"
   };
-  int    check_runs [7];
-  int    check_fails [7];
-  int    bad_target [8] = '{-1, ONE_RESPONSE, MET_SLVERR, NO_LATE_WRITE, ANSWERED, ON_EDGES, READ_DATA, IN_STEP};
+  int    check_runs [8];
+  int    check_fails [8];
+  int    bad_target [9] = '{-1, ONE_RESPONSE, MET_SLVERR, NO_LATE_WRITE, ANSWERED, ON_EDGES, READ_DATA, IN_STEP,
+                            READY_IN_CORE_RESET};
   string sweep_name;
   longint point_offset;
   int    points;
@@ -417,7 +427,7 @@ module tb_core_reset_split;
   int    first_slverr [2];
 
   // +list prints every point with a failed check
-  int point_fails [7];
+  int point_fails [8];
   bit list_points;
   bit only_point;
   int only_offset;
@@ -566,6 +576,8 @@ module tb_core_reset_split;
     end
   end
 
+  `PORT_RESET_MONITOR
+
   // -------------------------------------------------------------------------
   // AXI master
 
@@ -654,9 +666,11 @@ module tb_core_reset_split;
   end
 
   // 2: the slave blind to the core reset
+  // core_up is forced, since it takes the core reset directly as well as
+  // through core_ready.
   always @(negedge rst_n) begin
     if (bad == 2 && split_on) begin
-      force u_slave.core_ready = 1'b1;
+      force u_slave.core_up = 1'b1;
     end
   end
 
@@ -697,8 +711,17 @@ module tb_core_reset_split;
     end
   end
 
+  // 8: the slave blind to the sampled pin, so that its readies stay up
+  // until the core reset, as in release 1.2
+  always @(negedge rst_n) begin
+    if (bad == 8 && split_on) begin
+      force core_early_n = 1'b1;
+    end
+  end
+
   task automatic clear_bad();
-    release u_slave.core_ready;
+    release core_early_n;
+    release u_slave.core_up;
     release u_slave.s_axi_bvalid;
     release u_slave.req;
     release u_regs.ack;
@@ -718,6 +741,7 @@ module tb_core_reset_split;
 
   task automatic bring_up();
     split_on = 1'b0;
+    clear_port_counts();
     master_idle();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -825,6 +849,7 @@ module tb_core_reset_split;
     if (sweep_name == "reads") begin
       verdict(READ_DATA, read_wrong == 0, response_note);
     end
+    verdict(READY_IN_CORE_RESET, ready_in_core_reset == 0, port_note);
   endtask
 
   task automatic sweep(input int kind);
@@ -847,16 +872,18 @@ module tb_core_reset_split;
     end
     $display("%s: the slave starts the access %0d ps after the reference edge", sweep_name, start_edge);
 
-    // The pin sweeps from two axi_clk periods before the start edge to three
-    // after it, past the edge that raises the response of a write. The
-    // repaired synchronizer acts two clk edges after its pin, and with this
-    // range it also meets the access before the slave starts it.
+    // The pin sweeps from two axi_clk periods and LAG_PS before the start
+    // edge to three periods after it, past the edge that raises the
+    // response of a write. The core reset asserts two clk edges after the
+    // pin in release 1.2 and five in the lagging synchronizer, so it meets
+    // the access before the slave starts it in either, and the sampled pin
+    // that closes the readies falls across the whole access.
     for (int r = 0; r < rounds; r++) begin
-      for (longint offset = -2 * AXI_PS; offset < 3 * AXI_PS; offset += step_ps) begin
+      for (longint offset = -2 * AXI_PS - LAG_PS; offset < 3 * AXI_PS; offset += step_ps) begin
         if (only_point && offset != only_offset) begin
           continue;
         end
-        split_point = 1 + 1000000 * kind + 100000 * r + int'((offset + 2 * AXI_PS) / step_ps);
+        split_point = 1 + 1000000 * kind + 100000 * r + int'((offset + 2 * AXI_PS + LAG_PS) / step_ps);
         point_offset = offset;
         split_skew_ps = skew_min_ps + point_draw(0) % (skew_max_ps - skew_min_ps + 1);
         bring_up();

@@ -42,13 +42,18 @@ module tb_ctx_reset_split;
   logic core_rst_n;
   logic clear_n;
   logic rst_level_n;
+  logic rst_early_n;
+  logic core_early_n;
 
-  // Only the repaired synchronizer has clear_n and rst_level_n, which .*
-  // ties to the bench's signals. The same bench then builds with either
-  // release of the RTL. Without delays rst_level_n equals core_rst_n.
+  // .* ties the ports that older releases lack to the bench's signals:
+  // clear_n and rst_level_n, which the synchronizer has since release 1.2,
+  // and rst_early_n and the slave's core_early_n, which came with the
+  // lagging synchronizer. The same bench then builds with each release of
+  // the RTL. Without delays rst_level_n equals core_rst_n.
   assign clear_n = 1'b1;
+  assign core_early_n = rst_early_n;
 
-  qsic_reset_sync u_core_rst_sync (
+  `CORE_RST_SYNC u_core_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
@@ -280,7 +285,8 @@ module tb_ctx_reset_split;
     .req_wdata_lo  (req_wdata_lo),
     .req_wdata_hi  (req_wdata_hi),
     .ack           (ack),
-    .ack_data      (ack_data)
+    .ack_data      (ack_data),
+    .*
   );
 
   // -------------------------------------------------------------------------
@@ -861,9 +867,11 @@ module tb_ctx_reset_split;
     first_write -= reference_ps;
     last_write -= reference_ps;
 
-    // sweep from two axi_clk periods before the first write to one after the last
+    // The pin sweeps from two axi_clk periods and LAG_PS before the first
+    // write to one period after the last, so that the core reset of either
+    // synchronizer meets every write.
     for (int r = 0; r < rounds; r++) begin
-      for (longint offset = first_write - 2 * AXI_PS; offset < last_write + AXI_PS; offset += step_ps) begin
+      for (longint offset = first_write - 2 * AXI_PS - LAG_PS; offset < last_write + AXI_PS; offset += step_ps) begin
         if (only_point && offset - first_write != only_offset) begin
           continue;
         end
