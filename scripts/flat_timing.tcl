@@ -204,7 +204,7 @@ if {$mode ne "shift"} {
   # synchronizer flop, the endpoints that take its clear, and those timed
   # for hold alone
   set sources {
-    *u_core_rst_sync.released* {*u_axi_slave.* *u_bist_ctrl.bist_fail*} {*u_ctx_mgr.u_banks.g_bank*u_macro/A_*}
+    *u_core_rst_sync*stretched* {*u_axi_slave.* *u_bist_ctrl.bist_fail*} {*u_ctx_mgr.u_banks.g_bank*u_macro/A_*}
     *u_axi_rst_sync.released* {*} {}
   }
   set checks {}
@@ -221,10 +221,10 @@ if {$mode ne "shift"} {
   # sym_ready and the fail bits' update by the core reset, res_valid by the
   # always-on group's synchronizer beside the combiner
   set gates [list \
-    *u_core_rst_sync.released* [concat \
+    *u_core_rst_sync*stretched* [concat \
       [get_pins -quiet -hierarchical *u_ctx_mgr.u_banks.g_bank*u_macro/A_MEN] \
       [get_ports -quiet sym_ready] [get_pins -quiet -hierarchical *u_bist_ctrl.bist_fail*/D]] \
-    *u_group_rst_sync.released* [get_ports -quiet res_valid]]
+    *u_group_rst_sync*stretched* [get_ports -quiet res_valid]]
   set gated_names {}
   foreach {pattern gated} $gates {
     set gate_cell [get_cells -quiet -hierarchical $pattern]
@@ -303,6 +303,38 @@ if {$mode ne "shift"} {
     }
   }
   set ::sta_preset_clear_arcs_enabled 0
+
+  # AXI port reset
+  # axi_rst_n clears the AXI ready and valid outputs between edges through
+  # u_port_rst_sync, so that clear must reach those output registers alone,
+  # and they the ports alone. A scan input takes nothing while scan_en is
+  # low.
+  set bypass [get_cells -quiet -hierarchical *u_port_rst_sync*u_bypass*]
+  if {[llength $bypass] != 1} {
+    stop "[llength $bypass] cells match the AXI port reset's multiplexer"
+  }
+  set port_cleared {}
+  foreach end [get_fanout -from [get_pins -of_objects $bypass -filter "direction == output"] -flat -endpoints_only] {
+    if {[get_property $end lib_pin_name] ne "RESET_B"} {
+      stop "the AXI port reset reaches [get_full_name $end], which is no clear"
+    }
+    lappend port_cleared [get_cells -of_objects $end]
+  }
+  if {[llength $port_cleared] != 5} {
+    stop "the AXI port reset clears [llength $port_cleared] registers, not the five ready and valid outputs"
+  }
+  foreach cell $port_cleared {
+    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -flat -endpoints_only] {
+      if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        continue
+      }
+      if {[get_property $end lib_pin_name] ne "SCD"} {
+        stop "[get_full_name $cell], which the AXI port reset clears, reaches [get_full_name $end]"
+      }
+    }
+  }
+  puts "flat_timing: AXI port reset clears [llength $port_cleared] registers, which reach output ports alone"
+  lappend summary "port reset [llength $port_cleared] outputs"
 }
 
 set unused [lmap endpoint [dict keys $allowed] {

@@ -59,13 +59,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "func_off"]
 gated_by = ["iso_en_q"]
-reason = "core reset pin, sampled by two flops in u_core_rst_sync, in u_group_rst_sync for the always-on group and in u_region_rst_sync for the switched region, which the registered iso_en also clears; each internal reset asserts and releases at the second clk edge"
+reason = "core reset pin, sampled by two flops in u_core_rst_sync, in u_group_rst_sync for the always-on group and in u_region_rst_sync for the switched region, which the registered iso_en also clears; each internal reset asserts at the fifth clk edge and is released at the third, and the AXI slave takes the core synchronizer's second flop as data at axi_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func", "func_off"]
-reason = "AXI slave reset pin, sampled by two flops in u_axi_slave.u_axi_rst_sync; the slave's reset asserts and releases at the second axi_clk edge"
+reason = "AXI slave reset pin, sampled by two flops in u_axi_slave.u_axi_rst_sync, whose reset asserts and is released at the second axi_clk edge, and clearing the two flops of u_axi_slave.u_port_rst_sync at once, which clear the s_axi_* output registers and release them at the second axi_clk edge"
 
 [[crossing]]
 scheme = "other"
