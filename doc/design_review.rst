@@ -256,20 +256,19 @@ are S1 to S6.
        It gets SLVERR, but the port has taken a transfer while the logic
        behind it is in reset.
      - medium
-     - Not taken in release 1.2. Dropping the readies ahead of the core
-       reset needs a longer chain in the core's synchronizer (four
-       stages, the slave taking the second), which moves every reset
-       figure of the pages, the model and the benches. The specification
-       gives this transfer as the one exception.
-     - ``make unit-reset-split`` (SLVERR for every access that the core
-       reset meets); open
+     - Taken in release 1.3. The core reset asserts three ``clk`` edges
+       after the sampled pin, which the slave takes, so the readies are
+       low at every ``axi_clk`` edge of the core reset.
+     - the top bench's check of the ready outputs at every ``axi_clk``
+       edge of the core reset and ``reset_min``'s ``core_wait_trials``;
+       ``make unit-reset-split``
    * - S2
      - At power-up with ``clk`` not yet running, ``rst_n`` low and
        ``iso_en`` high, the clamps are undefined, since the core reset that
-       closes them needs two ``clk`` edges. Release 1.1 closed them from the
-       pin at once.
+       closes them needs two ``clk`` edges (five from release 1.3).
+       Release 1.1 closed them from the pin at once.
      - medium
-     - The integration notes require ``clk`` to run for two cycles with
+     - The integration notes require ``clk`` to run for five cycles with
        ``rst_n`` low before ``VDD_SW`` is first turned off. Closing the
        clamps from the pin at once was not taken, since a clamp that
        closes between edges would let a mixed save reach the context
@@ -290,10 +289,11 @@ are S1 to S6.
        falls, so a response valid can rise while ARESETn is low, which
        AXI4 asks not to happen.
      - low
-     - The interface page states it. A master in reset takes no response,
-       so the response is lost like any access that ``axi_rst_n`` meets.
-     - the top bench's ``resets`` and ``reset_min`` runs (outputs at their
-       reset values from the second edge)
+     - Taken in release 1.3. The ready and valid outputs are cleared from
+       the fall of ``axi_rst_n``.
+     - the top bench's check of the outputs at every ``axi_clk`` edge with
+       ``axi_rst_n`` low, ``reset_min``'s ``response_drop_trials`` and
+       ``make reset-sim``
    * - S5
      - The interface page's example said that an acknowledge one ``clk``
        cycle before the core reset gets OKAY. The slave sees it only at
@@ -314,3 +314,62 @@ are S1 to S6.
        clamps, which close at the same edge.
      - ``make flat-timing``, func and func_off at the slow and fast
        corners
+
+Port closure of release 1.3
+---------------------------
+
+Release 1.3 changed when the core reset asserts and how the AXI outputs
+take ``axi_rst_n``, so the change was reviewed in the same way by a
+reviewer with no part in it, who swept the phase and length of both pins
+through the RTL in simulation. The findings concern the first version of
+the change, in which the slave read the output registers that the pin
+clears. Its rows are P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An ``axi_rst_n`` pulse that no ``axi_clk`` edge samples cleared the
+       ready and valid outputs while the slave's state stayed. A response
+       waiting behind ``bready`` never came back, and a write handed on
+       after the pulse got no request, so the port hung (156 of 364 points
+       of a sweep of 0.5 to 14 ns pulses at 13 phases). The pulse is below
+       the minimum length, but release 1.2 passed over it.
+     - medium
+     - The pins are twins of registers that the AXI reset clears and the
+       slave reads. The pin clears only the twins, which take the slave's
+       next state again after their release, so such a pulse blanks the
+       outputs for two edges at most.
+     - ``make unit-reset-split`` (short pulses, no hang)
+   * - P2
+     - The request to the core clock registers was gated by the output
+       clear, so the pin reached a data input. Falling within the capture
+       window of the edge that raises ``req``, it could leave ``req``
+       metastable, and the core clock registers could take the request in
+       part.
+     - medium
+     - The gate is removed, and the pin's clear reaches no data input. A
+       request raised at the first two edges after the fall is carried
+       out whole, as the interface page gives.
+     - the crossing check of the sign-off command and the structure of
+       ``u_port_rst_sync``'s fan-out in ``make flat-timing``
+   * - P3
+     - The cleared outputs fed the handshake terms, so the clear reached
+       the slave's held address, data and state between edges, where the
+       AXI reset clears them at an edge.
+     - low
+     - The twins of P1 feed the handshake terms.
+     - as P2
+   * - P4
+     - The pages said that the core reset starts two edges after the
+       sampled pin (it is three), named no exception to resets changing
+       only after an edge, and left rows S1, S2 and S4 as they were.
+     - low
+     - Corrected.
+     - the pages

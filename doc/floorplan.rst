@@ -107,7 +107,7 @@ workload than the top's. The top takes the remaining 1.35%.
 Eight-lane derivative
 ---------------------
 
-The derivative ``qsic8`` keeps the floorplan of release 1.2: the same L with
+The derivative ``qsic8`` keeps the floorplan of release 1.3: the same L with
 the notch in the north-east, ``u_lanes_sw`` in the north-west,
 ``u_lanes_aon`` mirrored under the notch, and the top logic in the west of
 the lower strip and in the band, with its eight SRAMs in facing rows. The
@@ -142,7 +142,7 @@ For the group we add the two areas and divide by 0.62. The core keeps the
 height over width of the plan's first estimate (0.83 / 2.17), and the width is
 rounded up to whole sites and the height to whole rows before the margins are
 added. For the top the macro area counts both groups at the full outline
-above. The L is 80% of a box twice as wide as tall, and as in release 1.2 the
+above. The L is 80% of a box twice as wide as tall, and as in release 1.3 the
 box follows from area, since it is larger than the least box that the two
 groups need above each other with their channel. Both dies are fixed numbers
 in the derivative's layout settings (run record ``qsic8-outline``).
@@ -150,7 +150,7 @@ in the derivative's layout settings (run record ``qsic8-outline``).
 Lane columns
 ~~~~~~~~~~~~
 
-In release 1.2 the group's banks stand in a row along the north edge, and any
+In release 1.3 the group's banks stand in a row along the north edge, and any
 that do not fit stand along the south edge. The derivative's group stands each
 lane's bank pair in a column along the north edge instead, both banks with
 their pins down, so that each lane's logic sits under its own pair. The
@@ -163,7 +163,7 @@ tracks at the gap's mouths by two tracks a gcell, and at 90 um by one. The gap
 keeps its cells at full density: the placer takes a density blockage as a
 hard one, and the upper banks' read registers must stand right at their pins
 in the gap. Upright tracks are the scarce ones beside the columns, so the
-group keeps less of Metal2 in hand for the router than release 1.2's group
+group keeps less of Metal2 in hand for the router than release 1.3's group
 does (0.45 against 0.65).
 
 Group pins
@@ -177,7 +177,7 @@ Pins near the group's east end would be about 0.7 mm from the combiner in
 from the group's west end on its pin edge, where both instances reach the
 combiner over about the same length. Both routes then carry the same register
 stages (specification, group pipeline). The other pins stay in the west of the
-pin edge from 40 um, as in release 1.2, facing the top logic.
+pin edge from 40 um, as in release 1.3, facing the top logic.
 
 Top grid
 ~~~~~~~~

@@ -12,27 +12,31 @@ interface page and the behaviour in the specification.
 Releases
 --------
 
-These notes describe release 1.2. Release 1.1 was release 1.0.1 with one
+These notes describe release 1.3. Release 1.1 was release 1.0.1 with one
 functional change, the counter clear (interface page, counter clear), made
-as an ECO on release 1.0.1's routed top. Release 1.2 has the counter clear
-in its RTL and is laid out anew on the same fixed die. For chip integration
-it differs from release 1.1 in these points:
+as an ECO on release 1.0.1's routed top. Release 1.2 had the counter clear
+in its RTL, sampled every reset pin and was laid out anew on the same fixed
+die. Release 1.3 mends the AXI port around both resets and is laid out
+anew. For chip integration it differs from release 1.2 in these points:
 
-* Every reset synchronizer samples its reset pin, so the core and the AXI
-  slave run on for two edges of their clocks after ``rst_n`` or
-  ``axi_rst_n`` falls (section Resets below).
-* The AXI ready outputs fall at the first ``axi_clk`` edge after the core
-  reset asserts, and every ``s_axi_*`` output changes only at ``axi_clk``
-  edges while ``axi_rst_n`` is high (interface page, AXI behaviour).
-* ``TRACK_HI`` bit 31 reads 0 in every slot, also in one never written since
-  power-up.
+* The core reset asserts at the fifth ``clk`` edge after ``rst_n`` falls
+  and is released at the third after it rises (release 1.2: the second and
+  the second), so the core runs on for four edges after ``rst_n`` falls and
+  leaves reset one edge later (section Resets below).
+* The AXI ready outputs fall at the first ``axi_clk`` edge after the
+  sampled ``rst_n`` falls, ahead of the core reset, so the slave takes no
+  transfer while the core is in reset (interface page, AXI behaviour).
+* The AXI ready and valid outputs go to 0 as soon as ``axi_rst_n`` falls.
+* ``region_ready`` rises four cycles after ``iso_en`` falls, and ``clk``
+  must run for five cycles with ``rst_n`` low before ``VDD_SW`` is first
+  turned off.
 * Every view of the hand-off set comes from the new layout.
 
 The eight-lane derivative ``qsic8`` is built from the same sources with
 ``LANES_PER_GROUP`` = 4 and is not a release.
 
 Figures below that come from a layout name its run, since they change with
-each layout, and none of them comes from release 1.2's layout yet.
+each layout, and none of them comes from release 1.3's layout yet.
 ``top-36`` and ``group-11`` are release 1.0.1's layouts, which release 1.1
 kept for the group and as the start of its ECO, and ``eco-1`` is release
 1.1's ECO layout of the top.
@@ -628,9 +632,11 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are sampled by two-flop reset synchronizers on
-their own clocks, so each internal reset asserts and is released at the
-second rising edge of its clock after the pin changes (specification,
-resets). The cycle after the core's release is cycle 0 of the core time
+their own clocks. The core reset asserts at the fifth rising edge of
+``clk`` after ``rst_n`` falls and is released at the third after it rises,
+and the AXI reset asserts and is released at the second rising edge of
+``axi_clk`` after ``axi_rst_n`` changes (specification, resets). The AXI
+ready and valid outputs go to 0 as soon as ``axi_rst_n`` falls. The cycle after the core's release is cycle 0 of the core time
 base, and the first valid residual leaves in cycle 1032. ``trst_n`` clears
 the test access port at once. The reset pins are constrained to reach the
 flops that take them within one core period (6.451 ns), with no hold check.
@@ -652,7 +658,9 @@ flops that take them within one core period (6.451 ns), with no hold check.
    * - ``axi_rst_n``
      - ``axi_clk``
      - 4 ``axi_clk`` cycles
-     - The AXI slave alone, through ``u_axi_slave.u_axi_rst_sync``.
+     - The AXI slave alone, through ``u_axi_slave.u_axi_rst_sync``, and
+       its ready and valid outputs at once through
+       ``u_axi_slave.u_port_rst_sync``.
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles
@@ -677,8 +685,10 @@ registered copy of
 the reset of ``u_lanes_sw`` and the status ``region_ready``. In test mode
 every reset synchronizer passes its reset pin through one multiplexer cell
 of the kit, so the reset pins control every flop during scan. In functional
-mode that cell keeps the pin off the reset net, and the pin reaches no flop
-but the first of each synchronizer.
+mode that cell keeps the pin off the reset net. ``rst_n`` reaches no flop
+but the first of each synchronizer, and ``axi_rst_n`` also clears both
+flops of ``u_axi_slave.u_port_rst_sync``, which clear the AXI ready and
+valid outputs and nothing else.
 
 Port budgets
 ------------
@@ -797,7 +807,7 @@ Power sequence of the switched region
 
 Every reset synchronizer samples its pin, so the block needs ``clk``
 running while ``rst_n`` is low. At power-up and before ``VDD_SW`` is first
-turned off, ``clk`` must run for at least two cycles with ``rst_n`` low;
+turned off, ``clk`` must run for at least five cycles with ``rst_n`` low;
 until then the clamps, which the core reset closes, are not defined.
 
 The chip turns ``VDD_SW`` off when the carrier plan needs at most
@@ -808,7 +818,7 @@ The chip turns ``VDD_SW`` off when the carrier plan needs at most
 #. Turn ``VDD_SW`` off, and later on again.
 #. Once the rail is stable, lower ``iso_en``. One cycle later the clamps
    open and ``u_region_rst_sync`` samples ``rst_n`` again, so
-   ``region_ready`` rises two cycles after that, and switched lanes take
+   ``region_ready`` rises three cycles after that, and switched lanes take
    slots announced from then on.
 
 ``iso_en`` must stay high for at least 8 ``clk`` cycles. It is registered
@@ -1017,7 +1027,7 @@ Open items and known weaknesses
 -------------------------------
 
 The items below stand against release 1.1, its RTL and the views of
-``top-36``, ``group-11`` and ``eco-1``, since release 1.2's layout has not
+``top-36``, ``group-11`` and ``eco-1``, since release 1.3's layout has not
 yet given its own figures. After the verdict, the table lists what was
 settled after the RTL freeze and then the weaknesses that remain.
 

@@ -341,27 +341,35 @@ the bank write, so an announcement made after ``s_axi_bvalid`` rises copies
 the new plan.
 
 Every ``s_axi_*`` output changes only at rising edges of ``axi_clk`` while
-``axi_rst_n`` is high, also around a core reset. The ready outputs
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the
-slave's own reset is active.
+``axi_rst_n`` is high, also around a core reset. When ``axi_rst_n`` falls
+the ready and valid outputs go to 0 at once, between edges, and stay 0
+until the AXI reset is released.
 
-No register of the slave is cleared by the core reset, which it takes as
-data at rising edges of ``axi_clk``. The core reset asserts just after a
-``clk`` edge, which is either an ``axi_clk`` edge or the ``clk`` edge midway
-between two. From the first rising edge of ``axi_clk`` after it up to the
-first after the core reset is released, the slave counts the core as down.
-At that first edge the ready outputs fall, an access that the slave has
-handed to the core clock registers ends with SLVERR (with data 0 for a
-read) whether or not they have acknowledged it, and its request is
-withdrawn. While the core is down the slave hands no access to the core
-clock registers, clears the staging flag and answers every access that it
-holds with SLVERR.
+No register of the slave is cleared by the core reset. The slave takes two
+signals of the core's reset synchronizer as data at rising edges of
+``axi_clk``: the sampled ``rst_n``, which falls at the second ``clk`` edge
+after ``rst_n`` falls, and the core reset, which asserts three ``clk`` edges
+later. The ready outputs ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` fall at the first ``axi_clk`` edge after the sampled
+``rst_n`` falls, so they are low at every ``axi_clk`` edge from the one at
+which the core reset asserts until after its release. An access whose valid
+rises after the last ``axi_clk`` edge before the core reset asserts
+therefore waits for the release.
+
+The core reset asserts just after a ``clk`` edge, which is either an
+``axi_clk`` edge or the ``clk`` edge midway between two. From the first
+rising edge of ``axi_clk`` after it up to the first after the core reset is
+released, the slave counts the core as down. At that first edge an access
+that the slave has handed to the core clock registers ends with SLVERR
+(with data 0 for a read) whether or not they have acknowledged it, and its
+request is withdrawn. While the core is down the slave hands no access to
+the core clock registers, clears the staging flag and answers every access
+that it holds with SLVERR.
 
 So a response raised at or before the last ``axi_clk`` edge before the core
 reset asserts is the usual one, and every access whose address or data has
 transferred and whose response comes later gets SLVERR. This includes a
-transfer taken at the first edge, where the ready outputs were still high,
-and a write whose other half transfers only after the core reset. A
+write whose other half transfers only after the core reset. A
 ``PLAN_HI`` write that gets SLVERR is written whole if the context banks
 took it by the ``clk`` edge at which the core reset asserts, and not at all
 otherwise. After the core reset is released the ready outputs rise at the
@@ -376,26 +384,22 @@ the acknowledge there. Had the registers acknowledged the read two ``clk``
 cycles (one ``axi_clk`` cycle) earlier, it would have got OKAY at the
 ``axi_clk`` edge before the core reset asserts.
 
-``axi_rst_n`` alone leaves the core running. The slave's own reset asserts
-at the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls. Every
-``s_axi_*`` output then takes its reset value (0, which is OKAY for the
-responses) and keeps it while that reset is active, the access in progress
-is lost without a response, and the staging register is cleared. The
+``axi_rst_n`` alone leaves the core running. When it falls the ready and
+valid outputs go to 0 at once, so a response that was waiting is dropped,
+and the access in progress is lost without a response. Behind the closed
+port the slave runs on until its own reset asserts at the second rising
+edge of ``axi_clk`` after ``axi_rst_n`` falls, so it can still hand an
+access that it holds to the core clock registers at those two edges. Its
+reset then sets the other ``s_axi_*`` outputs to their reset values (0,
+which is OKAY for the responses) and clears the staging register. The
 request to the core clock registers and its fields are cleared at the next
 rising edge of ``axi_clk``, the third after ``axi_rst_n`` falls, and never
 between edges, so the core clock registers take either the whole request or
-none of it. A request that they take is carried out with the host's own
-words, without a response, and no other slot or counter is written. After
-the AXI reset is released, the ready outputs rise at the next rising edge
-of ``axi_clk``, the third after ``axi_rst_n`` rises, unless the core is in
-reset.
-
-Note that the slave runs on for the first two ``axi_clk`` edges after
-``axi_rst_n`` falls, so a ready output can still be high and a response
-valid can still rise there, although AXI4 asks for the valids to be low
-during reset. A master in reset drives its own valids low and takes no
-response, so such a response is lost like any access that ``axi_rst_n``
-meets.
+none of it. A request that they
+take is carried out with the host's own words, without a response, and no
+other slot or counter is written. After the AXI reset is released, the
+ready outputs rise at the next rising edge of ``axi_clk``, the third after
+``axi_rst_n`` rises, unless the core is in reset.
 
 While the core is held for memory BIST, status and counter accesses are
 served and plan and tracked-state accesses wait, and every access behind a
@@ -582,7 +586,7 @@ changed it.
      - A burst whose last sample is in the sum in cycle ``t`` puts its save
        on ``save_valid`` in cycle ``t + 11``. Saves that are due in the same
        cycle leave one a cycle in consecutive cycles, in any order. That is
-       two at most in release 1.2 and four in ``qsic8``.
+       two at most in release 1.3 and four in ``qsic8``.
    * - ``hold`` high from cycle ``h`` to ``f``
      - The sum carries no sample of a burst in play from cycle ``h + 12`` on,
        and such a burst makes no save. ``save_valid`` is low from ``h + 2``

@@ -92,11 +92,12 @@ A few outcomes cannot be fixed at all, and the vectors then leave them open:
   its data mask as 0. Such writes only write the value that the register
   already holds. An access whose valid rises up to two lines after ``rst_n``
   falls is written as ``f`` as well, since the AXI slave can take it before
-  it sees the core reset.
-- The core reset synchronizer samples ``rst_n``, so the core runs on for two
-  lines after ``rst_n`` falls. Line 0 follows the first edge, while the
-  synchronizer's second flop still holds its power-up state, so it is
-  written as ``x``.
+  its ready outputs close.
+- The core reset asserts at the fifth edge after ``rst_n`` falls, so the
+  core runs on for four lines after the fall, and is released at the third
+  edge after ``rst_n`` rises. Lines 0 to 3 follow edges at which the core
+  reset's flop still holds its power-up state, so they are written as
+  ``x``.
 - The tracked state of a slot whose burst was dropped or cancelled before its
   acquisition was due, or was in flight at a core reset, is unknown. The
   model marks it so, and the generator fails if a run reads it.
@@ -126,8 +127,8 @@ The cases are generated, never edited. From the top of the checkout:
 writes all thirteen runs into ``tests/cases`` (about 13 seconds on two
 processes). ``--seed`` changes the seed of every run, ``--out`` the folder,
 and run names on the command line select runs. The longest runs are
-``axi``, with 178,940 lines because it goes on with the tests of the counter
-clear, and ``bist``, with 23,184. An access carries a write strobe, 0xF
+``axi``, with 178,944 lines because it goes on with the tests of the counter
+clear, and ``bist``, with 23,190. An access carries a write strobe, 0xF
 unless the run gives another, and a write with any other strobe gets
 SLVERR.
 
@@ -136,7 +137,7 @@ The eight-lane derivative
 
 The package reads the lane count of ``qsic8`` from the define
 ``QSIC_LANES_PER_GROUP``, which the model cannot see, so its regular
-expression finds the 2 of release 1.2. Both generators therefore take
+expression finds the 2 of release 1.3. Both generators therefore take
 ``--lanes-per-group 4``, which sets the environment variable before the
 model is imported. Without the option they write the four-lane vectors
 byte for byte. The derivative's runs are written into ``tests/cases/qsic8``:
@@ -175,36 +176,36 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
    :widths: 20 20 20 40
 
    * - Run
-     - Release 1.2
+     - Release 1.3
      - ``qsic8``
      - Change
    * - ``workload``
-     - 21,018
-     - 21,978
+     - 21,020
+     - 21,980
      - eight lanes
    * - ``slots``
-     - 7,162
-     - 8,122
+     - 7,164
+     - 8,124
      - eight lanes a round, lanes 4 to 7 at 4.5 samples per symbol
    * - ``region``
-     - 9,086
-     - 9,246
+     - 9,088
+     - 9,248
      - lane 6 added
    * - ``doppler``
-     - 8,230
-     - 8,550
+     - 8,232
+     - 8,552
      - eight lanes
    * - ``axi``
-     - 178,940
-     - 179,580
+     - 178,944
+     - 179,584
      - eight lanes of tracked state
    * - ``bist``
-     - 23,184
-     - 23,824
+     - 23,190
+     - 23,830
      - eight lanes across the withdrawn request
    * - ``window``
-     - 13,502
-     - 14,142
+     - 13,504
+     - 14,144
      - lanes 4 to 7 at start symbols 1 and 2, last word at ``S + 960``
 
 Counts are in lines. ``turnaround``, ``resets``, ``reset_min``, ``plan``,
@@ -235,7 +236,13 @@ drops that the run sets out to cause.
      - Each reset at its minimum length alone and together, then ``rst_n``
        and ``axi_rst_n`` falling in each cycle from two lines before an
        access's valid rises to eleven lines after it (offsets -2 to 11 in
-       ``transfer_trials``).
+       ``transfer_trials``). In ``core_wait_trials`` a status read, a
+       counter clear, a plan write and a plan read each raise their valid
+       just after the last ``axi_clk`` edge before the core reset asserts,
+       once with the reset asserting midway between ``axi_clk`` edges and
+       once at one, and must wait and get OKAY after the release. In
+       ``response_drop_trials`` ``axi_rst_n`` falls while a read's and a
+       write's response wait untaken (``ready=N``).
    * - ``slots``
      - Three rounds of one slot a lane, all starting in one cycle and
        announced in consecutive cycles, with leads near 900, down to 32, and

@@ -52,8 +52,8 @@ Time base
 
 All core timing is counted in composite samples. Cycle 0 is the first ``clk``
 cycle after the core reset is released: with ``rst_n`` high at rising edge
-``R``, the reset synchronizer releases the core after edge ``R + 1``, and
-cycle 0 ends at edge ``R + 2``. The composite sample on ``cmp_i`` and
+``R``, the reset synchronizer releases the core after edge ``R + 2``, and
+cycle 0 ends at edge ``R + 3``. The composite sample on ``cmp_i`` and
 ``cmp_q`` at the rising edge that ends cycle ``n`` has index ``n``. The core
 counts the index in 20 bits and every comparison of indices is made modulo
 2\ :sup:`20`.
@@ -328,7 +328,7 @@ and which the registered ``iso_en`` clears at once. Its output is
    ``region_ready`` falls.
 #. Turn ``VDD_SW`` off, and later on again.
 #. Lower ``iso_en`` no earlier than the rail is stable. The clamps open one
-   cycle later, and ``region_ready`` rises three cycles later.
+   cycle later, and ``region_ready`` rises four cycles later.
 
 The clamps are also closed while the core is in reset and in the first
 cycle after it, whatever ``iso_en`` holds, so a region that is off when the
@@ -366,19 +366,21 @@ Resets
      - Minimum length
    * - ``rst_n``
      - ``clk``
-     - The core reset asserts at the second rising edge of ``clk`` after
-       ``rst_n`` falls and is released at the second after it rises. It
+     - The core reset asserts at the fifth rising edge of ``clk`` after
+       ``rst_n`` falls and is released at the third after it rises. It
        clears the core, the counters and the in-flight records, and both
        groups through synchronizers of their own that act on the same
-       edge, or one edge apart when ``rst_n`` changes right at an edge. Context memories keep their contents, and from the next
-       ``clk`` edge no context access is made.
+       edge, or one edge apart when ``rst_n`` changes right at an edge.
+       Context memories keep their contents, and from the next ``clk``
+       edge no context access is made.
      - 8 ``clk`` cycles
    * - ``axi_rst_n``
      - ``axi_clk``
-     - The AXI reset asserts at the second rising edge of ``axi_clk`` after
-       ``axi_rst_n`` falls and is released at the second after it rises. It
-       clears the AXI slave alone, with its staging register. An access in
-       progress is lost. The core keeps running.
+     - The AXI ready and response valid outputs go to 0 when ``axi_rst_n``
+       falls. The AXI reset asserts at the second rising edge of ``axi_clk`` after
+       ``axi_rst_n`` falls and is released at the second after it rises.
+       It clears the AXI slave alone, with its staging register. An access
+       in progress is lost. The core keeps running.
      - 4 ``axi_clk`` cycles
    * - ``trst_n``
      - ``tck``
@@ -393,9 +395,13 @@ Resets
      - 8 ``clk`` cycles of ``iso_en``
 
 ``rst_n`` and ``axi_rst_n`` are sampled by two-flop synchronizers, and the
-logic behind each runs as usual until its internal reset asserts. The core,
-AXI and region resets therefore change only just after a rising edge of
-their own clock. Most registers take them as an asynchronous clear, which
+logic behind each runs as usual until its internal reset asserts. The core
+reset asserts once the sampled ``rst_n`` has been low at three ``clk``
+edges, which leaves the AXI slave an ``axi_clk`` edge to close its port
+first, and is released one edge after the sampled pin rises. The core, AXI
+and region resets therefore change only just after a rising edge of their
+own clock. The one clear that acts between edges is that of the AXI ready
+and valid outputs, which reaches the pins alone. Most registers take them as an asynchronous clear, which
 needs a good part of a ``clk`` cycle to reach every register through the
 reset's buffer tree, and logic behind a cleared register settles later
 still. Where a register or a macro takes data from another reset domain,
@@ -406,33 +412,41 @@ the reset is therefore taken at a clock edge:
   core reset asserts, so ``ack`` and its read data change only at ``clk``
   edges.
 * No register of the AXI slave is cleared by the core reset. The slave
-  samples it at ``axi_clk`` edges (interface page, AXI behaviour).
+  samples it and the sampled ``rst_n`` at ``axi_clk`` edges (interface
+  page, AXI behaviour).
 * The slave's request to the core clock registers, with its address and
   data, is cleared by the AXI reset at the first ``axi_clk`` edge after that
   reset asserts, the third after ``axi_rst_n`` falls. The slave's other
-  registers and its outputs are cleared when its reset asserts.
+  registers are cleared when the AXI reset asserts. Its ready and valid
+  outputs are cleared from the fall of ``axi_rst_n`` by a second
+  synchronizer that asserts at once and is released with the AXI reset.
+  They drive the pins only, and the slave itself reads twins of them that
+  the AXI reset clears.
 * The core reset gates the memory enables of the context macros, timed as
   data, so the last context access is made at the ``clk`` edge at which the
   core reset asserts. From the next edge on none is made, and none is ever
   made in part.
 
-A pin that is low for ``n`` cycles of its clock gives an internal reset of
-at least ``n - 1`` cycles, since the sampling edge at either end may miss
-it. The core reset must last until the AXI slave has withdrawn a request
-to the core clock registers, which it does at the first ``axi_clk`` edge
-after the core reset asserts, two ``clk`` cycles later at most. The minimum
-lengths give at least 7 ``clk`` cycles of core reset and 3 ``axi_clk``
-cycles of AXI reset.
+A pin that is low for ``n`` cycles of its clock gives an AXI reset of at
+least ``n - 1`` cycles and a core reset of at least ``n - 3``, since the
+sampling edge at either end may miss it and the core reset starts three
+edges after the sampled pin falls but ends one edge after it rises. The core
+reset must last until the AXI slave has withdrawn a request to the core
+clock registers, which it does at the first ``axi_clk`` edge after the core
+reset asserts, two ``clk`` cycles later at most. The minimum lengths give
+at least 5 ``clk`` cycles of core reset and 3 ``axi_clk`` cycles of AXI
+reset.
 
-No port accepts a transfer while the logic behind it is in reset, except
-that the AXI slave can take one at the first ``axi_clk`` edge after the core
-reset asserts, and answers it with SLVERR. ``sym_ready`` and ``res_valid``
-fall at the edge at which the core reset asserts and stay low during it, and
-a slot announcement during core reset is ignored. The AXI slave, which has
-its own reset, holds its ready outputs low while that reset is active, and
-from the first ``axi_clk`` edge after the core reset asserts until after its
-release. The interface page (AXI behaviour) gives which access gets SLVERR
-around a core reset.
+No port accepts a transfer while the logic behind it is in reset.
+``sym_ready`` and ``res_valid`` fall at the edge at which the core reset
+asserts and stay low during it, and a slot announcement during core reset
+is ignored. The AXI slave's ready outputs fall at the first ``axi_clk`` edge
+after the sampled ``rst_n`` falls, which is the third or fourth ``clk`` edge
+after ``rst_n`` falls, so they are low at the ``axi_clk`` edge at which the
+core reset asserts, if there is one, and at every ``axi_clk`` edge until
+after its release. They are also low from the fall of ``axi_rst_n`` until
+the AXI reset is released. The interface page (AXI behaviour) gives which
+access gets SLVERR around a core reset.
 
 Memory BIST
 -----------
