@@ -14,8 +14,13 @@ set die_height 2574.18
 # combiner's corner the channel keeps few cells, bar a strip over u_lanes_aon's pin
 # edge for the buffers of its partial sum. The placer takes a density
 # blockage as a hard one.
+# The strip is the 80 um that the pin edge's own density step already
+# thins. At 160 um the placer filled the free 80 um above that step with
+# correlator channel 6, strung out 1.4 mm east of the corner, whose
+# accumulators then read -1.41 ns at placement (the other channels -0.19 to
+# +0.41 ns) and missed setup in sign-off after the ECO stage.
 set channel_east_open 150.0
-set channel_east_margin 160.0
+set channel_east_margin 80.0
 set channel_east_density 5
 
 # The wires between the channel and the strip east of u_lanes_sw turn round
