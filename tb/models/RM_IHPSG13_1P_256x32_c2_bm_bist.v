@@ -10,8 +10,10 @@
 // The inputs are judged at the falling edge after the switch, when the time
 // step has settled. The edges after every switch are checked. The check
 // starts once the macro has been quiet (A_BIST_EN and every enable low) at
-// two edges in a row, so that a run from a random start state is judged
-// only after reset has acted.
+// two edges in a row with every BIST input at its reset value, so that a run
+// from a random start state is judged only after reset has acted. The core
+// reset takes five clock edges to assert, and a random state can leave the
+// macro quiet for two of them.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -100,7 +102,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 
   always @(posedge A_CLK) begin
     busy = {busy[0], (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0)};
-    quiet = {quiet[0], !busy[0] && A_BIST_EN === 1'b0};
+    quiet = {quiet[0], !busy[0] && A_BIST_EN === 1'b0 && bist_cleared};
     armed = armed || quiet == 2'b11;
     if (checks_after != 2'd0) begin
       if (busy[0])
