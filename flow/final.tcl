@@ -9,9 +9,11 @@ save_stage final
 write_def $results/final.def
 write_verilog $results/final.v
 
+# Timed on the kit's extraction rules, scaled per corner, as in the ECO stage
+# and sign-off. The platform's rcx_patterns.rules read the derivative's
+# last setup path 0.18 ns faster than sign-off did (+0.13 against -0.05 ns).
 source $::env(FLOW_DIR)/corner_spef.tcl
-use_kit_cut_resistance
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_corner_spef $results/final_spef
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/final_hold.rpt
 report_worst_slack -max > $reports/final_wns.rpt
