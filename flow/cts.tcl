@@ -13,8 +13,13 @@ estimate_parasitics -placement
 # since the builder would otherwise spend it on data paths. Sinks that are
 # blocks bring their own insertion delay from their views, and the tree
 # balances against it.
+# A level may be restricted to the stronger buffers (cts_buffers).
+set cts_options {}
+if {[info exists cts_buffers]} {
+  lappend cts_options -buf_list $cts_buffers
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -apply_ndr $cts_ndr
+  -apply_ndr $cts_ndr {*}$cts_options
 report_clock_skew > $reports/cts_skew_raw.rpt
 
 # A clock of a few registers may be left without a tree, its port wired

@@ -10,16 +10,21 @@ set die_height 2574.18
 # The top logic fills a third of its area, and the placer spread the
 # correlator into the channel under the notch as far as 1.3 mm east of the
 # inner corner. Its wires then all ran back west through the channel, whose
-# global route overflowed on 8,500 gcell edges. From 150 um east of the
-# combiner's corner the channel keeps few cells, bar a strip over u_lanes_aon's pin
-# edge for the buffers of its partial sum. The placer takes a density
-# blockage as a hard one.
+# global route overflowed on 8,500 gcell edges. From 500 um east of the
+# combiner's corner the channel keeps few cells, bar a strip over
+# u_lanes_aon's pin edge for the buffers of its partial sum. The placer
+# takes a density blockage as a hard one.
 # The strip is the 80 um that the pin edge's own density step already
 # thins. At 160 um the placer filled the free 80 um above that step with
 # correlator channel 6, strung out 1.4 mm east of the corner, whose
 # accumulators then read -1.41 ns at placement (the other channels -0.19 to
-# +0.41 ns) and missed setup in sign-off after the ECO stage.
-set channel_east_open 150.0
+# +0.41 ns) and missed setup in sign-off after the ECO stage. With the strip
+# at 80 um and the channel open for 150 um east of the corner, the cells
+# that the strip had held crowded the corner instead, and the next netlist
+# routed 164 gcell edges over the real tracks there, all correlator wires.
+# So the channel is open at full height for 500 um east of the corner, a
+# pocket of about the strip's old area in which a channel stays compact.
+set channel_east_open 500.0
 set channel_east_margin 80.0
 set channel_east_density 5
 
@@ -95,6 +100,13 @@ set supply_taps {
 # data pins, and those registers were left where they stood. The buffers go
 # and every register comes to its pin, as in the group.
 set read_register_buffers 1
+
+# cts
+# The tree builder gave a context bank's clock pin a branch through a
+# sg13g2_buf_1 and a sg13g2_buf_4 (0.9 ns for two levels, slew 0.37 ns), so
+# the macro's clock came 0.45 ns after its read registers' and the read
+# path missed by 0.08 ns. The tree takes no buffer weaker than buf_4.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # eco
 # On the repaired RTL sign-off read the accumulators of correlator channel 6
