@@ -207,14 +207,20 @@ The top's own cells fill about a third of the area that the groups and SRAMs
 leave, so the placer spreads them wherever there is room. In the first placed
 derivative it spread the correlator into the channel under the notch as far as
 1.3 mm east of the inner corner, and the channel's global route overflowed on
-its whole width. From 150 um east of the corner the channel now keeps no cells
-but in a strip 160 um deep over ``u_lanes_aon``'s pin edge, which carries the
-group's partial sum to the combiner. North-west of the corner a keep-out of
+its whole width. From 500 um east of the corner the channel now keeps no cells
+but in a strip 80 um deep over ``u_lanes_aon``'s pin edge, which carries the
+group's partial sum to the combiner. A strip of 160 um took a correlator
+channel strung out along it for 1.4 mm, whose accumulators missed setup, and
+a pocket of 150 um left the corner's global route over the real tracks, so
+the pocket of 500 um holds about the cells that the wide strip held, close
+together (run record ``release-1.3``). North-west of the corner a keep-out of
 100 x 400 um runs up the notch's west edge, because the wires between the
 channel and the strip east of ``u_lanes_sw`` turn round the corner there.
 The residual pins stand 60 um clear of the corner, the SRAMs of a row 80 um
 apart, and Metal2 and Metal3 are held back 0.3 (run record
-``qsic8-placement``).
+``qsic8-placement``). The derivative's clock tree takes no buffer weaker
+than ``sg13g2_buf_4``, since a branch of a ``sg13g2_buf_1`` once delayed a
+context bank's clock 0.45 ns behind its read registers'.
 
 The drop budget is split anew, because the top carries both groups' current
 from the taps. Of the 1.6% at the workload's own power the group takes
