@@ -91,7 +91,11 @@ def main(argv):
     if outside:
         raise SystemExit(f"stream_gds: {len(outside)} instances outside the die: {'; '.join(outside[:5])}")
 
-    layout.write(out_path)
+    # No time stamps, so that a stage run again on the same layout writes
+    # the same bytes, which sign-off compares to the GDS it judged.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_path, save)
     print(f"stream_gds: {out_path}: top cell {top.name}, {layout.cells()} cells from {len(gds_files)} files")
 
 
