@@ -188,8 +188,8 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
      - 8,124
      - eight lanes a round, lanes 4 to 7 at 4.5 samples per symbol
    * - ``region``
-     - 9,088
-     - 9,248
+     - 9,328
+     - 9,488
      - lane 6 added
    * - ``doppler``
      - 8,232
@@ -260,6 +260,10 @@ drops that the run sets out to cause.
      - ``iso_en`` raised while a switched lane plays, while another takes
        words and while a third waits for playback, an announcement and a
        stream across the falling edge, then a minimum pulse in mid-burst.
+       After the first pulse, switched-lane slots are announced in the two
+       cycles before ``region_ready`` rises, four cycles after ``iso_en``
+       falls, and are dropped, and in the cycle of the rise, which plays in
+       full (``ready_rise_line`` and ``announce_<line>`` in ``info.txt``).
    * - ``doppler``
      - One burst a lane at 24 samples per symbol with Doppler from 95 to
        100 kHz, whose tracked state is read back. ``info.txt`` gives the true

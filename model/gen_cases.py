@@ -17,7 +17,7 @@ lane_count.apply()
 from qsic_model.axi import (  # noqa: E402
     COUNTER_ADDRESS, IDENTIFIER, STATUS, TRACK_HI_ZERO, plan_address, track_address,
 )
-from qsic_model.block import Block, STIM_FIELDS  # noqa: E402
+from qsic_model.block import Block, REGION_READY_LINES, STIM_FIELDS  # noqa: E402
 from qsic_model.control import (  # noqa: E402
     COUNTER_LIMIT, COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, NUM_SLOTS, Plan, split_tracked, make_plan,
 )
@@ -409,6 +409,8 @@ def run_region(seed):
     if wide:
         for slot in (48, 49):
             plans[slot] = plan_word(switched(2), 220, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
+    for slot, lane in ((50, switched(1)), (51, switched(2)), (52, switched(0))):
+        plans[slot] = plan_word(lane, 220, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=2)
     first = load_plans(run, plans) + 960
     expected = {name: 0 for name in COUNTERS if name != "CANCELLED"}
     for slot, lane in ((44, 0), (45, 1)):
@@ -434,6 +436,17 @@ def run_region(seed):
     expected["DROP_SYMBOL"] += 22
     run.read(STATUS, at=run.line(rise + 150), mask=0xF001, note="region off")
 
+    # region_ready rises four cycles after iso_en falls: announcements in the
+    # two cycles before are dropped, the one at the rise is taken
+    ready_rise = rise + length + REGION_READY_LINES
+    edge = [run.burst(50, plans[50], ready_rise - 2 + 40, lead=40),
+            run.burst(51, plans[51], ready_rise - 1 + 40, lead=40),
+            run.burst(52, plans[52], ready_rise + 600, lead=600)]
+    if [burst["announced"] for burst in edge] != [ready_rise - 2, ready_rise - 1, ready_rise]:
+        raise AssertionError("region: edge announcements moved")
+    expected["DROP_REGION"] += 2
+    expected["DROP_SYMBOL"] += 44
+
     # back on: a new burst, then a minimum pulse in mid-burst
     run.read(STATUS, at=run.line(rise + length + 100), mask=0xF001, note="region on")
     run.burst(46, plans[46], rise + 1000, lead=600)
@@ -448,6 +461,16 @@ def run_region(seed):
     expect_counters(reads, expected)
     run.info.append(("iso_rise_lines", f"{run.line(rise)} {run.line(second)}"))
     run.info.append(("iso_fall_lines", f"{run.line(rise + length)} {run.line(second + 8)}"))
+    run.info.append(("ready_rise_line", run.line(ready_rise)))
+    for outcome in result.announcements:
+        if outcome["slot"] in (50, 51, 52):
+            run.info.append((f"announce_{outcome['line']}", f"slot {outcome['slot']} {outcome['result']}"))
+    if [o["result"] for o in result.announcements if o["slot"] in (50, 51, 52)] != \
+            ["DROP_REGION", "DROP_REGION", "accepted"]:
+        raise AssertionError("region: edge announcements not dropped, dropped, taken")
+    edge_plays = [record for record in result.plays if record.slot == 52]
+    if len(edge_plays) != 1 or getattr(edge_plays[0], "cancel_line", None):
+        raise AssertionError("region: slot 52 did not play in full")
     for record in result.plays:
         cut = getattr(record, "cancel_line", None)
         run.info.append((f"play_slot{record.slot}", f"lane {record.plan.lane} lines {record.first_line} "
