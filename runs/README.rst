@@ -487,6 +487,14 @@ tree, where repair gives back some of the area that placement took.
      - 0
      - 0
      - 1,404,004
+   * - ``top-38``
+     - +0.01
+     - +0.10
+     - +0.28 / 0
+     - +0.09
+     - 0
+     - 0
+     - 1,406,040
 
 Eight-lane derivative
 ---------------------
@@ -648,6 +656,38 @@ the cell area after placement, SRAMs and groups not included.
      - 6 / 0
      - 0
      - 2,600,155
+   * - ``qsic8-top-13``
+     - GDS
+     - -0.11, routed +0.07
+     - not kept, routed 0
+     - not kept, routed +0.09
+     - 3 / 0
+     - 0
+     - not kept
+   * - ``qsic8-top-14``
+     - global route behind the tree
+     - not kept
+     - not kept
+     - not kept
+     - 89 / 164
+     - not run
+     - not kept
+   * - ``qsic8-top-15``
+     - GDS
+     - not kept, routed -0.07
+     - not kept
+     - not kept, routed +0.09
+     - 1 / 0
+     - 0
+     - not kept
+   * - ``qsic8-top-16``
+     - GDS
+     - -0.03, routed +0.27
+     - -0.03, routed 0
+     - +0.05, routed +0.08
+     - 0 / 0
+     - 0
+     - 2,581,129
 
 Records of the derivative's runs:
 
@@ -665,6 +705,10 @@ Records of the derivative's runs:
 - "release-1.2", the reset crossings mended in the RTL, the tests of a
   reset split across a capture edge on the old and the new RTL, the timing
   of the reset clears, and ``top-37`` and ``qsic8-top-12`` laid out on it.
+- "release-1.3", the AXI port closed ahead of the core reset and cleared
+  from the fall of ``axi_rst_n``, the review of the change, the tests on
+  release 1.2 and 1.3, the cause of ``qsic8-top-12``'s setup miss, and
+  ``top-38`` and ``qsic8-top-13`` to ``qsic8-top-16``.
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -719,13 +763,23 @@ Records of the runs that decided something:
 Sign-off figures
 ----------------
 
+Release 1.3's whole runs were made one level at a time on the working
+build on commit ``a3f232f`` (``runs/release-1.3.rst``): ``group-11``
+SIGNOFF PASS (29 checks), ``top-38`` SIGNOFF PASS (30 checks, setup
++0.282 ns, hold +0.084 ns, IR VDD 0.93%, VSS 0.62%, VDD_SW 0.51%, power
+215.8 mW, DRC clean in 3,488 s, coverage 97.6% and 95.6%, mutants 26 of 30
+and 20 of 20) and ``qsic8-group-06`` SIGNOFF PASS (28 checks). The
+derivative's top ``qsic8-top-16`` had no whole run; its slack and routing
+checks pass (setup +0.260 ns, hold +0.077 ns). The figures are also in
+``runs/signoff.csv``, which the command's ``--record`` wrote.
+
 Release 1.2's whole runs were made one level at a time on the working
 build (``runs/release-1.2.rst``): ``group-11`` SIGNOFF PASS (30 checks),
 ``top-37`` SIGNOFF PASS (31 checks, setup +0.260 ns, hold +0.077 ns, IR
 VDD 0.59%, VSS 0.54%, VDD_SW 0.51%, power 214.2 mW, DRC clean in 3,387 s,
 coverage 97.6% and 95.7%, mutants 27 of 30 and 20 of 20),
 ``qsic8-group-06`` SIGNOFF PASS (29 checks) and ``qsic8-top-12``
-with its setup miss open, in a whole run that the machine's memory limit stopped after 22 checks (16:18 UTC), a second one being under way at this commit. Release 1.1's figures follow.
+with its setup miss open, in a whole run that the machine's memory limit stopped after 22 checks (16:18 UTC), a second one, started at 16:43, ended with the session before its verdict. Release 1.1's figures follow.
 
 Whole runs of the sign-off command of release 1.1. The release run
 ``release-1.1-2`` is the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit

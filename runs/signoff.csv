@@ -2,19 +2,19 @@ name,figure,value
 qsic,bench_latency_cycles,1032
 qsic,bench_residual_per_kcycle,1000
 qsic,bench_turnaround_cycles,1
-qsic,cell_area_um2,1.40495e+06
+qsic,cell_area_um2,1.41486e+06
 qsic,core_area_um2,7.65985e+06
 qsic,die_area_um2,7.7083e+06
-qsic,excepted_endpoints,278
+qsic,excepted_endpoints,290
 qsic,exceptions,15
-qsic,hold_slack_ns,0.077114
+qsic,hold_slack_ns,0.083972
 qsic,max_delays_ns,6.451
 qsic,period_ns,6.451
-qsic,power_mw,214.234
-qsic,setup_slack_ns,0.259588
-qsic,synth_cells,61315
-qsic,timed_endpoints,99940
-qsic,wire_length_um,5.56781e+06
+qsic,power_mw,215.804
+qsic,setup_slack_ns,0.282344
+qsic,synth_cells,61371
+qsic,timed_endpoints,100055
+qsic,wire_length_um,5.49908e+06
 qsic-eco,bench_latency_cycles,1032
 qsic-eco,bench_residual_per_kcycle,1000
 qsic-eco,bench_turnaround_cycles,1
