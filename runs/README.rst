@@ -779,7 +779,7 @@ build (``runs/release-1.2.rst``): ``group-11`` SIGNOFF PASS (30 checks),
 VDD 0.59%, VSS 0.54%, VDD_SW 0.51%, power 214.2 mW, DRC clean in 3,387 s,
 coverage 97.6% and 95.7%, mutants 27 of 30 and 20 of 20),
 ``qsic8-group-06`` SIGNOFF PASS (29 checks) and ``qsic8-top-12``
-with its setup miss open, in a whole run that the machine's memory limit stopped after 22 checks (16:18 UTC), a second one, started at 16:43, ended with the session before its verdict. Release 1.1's figures follow.
+with its setup miss open, in a whole run that the machine's memory limit stopped after 22 checks (16:18 UTC), a second one, started at 16:43, was stopped with the machine before its verdict. Release 1.1's figures follow.
 
 Whole runs of the sign-off command of release 1.1. The release run
 ``release-1.1-2`` is the last, on the layouts ``group-11``, ``top-36`` and ``eco-1`` of commit
