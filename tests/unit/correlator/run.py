@@ -251,6 +251,8 @@ def main():
                         help="corrupt one composite sample after the model has run, to show a failure")
     parser.add_argument("--accuracy", type=int, default=40, help="bursts a case in the accuracy table")
     args = parser.parse_args()
+    # the simulation runs in the case folder, so the build folder is taken as a full path
+    args.build = os.path.abspath(args.build)
 
     stim_dir = os.path.join(args.build, "case")
     os.makedirs(stim_dir, exist_ok=True)
