@@ -107,13 +107,28 @@ A few outcomes cannot be fixed at all, and the vectors then leave them open:
   the held lines after them until the core reset acts, since the outputs
   are not specified after BIST until then.
 - A withdrawn request (``withdrawn_hold`` of the scenario) holds the core
-  for a few cycles somewhere in its window. The model stops every burst in
+  for a few cycles somewhere in its window of 96 lines. The model stops every burst in
   play there without a save and keeps the memories, the counters and the
   busy lanes. The specification leaves the residual open from the hold to
   the next core reset, so those lines are written as ``x``, and the model
   refuses a run that gives the core any traffic in that stretch, a burst
   still waiting for its load, or a start or save within 64 cycles of the
   window.
+- Each withdrawn request of the ``bist`` run has a fetch line, at whose
+  rising ``clk`` edge some lanes read their next symbol word, and the bench
+  places the request so that the hold reaches the lanes in the cycle in
+  which they ask for that read. A word read that ``fetch_lines`` of the lane
+  group model gives on line ``f`` of a burst meets its memory at the edge
+  that opens line ``first_line - 15 + f``, ``first_line`` being the line of
+  the burst's first residual; the offset is the one at which the RTL's
+  memories took the reads in a simulation of this run, and the bench counts
+  the reads one word period ahead of each fetch line. A lane's acquisition
+  sets its timing to within a sample or so and one burst moves another's
+  acquisition, so the lanes' reads do not line up. The generator picks for
+  each request an edge 16 to 56 lines into its window so that the requests
+  together meet every lane, and makes the run again with one more request
+  while no choice does (at most six). Both configurations need four:
+  release 1.3's requests meet one lane each, the derivative's 3, 1, 2 and 2.
 
 Regenerating the cases
 ----------------------
@@ -128,7 +143,7 @@ writes all thirteen runs into ``tests/cases`` (about 13 seconds on two
 processes). ``--seed`` changes the seed of every run, ``--out`` the folder,
 and run names on the command line select runs. The longest runs are
 ``axi``, with 178,944 lines because it goes on with the tests of the counter
-clear, and ``bist``, with 23,190. An access carries a write strobe, 0xF
+clear, and ``bist``, with 37,410. An access carries a write strobe, 0xF
 unless the run gives another, and a write with any other strobe gets
 SLVERR.
 
@@ -163,9 +178,9 @@ needed more than that:
   load would play at the wrong rate.
 - ``region`` adds a burst on lane 6 across each ``iso_en`` pulse, so that
   all four switched lanes meet the region going off.
-- ``bist`` starts the lanes of the withdrawn request 80 cycles apart instead
-  of 150. With 150 the eighth lane would start 1,050 cycles after the
-  first, and the hold could not find every first burst saved and every
+- ``bist`` starts the lanes of the withdrawn requests 80 cycles apart
+  instead of 150. With 150 the eighth lane would start 1,050 cycles after
+  the first, and the hold could not find every first burst saved and every
   second one playing.
 
 The workload spreads its eight carriers 19 MHz apart from -66.5 to
@@ -200,8 +215,8 @@ The workload spreads its eight carriers 19 MHz apart from -66.5 to
      - 179,584
      - eight lanes of tracked state
    * - ``bist``
-     - 23,190
-     - 23,830
+     - 37,410
+     - 39,010
      - eight lanes across the withdrawn request
    * - ``window``
      - 13,504
@@ -283,7 +298,9 @@ drops that the run sets out to cause.
        core reset, a plan reload and traffic again, and a request withdrawn
        while every lane plays, followed by reads of the stopped slots'
        tracked state, ``STATUS``, the counters and a plan word, and a core
-       reset.
+       reset. Then further withdrawn requests, each with one burst a lane
+       on its own slots, a ``STATUS`` read and a core reset, until the
+       requests' fetch lines meet every lane.
    * - ``window``
      - One slot repeated 1,100 samples later, with words of the first burst
        after the second's announcement and the first burst's save

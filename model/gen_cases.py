@@ -2,6 +2,7 @@
 """Write the bench runs into tests/cases/ from the reference model."""
 
 import argparse
+import itertools
 import math
 import os
 import sys
@@ -21,6 +22,7 @@ from qsic_model.block import Block, REGION_READY_LINES, STIM_FIELDS  # noqa: E40
 from qsic_model.control import (  # noqa: E402
     COUNTER_LIMIT, COUNTERS, LANES_PER_GROUP, LATENCY, NUM_LANES, NUM_SLOTS, Plan, split_tracked, make_plan,
 )
+from qsic_model.group import fetch_lines  # noqa: E402
 from qsic_model.stimulus import Scenario, plan_word, pack_words  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -870,7 +872,39 @@ BIST_REGION_LINES = 19
 
 
 def run_bist(seed):
-    run = start_run("bist", MAX_LINES, seed)
+    """The BIST run, with as many withdrawn requests in traffic as it takes
+    for their holds to meet a word read of every lane.
+
+    A lane's acquisition sets its timing to within a sample or so, and one
+    lane's burst moves another's acquisition, so the lanes' word reads do not
+    line up. After a run, each request takes the edge of word reads that,
+    with those of the other requests, meets every lane; while no choice does,
+    the run is made again with one more request.
+    """
+    for count in range(1, MAX_WITHDRAWN + 1):
+        run, result, (reads, held, requests) = bist_attempt(seed, count)
+        targets = cover_lanes(requests, result)
+        if targets is not None:
+            break
+    else:
+        raise AssertionError(f"bist: {MAX_WITHDRAWN} withdrawn requests met no word read of some lane")
+    expect_counters(reads, {})
+    held.check(result)
+    if not all(access.rdata & 0x2 for access in held.held):
+        raise AssertionError("bist: a STATUS read in the hold does not see the hold")
+    for request in requests:
+        request.check(result)
+    run.info.append(("withdrawn_lines", " ".join(f"{request.hold} {request.hold + WITHDRAWN_LINES - 1}" for request in requests)))
+    run.info.append(("withdrawn_fetch_lines", " ".join(str(line) for line, _, _ in targets)))
+    run.info.append(("withdrawn_fetch_lanes", " ".join(str(lanes) for _, lanes, _ in targets)))
+    run.info.append(("withdrawn_early_reads", " ".join(str(reads) for _, _, reads in targets)))
+    run.info.append(("withdrawn_reset_lines", " ".join(f"{first} {last}" for request in requests
+                                                      for first, last in [request.reset_lines])))
+    return run, result
+
+
+def bist_attempt(seed, withdrawn):
+    run = start_run("bist", BIST_LINES, seed)
     plans = {120: plan_word(0, 200, sps=4, freq_hz=3e6, mu=3),
              121: plan_word(switched(0), 200, sps=4, freq_hz=-5e6, mu=3)}
     first = load_plans(run, plans) + 960
@@ -893,17 +927,74 @@ def run_bist(seed):
     stream(run, [120], first, 2, plans, spacing=1100)
     stream(run, [121], first + 300, 2, plans, spacing=1100)
     reads = read_counters(run, at=run.line(first + 300 + 1100 + 2000), note="bist")
-    withdrawn = WithdrawnRequest(run)
+    requests = [WithdrawnRequest(run)]
+    for number in range(1, withdrawn):
+        requests.append(FurtherRequest(run, number))
     block, result = simulate(run)
-    expect_counters(reads, {})
-    held.check(result)
-    if not all(access.rdata & 0x2 for access in held.held):
-        raise AssertionError("bist: a STATUS read in the hold does not see the hold")
-    withdrawn.check(result)
-    return run, result
+    return run, result, (reads, held, requests)
 
 
-# a BIST request withdrawn in traffic
+def cover_lanes(requests, result):
+    """A fetch edge for each request, so that together they meet every lane.
+
+    An edge of a request is a line inside its window (16 to 56 lines in, as
+    the bench places the request 4.5 cycles ahead of it) at which some lanes
+    read a word and read one a word period earlier too, which the bench
+    counts. Gives (line, lane mask, reads a word period earlier) for each
+    request, preferring more lanes met and then earlier lines, or None.
+    """
+    options = []
+    for request in requests:
+        edges = request.fetch_edges(result)
+        found = {}
+        for line in range(request.hold + 16, request.hold + 57):
+            lanes = sum(1 << lane for lane, lines in edges.items() if line in lines and line - WORD_CYCLES in lines)
+            early = sum(1 for lines in edges.values() if line - WORD_CYCLES in lines)
+            if lanes and lanes not in found:
+                found[lanes] = (line, lanes, early)
+        options.append(sorted(found.values(), key=lambda option: (-bin(option[1]).count("1"), option[0])))
+    every = (1 << NUM_LANES) - 1
+    best = None
+    for choice in itertools.product(*options):
+        covered = 0
+        for _, lanes, _ in choice:
+            covered |= lanes
+        if covered == every:
+            score = sum(bin(lanes).count("1") for _, lanes, _ in choice)
+            if best is None or score > best[0]:
+                best = (score, list(choice))
+    return None if best is None else best[1]
+
+
+# BIST requests withdrawn in traffic
+
+# Clock cycles of a word of ten symbols at 4 samples a symbol.
+WORD_CYCLES = 40
+# A word read that fetch_lines() gives on line f of a burst whose first
+# residual is on line first_line meets its memory at the rising clk edge that
+# opens line first_line + FETCH_EDGE + f. The offset is the one at which the
+# RTL's memories took the word reads in a simulation of this run, and the
+# bench counts the reads a word period ahead of each request's edge.
+FETCH_EDGE = -15
+# withdrawn requests at most, and lines of the run
+MAX_WITHDRAWN = 6
+# Lines of a request's window, which the bench does not compare: its fetch
+# edge is 16 to 56 lines in, and the TAP's cut and reset end some 30 lines
+# after the edge.
+WITHDRAWN_LINES = 96
+BIST_LINES = 64000
+# slots of the bursts of the second and later requests
+FURTHER_SLOT = 200
+
+
+def reset_after_hold(run, line):
+    """A core reset from the even line at or after `line`, and a STATUS read after it."""
+    core_reset = line + (line & 1)
+    run.reset(core_reset, RESET_LINES)
+    run.axi_next = run.epoch + 2
+    idle = run.read(STATUS, at=run.line(300), mask=0xFF03, note="lanes idle after rst_n")
+    return idle, (core_reset, core_reset + RESET_LINES - 1)
+
 
 class WithdrawnRequest:
     """Traffic on every lane across a withdrawn request, and the reads after it."""
@@ -927,13 +1018,13 @@ class WithdrawnRequest:
         self.stopped = [160 + lane for lane in range(NUM_LANES)]
         self.started = sum(1 for burst in run.bursts[:before] if burst["epoch"] == run.epoch) + 2 * NUM_LANES
 
-        # The bench requests BIST 8 to 40 lines into the window and cuts the
+        # The bench requests BIST 11 to 51 lines into the window and cuts the
         # request with trst_n 3.3 cycles later, before the engines start.
         # Every second burst has started by then and its save is still some
         # 300 cycles away, so the hold stops all of them.
         hold = run.line(first + 2800)
-        run.withdrawn_hold(hold, hold + 63)
-        run.info.append(("withdrawn_lines", f"{hold} {hold + 63}"))
+        run.withdrawn_hold(hold, hold + WITHDRAWN_LINES - 1)
+        self.hold = hold
 
         # tracked state, status, counters and a plan word after the hold
         self.tracked = {}
@@ -946,14 +1037,18 @@ class WithdrawnRequest:
         self.plan = run.read(plan_address(self.stopped[0], True), note="plan after the hold")
 
         # The core reset ends what the hold left open, and frees the lanes.
-        core_reset = run.line(first + 4000)
-        core_reset += core_reset & 1
-        run.reset(core_reset, RESET_LINES)
-        run.axi_next = run.epoch + 2
-        self.idle = run.read(STATUS, at=run.line(300), mask=0xFF03, note="lanes idle after rst_n")
-        run.info.append(("withdrawn_reset_lines", f"{core_reset} {core_reset + RESET_LINES - 1}"))
+        self.idle, self.reset_lines = reset_after_hold(run, run.line(first + 4000))
         for slot in self.stopped:
             run.info.append((f"stopped_slot{slot}", f"lane {Plan(self.plans[slot]).lane}"))
+
+    def fetch_edges(self, result):
+        """Lines whose rising clk edge takes a word read of a stopped burst, by lane."""
+        edges = {}
+        for record in result.plays:
+            if record.slot in self.stopped:
+                edges[record.plan.lane] = {record.first_line + FETCH_EDGE + line
+                                           for line in fetch_lines(record.context, 0)}
+        return edges
 
     def check(self, result):
         expect_counters(self.counters, {"CANCELLED": self.started})
@@ -973,6 +1068,36 @@ class WithdrawnRequest:
                                  f"{self.idle.rdata:#x} after rst_n")
         if self.plan.rdata != self.plans[self.stopped[0]] >> 32:
             raise AssertionError("bist: the plan read after the withdrawn hold does not return the plan")
+
+
+class FurtherRequest:
+    """One more burst a lane, stopped by a withdrawn request, then a core reset."""
+
+    def __init__(self, run, number):
+        self.run = run
+        self.plans = {}
+        for lane in range(NUM_LANES):
+            slot = FURTHER_SLOT + NUM_LANES * (number - 1) + lane
+            self.plans[slot] = plan_word(lane, 248, sps=4, freq_hz=run.rng.uniform(-15e6, 15e6), mu=3)
+        first = load_plans(run, self.plans) + 960
+        traffic(run, self.plans, {Plan(word).lane: [slot] for slot, word in self.plans.items()}, first, 1,
+                stagger=min(150, 560 // (NUM_LANES - 1)))
+        self.stopped = list(self.plans)
+
+        # Every burst has started and none has ended 1,700 cycles after the
+        # first start, as with the second bursts of the first request.
+        self.hold = run.line(first + 1700)
+        run.withdrawn_hold(self.hold, self.hold + WITHDRAWN_LINES - 1)
+        self.status = run.read(STATUS, at=self.hold + 300, mask=0xFF03, note="lanes busy after the hold")
+        self.idle, self.reset_lines = reset_after_hold(run, run.line(first + 2900))
+
+    fetch_edges = WithdrawnRequest.fetch_edges
+
+    def check(self, result):
+        busy = (1 << NUM_LANES) - 1
+        if self.status.rdata != 1 | busy << 8 or self.idle.rdata != 1:
+            raise AssertionError(f"bist: STATUS reads {self.status.rdata:#x} after a further withdrawn hold and "
+                                 f"{self.idle.rdata:#x} after rst_n")
 
 
 # counter accesses while the core is held for BIST

@@ -1096,6 +1096,10 @@ module qsic_tb;
     int update_line;
     int sweep_line;
     int window[$];
+    int fetches[$];
+    int early[$];
+    int lanes[$];
+    int met;
     logic [3:0] status;
     logic [31:0] unused;
 
@@ -1118,6 +1122,7 @@ module qsic_tb;
       fail($sformatf("BIST start landed on line %0d, the hold begins at %0d", update_line, hold_first));
       return;
     end
+    watch_quiet(line_time[update_line] + 4.5 * (line_time[update_line] - line_time[update_line - 1]), 1.0e15);
     wait (line >= update_line + 8);
     hold_expected = 1'b1;
 
@@ -1154,7 +1159,9 @@ module qsic_tb;
     tap.scan_ir(IR_BIST_CTRL);
     tap.scan_dr(1, 32'h0, unused);
     request_fell = tap.update_time;
+    watch_until(request_fell);
     tap.idle(8);
+    check_quiet("BIST in traffic");
     check_leave("BIST_CTRL cleared");
     for (int offset = 0; offset < 6; offset++) begin
       tap.scan_dr(1, 32'h1, unused);
@@ -1168,10 +1175,25 @@ module qsic_tb;
     if (line >= hold_last - 40)
       fail($sformatf("the BIST sequence ran to line %0d, past the hold window", line));
 
-    // release 1.1: one more request, in traffic after the core reset
+    // Requests in traffic after the core reset, each withdrawn before the
+    // engines start, and each followed by a core reset. Each hold meets the
+    // word reads of some lanes, and together they meet every lane.
     info_list("withdrawn_lines", window);
-    if (window.size() == 2)
-      tap_withdrawn(window[0], window[1]);
+    info_list("withdrawn_fetch_lines", fetches);
+    info_list("withdrawn_early_reads", early);
+    info_list("withdrawn_fetch_lanes", lanes);
+    if (fetches.size() == 0 || window.size() != 2 * fetches.size() || early.size() != fetches.size()
+        || lanes.size() != fetches.size()) begin
+      fail("info.txt gives no withdrawn requests, or their windows, fetch lines, lanes and reads do not match");
+      return;
+    end
+    met = 0;
+    foreach (lanes[r])
+      met |= lanes[r];
+    if (met != (1 << BENCH_LANES) - 1)
+      fail($sformatf("the withdrawn requests meet the word reads of lanes %b, not of all %0d", met, BENCH_LANES));
+    for (int r = 0; r < fetches.size(); r++)
+      tap_withdrawn(r, window[2 * r], window[2 * r + 1], fetches[r], early[r]);
   endtask
 
   // The clock's half period is rounded to the time precision, so over a
@@ -1184,36 +1206,128 @@ module qsic_tb;
     return -1;
   endfunction
 
+  // Memory edges at which no functional access may be taken while the core
+  // is held: the hold reaches the units at the third clk edge after
+  // Update-DR and the lane groups, which register it, at the fourth, so from
+  // the fifth edge on until the hold falls no memory enable is high. The
+  // memory model judges its edges in the window and names any that takes an
+  // access. A model without that watch leaves the check not run, and says so.
+  task automatic watch_quiet(realtime from, realtime to);
+`ifdef QSIC_SRAM_WATCH
+    qsic_sram_watch::quiet_from = from;
+    qsic_sram_watch::quiet_to = to;
+    qsic_sram_watch::quiet_edges = 0;
+    qsic_sram_watch::quiet_hits = 0;
+    qsic_sram_watch::quiet_names = "";
+`endif
+  endtask
+
+  task automatic watch_until(realtime to);
+`ifdef QSIC_SRAM_WATCH
+    qsic_sram_watch::quiet_to = to;
+`endif
+  endtask
+
+  // Word reads of the lanes' symbol banks at one clk edge, to show that the
+  // model's fetch lines are word reads of the RTL: the lanes that the hold
+  // meets play at 4 samples a symbol, so they read a word one word period
+  // earlier too, and the model gives how many lanes read then. A symbol
+  // bank's other reads (a context's first word) can add to the count.
+  localparam int WORD_LINES = 40;
+`ifdef QSIC_LANES_PER_GROUP
+  localparam int BENCH_LANES = 2 * `QSIC_LANES_PER_GROUP;
+`else
+  localparam int BENCH_LANES = 4;
+`endif
+
+  task automatic count_lane_reads(realtime at);
+`ifdef QSIC_SRAM_WATCH
+    qsic_sram_watch::read_at = at;
+    qsic_sram_watch::lane_reads = 0;
+`endif
+  endtask
+
+  task automatic check_lane_reads(string what, int read_line, int expected);
+`ifdef QSIC_SRAM_WATCH
+    if (qsic_sram_watch::lane_reads < expected)
+      fail($sformatf("%s: %0d lanes read a word at the edge of line %0d, one word ahead of the fetch line, the model gives %0d",
+                     what, qsic_sram_watch::lane_reads, read_line, expected));
+    else
+      $display("%s: %0d lanes read a word at the edge of line %0d, one word ahead of the fetch line (the model gives %0d)",
+               what, qsic_sram_watch::lane_reads, read_line, expected);
+    qsic_sram_watch::read_at = -1.0;
+`else
+    $display("%s: word reads of the lanes not counted, the memory model keeps no watch", what);
+`endif
+  endtask
+
+  task automatic check_quiet(string what);
+`ifdef QSIC_SRAM_WATCH
+    if (qsic_sram_watch::quiet_edges == 0)
+      fail($sformatf("%s: no memory edge was judged in the hold", what));
+    else if (qsic_sram_watch::quiet_hits != 0)
+      fail($sformatf("%s: %0d functional memory accesses in the hold, at%s", what, qsic_sram_watch::quiet_hits,
+                     qsic_sram_watch::quiet_names));
+    else
+      $display("%s: no functional memory access at %0d memory edges in the hold", what,
+               qsic_sram_watch::quiet_edges);
+    qsic_sram_watch::quiet_to = -1.0;
+`else
+    $display("%s: memory accesses in the hold not checked, the memory model keeps no watch", what);
+`endif
+  endtask
+
   // A BIST request in traffic, cut by trst_n in the quiet state before the
   // engines start. The core is held for a few cycles and then runs on
-  // without a reset.
-  task automatic tap_withdrawn(int first, int last);
+  // without a reset. Every lane plays a burst, and the model gives a line
+  // whose rising clk edge takes a word read in every lane's symbol bank.
+  // Update-DR falls midway between the edges four and five lines ahead of
+  // it, so the lane groups see the hold in the cycle in which the lanes ask
+  // for that read, and the read must not be made.
+  task automatic tap_withdrawn(int number, int first, int last, int fetch_line, int early_reads);
     int update_line;
     int fell;
     int held_first;
     int held_last;
+    string what;
+    realtime period;
+    realtime at;
+    realtime cut;
     logic [31:0] unused;
 
-    // the request goes out 8 to 40 lines into the model's window
+    what = $sformatf("withdrawn request %0d", number);
+    if (fetch_line < first + 12 || fetch_line > last - 8) begin
+      fail($sformatf("%s: fetch line %0d is not inside the window %0d to %0d", what, fetch_line, first, last));
+      return;
+    end
     tap.scan_ir(IR_BIST_CTRL);
-    wait (line >= first - 20);
+    wait (line >= fetch_line - 100);
+    period = line_time[line] - line_time[line - 1];
+    at = line_time[line] + (fetch_line - 5 - line + 0.5) * period;
+    count_lane_reads(line_time[line] + (fetch_line - WORD_LINES - line) * period);
     hold_since_reset = 1'b1;
-    tap.scan_dr(1, 32'h1, unused);
+    tap.scan_dr_at(at, 1, 32'h1, unused);
     update_line = line_of(tap.update_time);
-    $display("BIST requested in traffic on line %0d", update_line);
-    if (update_line < first + 8 || update_line > first + 40) begin
-      fail($sformatf("BIST start landed on line %0d, the window begins at %0d", update_line, first));
+    $display("%s: BIST requested in traffic on line %0d, 4.5 clk cycles ahead of the fetch edge of line %0d",
+             what, update_line, fetch_line);
+    if (update_line != fetch_line - 5) begin
+      fail($sformatf("BIST start landed on line %0d, the fetch edge is on line %0d", update_line, fetch_line));
       return;
     end
 
-    // The hold rises about three clk cycles after Update-DR and the engines
+    // The hold rises at the third clk edge after Update-DR and the engines
     // start nine cycles after that. The scan returns half a tck period (3.1
     // clk cycles) after the update, so a cut 3.3 cycles later lands in the
-    // quiet state with about three cycles to spare.
-    #(3.3 * period_ns);
+    // quiet state with about three cycles to spare. The hold falls at the
+    // third edge after the cut at the earliest.
+    cut = $realtime + 3.3 * period_ns;
+    watch_quiet(at + 4.0 * period, cut + 2.5 * period);
+    #(cut - $realtime);
     fell = line_of($realtime);
     tap.reset_pulse(2);
     tap.idle(1);
+    check_quiet(what);
+    check_lane_reads(what, fetch_line - WORD_LINES, early_reads);
 
     // the core must have been held, and run again as after the other cuts
     held_first = -1;

@@ -27,6 +27,12 @@ module qsic_tb_tap #(
   end
 
   // free-running clock, its phase unrelated to clk
+  // A caller can stretch one low phase, as IEEE 1149.1 lets tck stop low,
+  // which moves every later edge by low_extra. next_fall is the time of the
+  // falling edge that ends the high phase in progress, or of the last one.
+  realtime low_extra = 0.0;
+  realtime next_fall = 0.0;
+
   initial begin
     #(PHASE);
     repeat (3) begin
@@ -38,9 +44,14 @@ module qsic_tb_tap #(
     trst_n = 1'b1;
     forever begin
       tck = 1'b1;
+      next_fall = $realtime + HALF_PERIOD;
       #(HALF_PERIOD);
       tck = 1'b0;
       #(HALF_PERIOD);
+      if (low_extra > 0.0) begin
+        #(low_extra);
+        low_extra = 0.0;
+      end
     end
   end
 
@@ -103,6 +114,30 @@ module qsic_tb_tap #(
     updates++;
     tms = 1'b0;
     @(posedge tck);
+  endtask
+
+  // A scan whose Update-DR falls at time `at`. The scan's first step takes
+  // the next falling edge and the update falls 4 + length tck periods after
+  // it, so the task waits until that leaves less than one period to spare and
+  // stretches the low phase in progress, or the next one, by the rest.
+  task automatic scan_dr_at(input realtime at, input int length, input logic [31:0] data_in,
+                            output logic [31:0] data_out);
+    realtime period;
+    realtime first_fall;
+    realtime natural;
+    period = 2.0 * HALF_PERIOD;
+    if (at - (5 + length) * period <= $realtime) begin
+      fail($sformatf("scan_dr_at: an update at %0t is too close to %0t", at, $realtime));
+      scan_dr(length, data_in, data_out);
+      return;
+    end
+    #(at - (5 + length) * period - $realtime);
+    first_fall = (tck === 1'b1) ? next_fall : next_fall + period;
+    natural = first_fall + (4 + length) * period;
+    low_extra = at - natural;
+    scan_dr(length, data_in, data_out);
+    if (update_time < at - 0.001 || update_time > at + 0.001)
+      fail($sformatf("scan_dr_at: Update-DR at %0t, not at %0t", update_time, at));
   endtask
 
   // register checks

@@ -14,6 +14,24 @@
 // from a random start state is judged only after reset has acted. The core
 // reset takes five clock edges to assert, and a random state can leave the
 // macro quiet for two of them.
+//
+// A testbench can also open a quiet window, in which no macro may take a
+// functional access (A_MEN high outside BIST mode) at a rising edge. The
+// macros count the edges that they judge in it and name those that take one.
+// And it can count the functional reads that the symbol banks of the lanes
+// (the macros inside a u_lane instance) take at the rising edge at read_at.
+package qsic_sram_watch;
+  realtime quiet_from = 0.0;
+  realtime quiet_to = -1.0;
+  int      quiet_edges = 0;
+  int      quiet_hits = 0;
+  string   quiet_names = "";
+  realtime read_at = -1.0;
+  int      lane_reads = 0;
+endpackage
+
+`define QSIC_SRAM_WATCH
+
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -100,7 +118,28 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end
   end
 
+  // whether this macro is a symbol bank of a lane
+  bit in_lane = 1'b0;
+  initial begin : find_lane
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "u_lane.")
+        in_lane = 1'b1;
+  end
+
   always @(posedge A_CLK) begin
+    if (in_lane && A_BIST_EN !== 1'b1 && A_MEN === 1'b1 && A_REN === 1'b1
+        && $realtime > qsic_sram_watch::read_at - 0.001 && $realtime < qsic_sram_watch::read_at + 0.001)
+      qsic_sram_watch::lane_reads++;
+    if ($realtime > qsic_sram_watch::quiet_from && $realtime <= qsic_sram_watch::quiet_to) begin
+      qsic_sram_watch::quiet_edges++;
+      if (A_BIST_EN !== 1'b1 && A_MEN !== 1'b0) begin
+        qsic_sram_watch::quiet_hits++;
+        if (qsic_sram_watch::quiet_hits <= 8)
+          qsic_sram_watch::quiet_names = {qsic_sram_watch::quiet_names, " ", $sformatf("%m")};
+      end
+    end
     busy = {busy[0], (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0)};
     quiet = {quiet[0], !busy[0] && A_BIST_EN === 1'b0 && bist_cleared};
     armed = armed || quiet == 2'b11;
