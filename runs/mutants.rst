@@ -590,3 +590,36 @@ for ``slots``. The survivors that are left read as follows.
        Power only, as for the clock gate's test enable.
 
 None of these readings is proved by the tool.
+
+Memory accesses in the hold
+---------------------------
+
+The lane page says that no memory enable is raised while ``hold`` is high,
+and the interface page that a held core makes no memory access; the bench
+did not check it, so the derivative's top survivor above (``~hold`` stuck
+at 1 in the fetch of lane 3 of ``u_lanes_aon``) changed no port. The bench
+now watches every macro from the fifth ``clk`` edge after the BIST
+request's Update-DR until the hold ends, and the ``bist`` run has four
+requests withdrawn in traffic whose holds meet the word reads of every lane
+(the top-level testbench page, under memory accesses in the hold).
+
+.. list-table:: Derivative's top, ``signoff run signoff/qsic8.toml --only mutants``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - before, bench of commit ``15221b1``
+     - 25 of 30 caught, 1 proved equivalent (83%)
+     - 18 of 20 caught (90%)
+   * - after, bench of commit ``2323371``
+     - 26 of 30 caught, 1 proved equivalent (87%)
+     - 18 of 20 caught (90%)
+
+The survivor is caught by the ``bist`` run. The other four survivors over
+all modules and the two in control are those read in the table above. A
+copy of the RTL whose lanes read regardless of the hold, run on the ``bist``
+vectors in the simulator, fails at all four requests in both
+configurations and names the symbol bank of every lane (four of four and
+eight of eight).

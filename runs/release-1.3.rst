@@ -252,14 +252,67 @@ The derivative's top, run for bench, coverage and mutants on ``872af57``
 the bar, and 18 of 20 in control. Its survivors are the three that the
 release's top leaves, the region synchronizer's shift register without its
 clear, and ``'~hold' stuck at 1`` in ``u_lanes_aon.g_lane[3].u_lane.bank_fetch``
-(``rtl/qsic_lane.sv`` line 124), which has not been read yet. The miss is
-listed in ``signoff/pending``.
+(``rtl/qsic_lane.sv`` line 124). The miss was listed in ``signoff/pending``
+until the bench's check of memory accesses in the hold caught it (below).
+
+After the release: memory accesses in the hold and the derivative's top
+--------------------------------------------------------------------------
+
+The derivative's mutant ``'~hold' stuck at 1`` in the fetch of lane 3 of
+``u_lanes_aon`` lets a lane take its word read in the first cycle of the
+hold. Nothing at the ports changes: the burst is stopped there, and the
+read's word is taken only into a burst that no longer plays. The lane page
+and the interface page say that no memory access is made in the hold, so
+the bench now checks that in the SRAM model, and the ``bist`` vectors hold
+four requests withdrawn in traffic, each placed so that its hold meets some
+lanes in the cycle of their word read, together every lane (commit
+``2323371``; the top-level testbench page, under memory accesses in the
+hold). A copy of the RTL whose lanes read regardless of the hold fails at
+all four requests in both configurations, naming every lane's symbol bank.
+
+.. list-table:: Runs on commit ``2323371``'s bench, ``--only``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Result
+   * - ``qsic``, ``top-38``
+     - bench 17 of 17, coverage 97.6% and 95.6%, mutants 26 of 30 and 20
+       of 20, gate simulation 24 of 24
+   * - ``qsic8``, ``qsic8-top-16``
+     - bench 17 of 17, coverage 97.6% and 95.6%, mutants 26 of 30 (the
+       survivor now caught by ``bist``) and 18 of 20; the pending row goes
+
+Whole runs of the derivative's top ``qsic8-top-16``, on commit
+``2323371``'s sources with the group's run ``qsic8-group-06`` in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Time (UTC)
+     - Verdict and figures
+   * - first
+     - 01:56 to 03:42
+     - SIGNOFF FAIL: 30 checks pass, ``record`` fails, since
+       ``runs/signoff.csv`` still held ``qsic8-top-12``'s figures (setup
+       -0.047 ns, 278 excepted endpoints, 10.40 m of wire). Setup +0.260 ns,
+       hold +0.077 ns, IR VDD 0.71%, VSS 0.81%, VDD_SW 0.89% (limit 1.45%),
+       384.2 mW, DRC clean in 6,334 s, LVS clean (393,628 instances),
+       coverage 97.6% and 95.6%, mutants 26 of 30 and 18 of 20, gate
+       simulation 24 of 24, levels pass on the group's PASS.
+   * - second, ``--record``
+     - 04:24 to 06:14
+     - SIGNOFF PASS, 30 checks (``record`` not applicable: the run wrote
+       the 16 figures of ``runs/signoff.csv``). The same figures as the
+       first run; DRC clean in 6,567 s.
 
 Not run
 -------
 
-* A whole sign-off run of the derivative's top, and ``make signoff`` or a
-  clean clone of release 1.3.
-* CI as a whole; its parts ran one by one.
+* ``make signoff`` or a clean clone of release 1.3.
+* CI from a clean clone with an empty build folder; ``make ci`` ran whole
+  on the working build (``runs/ci-2323371.rst``).
 * The split tests emulate the reset tree's skew in a zero-delay simulator,
   and the short-pulse bench judges only that the port does not hang.

@@ -34,19 +34,19 @@ qsic-eco,wire_length_um,5.67283e+06
 qsic8,bench_latency_cycles,1032
 qsic8,bench_residual_per_kcycle,1000
 qsic8,bench_turnaround_cycles,1
-qsic8,cell_area_um2,2.30712e+06
+qsic8,cell_area_um2,2.27959e+06
 qsic8,core_area_um2,1.31735e+07
 qsic8,die_area_um2,1.32371e+07
-qsic8,excepted_endpoints,278
+qsic8,excepted_endpoints,290
 qsic8,exceptions,15
-qsic8,hold_slack_ns,0.040107
+qsic8,hold_slack_ns,0.076566
 qsic8,max_delays_ns,6.451
 qsic8,period_ns,6.451
-qsic8,power_mw,382.552
-qsic8,setup_slack_ns,-0.047477
-qsic8,synth_cells,99436
-qsic8,timed_endpoints,156212
-qsic8,wire_length_um,1.03946e+07
+qsic8,power_mw,384.206
+qsic8,setup_slack_ns,0.259938
+qsic8,synth_cells,99238
+qsic8,timed_endpoints,156327
+qsic8,wire_length_um,9.57827e+06
 qsic8_lane_group,bench_cycles,17208
 qsic8_lane_group,cell_area_um2,952014
 qsic8_lane_group,core_area_um2,2.06114e+06
