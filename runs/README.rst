@@ -711,7 +711,7 @@ Records of the derivative's runs:
   ``top-38`` and ``qsic8-top-13`` to ``qsic8-top-16``, and after the
   release the bench's check of memory accesses in the hold and the whole
   runs of ``qsic8-top-16``.
-- "ci-2323371", the whole CI on the working build after the correlator
+- "ci-24b2471", the whole CI on the working build after the correlator
   unit test's repair.
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
@@ -776,7 +776,7 @@ and 20 of 20) and ``qsic8-group-06`` SIGNOFF PASS (28 checks). The derivative's 
 ``qsic8-top-16`` gave SIGNOFF PASS (30 checks, setup +0.260 ns, hold
 +0.077 ns, IR VDD 0.71%, VSS 0.81%, VDD_SW 0.89%, power 384.2 mW, DRC
 clean in 6,567 s, coverage 97.6% and 95.6%, mutants 26 of 30 and 18 of 20)
-in a whole run with ``--record`` on commit ``2323371``'s sources. The figures are also in
+in a whole run with ``--record`` on commit ``24b2471``'s sources. The figures are also in
 ``runs/signoff.csv``, which the command's ``--record`` wrote.
 
 Release 1.2's whole runs were made one level at a time on the working

@@ -613,7 +613,7 @@ requests withdrawn in traffic whose holds meet the word reads of every lane
    * - before, bench of commit ``15221b1``
      - 25 of 30 caught, 1 proved equivalent (83%)
      - 18 of 20 caught (90%)
-   * - after, bench of commit ``2323371``
+   * - after, bench of commit ``24b2471``
      - 26 of 30 caught, 1 proved equivalent (87%)
      - 18 of 20 caught (90%)
 

@@ -266,11 +266,11 @@ and the interface page say that no memory access is made in the hold, so
 the bench now checks that in the SRAM model, and the ``bist`` vectors hold
 four requests withdrawn in traffic, each placed so that its hold meets some
 lanes in the cycle of their word read, together every lane (commit
-``2323371``; the top-level testbench page, under memory accesses in the
+``24b2471``; the top-level testbench page, under memory accesses in the
 hold). A copy of the RTL whose lanes read regardless of the hold fails at
 all four requests in both configurations, naming every lane's symbol bank.
 
-.. list-table:: Runs on commit ``2323371``'s bench, ``--only``
+.. list-table:: Runs on commit ``24b2471``'s bench, ``--only``
    :header-rows: 1
    :widths: 30 70
 
@@ -284,7 +284,7 @@ all four requests in both configurations, naming every lane's symbol bank.
        survivor now caught by ``bist``) and 18 of 20; the pending row goes
 
 Whole runs of the derivative's top ``qsic8-top-16``, on commit
-``2323371``'s sources with the group's run ``qsic8-group-06`` in place:
+``24b2471``'s sources with the group's run ``qsic8-group-06`` in place:
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,6 @@ Not run
 
 * ``make signoff`` or a clean clone of release 1.3.
 * CI from a clean clone with an empty build folder; ``make ci`` ran whole
-  on the working build (``runs/ci-2323371.rst``).
+  on the working build (``runs/ci-24b2471.rst``).
 * The split tests emulate the reset tree's skew in a zero-delay simulator,
   and the short-pulse bench judges only that the port does not hang.

@@ -1,4 +1,4 @@
-ci-2323371: the whole CI on the working build after the correlator unit test's repair
+ci-24b2471: the whole CI on the working build after the correlator unit test's repair
 =====================================================================================
 
 CI on commit ``15221b1`` failed at one step: the correlator's unit test
@@ -8,7 +8,7 @@ started the simulation in its case folder, where that path names nothing
 full path.
 
 ``make ci`` then ran once in full on the working build of commit
-``2323371`` (the bench's check of memory accesses in the hold), with only
+``24b2471`` (the bench's check of memory accesses in the hold), with only
 run records and the README edited beside it, on 8 threads, from 03:51 to
 04:17 UTC. It passed 35 of 35 steps in 1,561 s. The layouts in the build
 folder were those of the working build, so the flow steps found every
