@@ -1,7 +1,8 @@
 #!/bin/bash
 # Gate-level run of a testbench on the routed netlists
 # netlist_sim.sh WORK TESTBENCH TOP_NETLIST GROUP_NETLIST [+PLUSARG ...]
-# BENCH_FILES names further testbench sources, read ahead of TESTBENCH.
+# BENCH_FILES names further testbench sources, read ahead of TESTBENCH, and
+# BENCH_DEFINES the configuration's defines (NAME=VALUE), given to every source.
 set -euo pipefail
 work=$1
 bench=$2
@@ -35,7 +36,11 @@ printf '%s\n' "${files[@]}" > "$work/files.f"
 # kind would show as a chain one flop short, never as a pass.
 command=(${SIM_CMD:-poppy sim} -f "$work/files.f" --top "$(basename "$bench" .sv)"
   --seed "${SIM_SEED:-1}" -nospecify -DFUNCTIONAL
-  --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" "$@")
+  --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}")
+for define in ${BENCH_DEFINES:-}; do
+  command+=("-D$define")
+done
+command+=("$@")
 echo "netlist_sim: ${command[*]}"
 start=$(date +%s)
 status=0
