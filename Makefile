@@ -17,7 +17,7 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := qsic_lane_group qsic
 
-# Configurations. release is release 1.2 with two lanes a group, built in
+# Configurations. release is release 1.3 with two lanes a group, built in
 # build/. qsic8 is the eight-lane derivative with four lanes a group, built
 # in build/qsic8 with the same level names from the same sources, and its
 # layout settings add to the release's. make signoff builds both
@@ -34,6 +34,11 @@ SYNTH_DEFINES := QSIC_LANES_PER_GROUP=4
 else ifneq ($(CONFIG),release)
 $(error CONFIG is release or qsic8, not $(CONFIG))
 endif
+
+# The top bench takes its lane count from the same define, so every
+# simulation of a configuration is compiled with its defines.
+BENCH_DEFINES := $(SYNTH_DEFINES)
+
 STAGES := synth floorplan scan pdn place groute abstract cts global detail eco final views
 
 # kit and platform views

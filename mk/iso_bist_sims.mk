@@ -23,7 +23,7 @@ BIST_MEMORIES := 24
 endif
 
 ISO_BIST_SIM = BENCH_FILES='$(addprefix $(ISO_BIST_BENCH)/,qsic_tb_pkg.sv qsic_tb_tap.sv qsic_tb.sv)' \
-  SIM_CMD='$(SIM_CMD)' SIM_THREADS=$(ISO_BIST_THREADS) bash tools/netlist_sim.sh
+  BENCH_DEFINES='$(BENCH_DEFINES)' SIM_CMD='$(SIM_CMD)' SIM_THREADS=$(ISO_BIST_THREADS) bash tools/netlist_sim.sh
 
 # The leak copy ties the iso input of this clamp (sum_i[0] of the region) low.
 ISO_LEAK_CLAMP := u_iso_clamp.g_bit[0].u_clamp
@@ -55,7 +55,7 @@ iso-sim:
 	  || { echo "iso-sim: FAIL, could not tie the iso input of $(ISO_LEAK_CLAMP)"; exit 1; }; \
 	$(ISO_BIST_SIM) $$dir $(ISO_BIST_BENCH)/qsic_iso_tb.sv $$dir/final.v $(ISO_BIST_GROUP) \
 	  $(ISO_BIST_ARGS) +test=isolation > $$dir/sim.log 2>&1; \
-	grep -E '^(netlist_sim: (exit|missing)|BENCH FAIL)' $$dir/sim.log | head -4; \
+	grep -E '^(netlist_sim: (exit|missing)|BENCH FAIL)' $$dir/sim.log | head -4 | sed 's/^/open clamp, must fail: /'; \
 	if grep -q '^netlist_sim: exit 0 ' $$dir/sim.log && grep -q '^BENCH FAIL line .*unknown core output' $$dir/sim.log \
 	    && ! grep -q '^BENCH PASS' $$dir/sim.log; then \
 	  echo "iso-sim: PASS, the copy with $(ISO_LEAK_CLAMP) open shows unknown outputs"; \
@@ -82,7 +82,7 @@ bist-sim:
 	  dir=$(ISO_BIST_DIR)/bist_fault_$$part; mkdir -p $$dir; \
 	  $(ISO_BIST_SIM) $$dir $(ISO_BIST_BENCH)/qsic_bist_tb.sv $(ISO_BIST_TOP) $(ISO_BIST_GROUP) \
 	    $(ISO_BIST_ARGS) +memories=$(BIST_MEMORIES) +test=bist +fault=$$part > $$dir/sim.log 2>&1; \
-	  grep -E '^(netlist_sim: (exit|missing)|FAULT|BENCH FAIL)' $$dir/sim.log | sed "s/^/$$part: /"; \
+	  grep -E '^(netlist_sim: (exit|missing)|FAULT|BENCH FAIL)' $$dir/sim.log | sed "s/^/stuck cell in $$part, must fail: /"; \
 	  if grep -q '^netlist_sim: exit 0 ' $$dir/sim.log && grep -q "^FAULT $$part memory" $$dir/sim.log \
 	      && grep -q "^BENCH FAIL BIST reports $$expected\$$" $$dir/sim.log \
 	      && grep -q '^BENCH FAIL 1 failures$$' $$dir/sim.log \

@@ -1,4 +1,4 @@
-# Sign-off of release 1.2 and of the eight-lane derivative, from the
+# Sign-off of release 1.3 and of the eight-lane derivative, from the
 # layouts up: the sign-off command on every
 # level, and the project's own checks of the routed netlists and databases
 # of each top. Every step runs before the verdict, and only a SIGNOFF PASS
@@ -8,7 +8,7 @@ OWN_CHECKS := scan-sim reset-sim iso-sim bist-sim iso-check flat-timing handoff-
 SIGNOFF_CONFIGS := qsic_lane_group qsic
 QSIC8_SIGNOFF_CONFIGS := qsic8_lane_group qsic8
 
-# Configurations that make signoff builds and signs off: release 1.2 and
+# Configurations that make signoff builds and signs off: release 1.3 and
 # the eight-lane derivative. SIGNOFF_SET=release or qsic8
 # picks one for a working run.
 SIGNOFF_SET ?= release qsic8

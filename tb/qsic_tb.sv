@@ -15,6 +15,13 @@ module qsic_tb;
   localparam int CORE_ASSERT_LINES = 5;
   localparam int CORE_UNKNOWN_LINES = 4;
 
+  // lane count of the configuration
+`ifdef QSIC_LANES_PER_GROUP
+  localparam int BENCH_LANES = 2 * `QSIC_LANES_PER_GROUP;
+`else
+  localparam int BENCH_LANES = 4;
+`endif
+
   typedef struct packed {
     logic rst_n;
     logic axi_rst_n;
@@ -1234,11 +1241,6 @@ module qsic_tb;
   // earlier too, and the model gives how many lanes read then. A symbol
   // bank's other reads (a context's first word) can add to the count.
   localparam int WORD_LINES = 40;
-`ifdef QSIC_LANES_PER_GROUP
-  localparam int BENCH_LANES = 2 * `QSIC_LANES_PER_GROUP;
-`else
-  localparam int BENCH_LANES = 4;
-`endif
 
   task automatic count_lane_reads(realtime at);
 `ifdef QSIC_SRAM_WATCH
