@@ -196,9 +196,9 @@ the derivative's own layouts and benches.
        and the equivalence. ``make signoff`` rebuilds and signs off both
        configurations side by side, with the thread count pinned. CI's
        time is recorded.
-     - the CI record ``ci-f6ee2f9`` with both configurations routed; a
-       release run of ``make signoff`` from a clean checkout is still to
-       come
+     - the CI record ``ci-f6ee2f9`` with both configurations routed, and
+       the release run ``release-1.3-signoff``, one ``make signoff`` of both
+       configurations from a clean clone
    * - D3
      - The group macro is mirrored top to bottom, so east stays east.
        Partial-sum and residual pins near the group's east end are about

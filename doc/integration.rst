@@ -36,10 +36,11 @@ The eight-lane derivative ``qsic8`` is built from the same sources with
 ``LANES_PER_GROUP`` = 4 and is not a release.
 
 Figures below that come from a layout name its run, since they change with
-each layout, and none of them comes from release 1.3's layout yet.
-``top-36`` and ``group-11`` are release 1.0.1's layouts, which release 1.1
-kept for the group and as the start of its ECO, and ``eco-1`` is release
-1.1's ECO layout of the top.
+each layout. Apart from the sign-off verdict under "Open items and known
+weaknesses", they come from earlier layouts: ``top-36`` and ``group-11`` are
+release 1.0.1's layouts, which release 1.1 kept for the group and as the
+start of its ECO, and ``eco-1`` is release 1.1's ECO layout of the top.
+Release 1.3's own figures are in the README.
 
 Hand-off views
 --------------
@@ -1026,9 +1027,9 @@ registers of ``iso_en`` are bypassed.
 Open items and known weaknesses
 -------------------------------
 
-The items below stand against release 1.1, its RTL and the views of
-``top-36``, ``group-11`` and ``eco-1``, since release 1.3's layout has not
-yet given its own figures. After the verdict, the table lists what was
+The first item gives the sign-off of release 1.3 and of the derivative. The
+others stand against release 1.1, its RTL and the views of ``top-36``,
+``group-11`` and ``eco-1``, as their sources say. After the verdict, the table lists what was
 settled after the RTL freeze and then the weaknesses that remain.
 
 .. list-table::
@@ -1038,9 +1039,11 @@ settled after the RTL freeze and then the weaknesses that remain.
    * - Item
      - Figure
      - Source
-   * - Sign-off of ``group-11`` and ``top-36``
-     - SIGNOFF PASS at both levels, and every own check passes.
-     - sign-off, ``release-1.0.1``
+   * - Sign-off of release 1.3 (``group-11``, ``top-38``) and of the
+       derivative (``qsic8-group-06``, ``qsic8-top-16``)
+     - SIGNOFF PASS at all four levels, and every own check passes on both
+       tops.
+     - ``make signoff``, ``release-1.3-signoff``
    * - Read-back of the hand-off views
      - Closed. Every rule passes, and the flat timing of each mode and
        corner equals the sign-off figures.

@@ -713,6 +713,9 @@ Records of the derivative's runs:
   runs of ``qsic8-top-16``.
 - "ci-24b2471", the whole CI on the working build after the correlator
   unit test's repair.
+- "release-1.3-signoff", one ``make signoff`` of both configurations from
+  a clean clone of commit ``784be3d``, with SIGNOFF PASS at all four levels
+  and every own check passing on both tops.
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.
@@ -766,6 +769,12 @@ Records of the runs that decided something:
 
 Sign-off figures
 ----------------
+
+The last whole runs of every level are those of one ``make signoff`` from a
+clean clone of commit ``784be3d`` (``runs/release-1.3-signoff.rst``):
+``group-11`` SIGNOFF PASS (30 checks), ``top-38`` (31 checks),
+``qsic8-group-06`` (29 checks) and ``qsic8-top-16`` (31 checks), each with
+the figures of its earlier whole run below, as the ``record`` check found.
 
 Release 1.3's whole runs were made one level at a time on the working
 build on commit ``a3f232f`` (``runs/release-1.3.rst``): ``group-11``

@@ -311,7 +311,8 @@ Whole runs of the derivative's top ``qsic8-top-16``, on commit
 Not run
 -------
 
-* ``make signoff`` or a clean clone of release 1.3.
+* ``make signoff`` or a clean clone of release 1.3. Both ran later, on
+  commit ``784be3d`` (``runs/release-1.3-signoff.rst``).
 * CI from a clean clone with an empty build folder; ``make ci`` ran whole
   on the working build (``runs/ci-24b2471.rst``).
 * The split tests emulate the reset tree's skew in a zero-delay simulator,
