@@ -716,6 +716,8 @@ Records of the derivative's runs:
 - "release-1.3-signoff", one ``make signoff`` of both configurations from
   a clean clone of commit ``784be3d``, with SIGNOFF PASS at all four levels
   and every own check passing on both tops.
+- "ci-d05e71a", the whole CI from a clean clone with an empty build folder
+  and an empty ``HOME``.
 
 Runs up to ``top-03`` used a copy of the RTL with four lanes a group, later
 ones the RTL with two.

@@ -162,4 +162,5 @@ Skipped, waived or unmet
 * The own gate-level BIST runs use the kit's memory model, which keeps no
   watch, so they do not check for memory accesses in the hold. The
   sign-off command's gate-level runs use the bench's model and check it.
-* No CI ran from this clone; the CI of the landing runs on it.
+* No CI ran from this clone. ``.ci/run`` ran from a clean clone of the
+  next commit, which adds this record (``runs/ci-d05e71a.rst``).

@@ -314,6 +314,7 @@ Not run
 * ``make signoff`` or a clean clone of release 1.3. Both ran later, on
   commit ``784be3d`` (``runs/release-1.3-signoff.rst``).
 * CI from a clean clone with an empty build folder; ``make ci`` ran whole
-  on the working build (``runs/ci-24b2471.rst``).
+  on the working build (``runs/ci-24b2471.rst``). It ran later from a
+  clean clone of commit ``d05e71a`` (``runs/ci-d05e71a.rst``).
 * The split tests emulate the reset tree's skew in a zero-delay simulator,
   and the short-pulse bench judges only that the port does not hang.
